@@ -71,3 +71,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches four chains by location after global placement"
+
+# structure
+
+[[allow]]
+what = "constant_output"
+names = ["status[14]", "status[15]", "status[28]", "status[29]", "status[30]", "status[31]"]
+reason = "reserved bits of the lane's LANE_STATUS word read as 0 (Interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["bin_data[0]", "bin_data[1]", "bin_data[2]", "bin_data[3]", "bin_data[4]", "bin_data[5]", "bin_data[6]", "bin_data[7]", "bin_data[8]", "bin_data[9]", "bin_data[10]", "bin_data[11]", "bin_data[12]", "bin_data[13]", "bin_data[14]", "bin_data[15]", "bin_data[16]", "bin_data[17]", "bin_data[18]", "bin_data[19]", "bin_data[20]", "bin_data[21]", "bin_data[22]", "bin_data[23]", "bin_data[24]", "bin_data[25]", "bin_data[26]", "bin_data[27]", "bin_data[28]", "bin_data[29]", "bin_data[30]", "bin_data[31]", "bin_data[32]", "bin_data[33]", "bin_data[34]", "bin_data[35]", "bin_data[36]", "bin_data[37]", "bin_data[38]", "bin_data[39]"]
+reason = "no command of the bin channel has a field in bin_data bits 39 to 0 (Interface, Bin channel); the port keeps the full 64-bit command word of the top"
+
+[[allow]]
+what = "unread_input"
+names = ["lane_id"]
+reason = "every lane is one layout and none of its logic depends on its number; the top ties the port so that a later revision can use it without a new lane interface"

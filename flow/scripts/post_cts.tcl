@@ -12,11 +12,12 @@ proc clock_leaves {net_name} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[regexp {(^|/)(clkbuf|delaybuf|clkload)[^/]*$} [$inst getName]]} {
+      # Buffers of any name: the tree builder's repair of long clock wires names its buffers wire<n>.
+      if {[string match BUF* [[$inst getMaster] getName]] || [string match HB* [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
         }
-      } elseif {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} [[$inst getMaster] getName]]} {
         incr registers
       }
     }

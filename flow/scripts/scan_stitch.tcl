@@ -41,6 +41,29 @@ proc output_net {flop} {
   return $net
 }
 
+# The master of the flow's output port buffers.
+proc port_buffer_master {} {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return [[$driver getInst] getMaster]
+    }
+  }
+  error "no output port buffer to copy"
+}
+
+# A point inside the core next to a port's pin.
+proc port_location {bterm} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+  return [list $x $y]
+}
+
 # Drives a scan output port from a net, through the port buffer where there is one.
 proc drive_port {port net} {
   set block [ord::get_db_block]
@@ -53,9 +76,18 @@ proc drive_port {port net} {
     $input disconnect
     $input connect $net
   } else {
+    # The ports were buffered before the chains existed, while a constant held this one, so the
+    # chain's end gets an output buffer of the kind that the flow gave the other ports.
     set old $port_net
+    set buffer [odb::dbInst_create $block [port_buffer_master] "scan_output_[string map {[ _ ] {}} $port]"]
+    set buffer_net [odb::dbNet_create $block "[$buffer getName]_net"]
     $bterm disconnect
-    $bterm connect $net
+    $bterm connect $buffer_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    lassign [port_location $bterm] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
   }
   # the constant that held the port is dropped with its net when nothing else reads it
   if {$old ne "NULL" && [llength [$old getITerms]] <= 1 && [llength [$old getBTerms]] == 0} {
