@@ -36,3 +36,35 @@ mutants:
 
 include flow/flow.mk
 include scripts/checks.mk
+
+# full rebuild and sign-off of both levels, outside CI
+# Every step runs even when one before it fails, so that one run lists every miss.
+.PHONY: signoff signoff-flow signoff-runs signoff-checks signoff-lane signoff-top
+SIGNOFF_RUN_JOBS ?= 6
+
+signoff:
+	@mkdir -p build
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory signoff-flow || status=1; \
+	$(MAKE) --no-print-directory -k signoff-runs || status=1; \
+	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
+	echo "make signoff: exit $$status after $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	exit $$status
+
+signoff-flow:
+	$(MAKE) --no-print-directory lane-abstract
+	$(MAKE) --no-print-directory top-final
+
+# the two levels side by side
+signoff-runs:
+	$(MAKE) --no-print-directory -j 2 signoff-lane signoff-top
+
+signoff-lane:
+	signoff run signoff/cabac_lane.toml -j $(SIGNOFF_RUN_JOBS) --record --out build/signoff/cabac_lane
+
+signoff-top:
+	signoff run signoff/livenza_cabac.toml -j $(SIGNOFF_RUN_JOBS) --record --out build/signoff/livenza_cabac
+
+signoff-checks: SCAN_LANE_ODB = $(LANE_RESULTS)/6_final.odb
+signoff-checks: SCAN_TOP_ODB = $(TOP_RESULTS)/6_final.odb
+signoff-checks: reset-x reset-x-fails scan-shift scan-shift-fails flat-timing flat-timing-fails check-targets check-targets-fails

@@ -6,7 +6,7 @@ SCAN_LANE_ODB ?= build/orfs/results/asap7/cabac_lane/base/3_place.odb
 SCAN_TOP_ODB ?= build/orfs/results/asap7/livenza_cabac/base/3_place.odb
 
 .PHONY: checks checks-fails reset-x reset-x-top reset-x-lane reset-x-fails
-.PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-fails
+.PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-fails check-targets check-targets-fails ir-share
 
 checks: reset-x scan-shift
 
@@ -81,3 +81,109 @@ scan-shift-fails:
 	  grep "FAIL" $(CHECKS_DIR)/scan_$$damage.log; \
 	  grep -q "$$expected" $(CHECKS_DIR)/scan_$$damage.log || exit 1; \
 	done
+
+# targets on the routed levels, with the drop of both levels against the specification's 2.5%
+TARGET_LANE_ODB ?= $(LANE_RESULTS)/6_final.odb
+TARGET_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+IR_LANE_REPORT ?= build/signoff/cabac_lane/report.json
+IR_TOP_REPORT ?= build/signoff/livenza_cabac/report.json
+
+check-targets: ir-share
+	CHECK_LEVEL=lane CHECK_ODB=$(TARGET_LANE_ODB) CHECK_CONFIG=$(LANE_CONFIG) \
+	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+	CHECK_LEVEL=top CHECK_ODB=$(TARGET_TOP_ODB) CHECK_CONFIG=$(TOP_CONFIG) CHECK_LANE_ODB=$(TARGET_LANE_ODB) \
+	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+ir-share:
+	$(PYTHON) scripts/ir_share.py $(IR_LANE_REPORT) $(IR_TOP_REPORT)
+
+# The checks must fail on a copy of the routed top with one cell moved into the keep-out, and on
+# sign-off reports whose drops add up to more than 2.5%.
+TARGETS_BAD = $(CHECKS_DIR)/targets_bad
+
+check-targets-fails:
+	mkdir -p $(TARGETS_BAD)
+	CHECK_ODB=$(TARGET_TOP_ODB) BAD_ODB=$(TARGETS_BAD)/top.odb $(OPENROAD) -exit -no_init scripts/keepout_intruder.tcl
+	@if CHECK_LEVEL=top CHECK_ODB=$(TARGETS_BAD)/top.odb CHECK_CONFIG=$(TOP_CONFIG) CHECK_LANE_ODB=$(TARGET_LANE_ODB) \
+	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(TARGETS_BAD)/top.log 2>&1; then \
+	  echo "check_floorplan passed a top with a cell in the keep-out"; exit 1; \
+	fi
+	grep "FAIL: .* in the keep-out" $(TARGETS_BAD)/top.log
+	$(PYTHON) -c "import json, sys; report = {'checks': {'ir': {'figures': {'ir_drop_pct': {'value': float(sys.argv[2])}}}}}; json.dump(report, open(sys.argv[1], 'w'))" $(TARGETS_BAD)/lane.json 0.9
+	$(PYTHON) -c "import json, sys; report = {'checks': {'ir': {'figures': {'ir_drop_pct': {'value': float(sys.argv[2])}}}}}; json.dump(report, open(sys.argv[1], 'w'))" $(TARGETS_BAD)/top.json 1.7
+	@if $(PYTHON) scripts/ir_share.py $(TARGETS_BAD)/lane.json $(TARGETS_BAD)/top.json > $(TARGETS_BAD)/ir.log 2>&1; then \
+	  echo "ir_share passed drops of 0.9% and 1.7%"; exit 1; \
+	fi
+	grep "FAIL" $(TARGETS_BAD)/ir.log
+
+# flat timing of the top with its lanes
+
+FLAT_DIR = $(CHECKS_DIR)/flat_timing
+FLAT_FAILS_DIR = $(CHECKS_DIR)/flat_timing_fails
+FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FLAT_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
+FLAT_TOP_SPEF_DIR ?= build/signoff/livenza_cabac/parasitics
+FLAT_LANE_SPEF_DIR ?= build/signoff/cabac_lane/parasitics
+FLAT_STA ?= sta
+FLAT_THREADS ?= 2
+FLAT_PARALLEL ?= 4
+FLAT_SESSIONS = func_SS func_FF shift_SS shift_FF
+
+.PHONY: flat-timing flat-timing-fails $(FLAT_SESSIONS:%=flat-session-%)
+
+# $(call flat_session,mode,corner,log,more environment)
+define flat_session
+FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
+  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_DIR)/$(2).spef FLAT_LANE_SPEF="$(FLAT_LANE_SPEF_DIR)/$(2).spef" \
+  FLAT_OUT=$(basename $(3)) FLAT_THREADS=$(FLAT_THREADS) $(4) \
+  $(FLAT_STA) -no_init -no_splash -exit scripts/flat_timing.tcl > $(3) 2>&1
+endef
+
+$(FLAT_SESSIONS:%=flat-session-%): flat-session-%:
+	@mkdir -p $(FLAT_DIR)
+	@echo "flat timing $* started"
+	@$(call flat_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(FLAT_DIR)/$*.log)
+
+# The table is read from each log's figures and its last line, which alone says PASS or FAIL.
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@$(MAKE) --no-print-directory -k -j$(FLAT_PARALLEL) $(FLAT_SESSIONS:%=flat-session-%); \
+	printf '%-9s %-6s %10s %10s %10s %10s %10s %10s %8s\n' session result "setup WNS" "setup TNS" "hold WNS" "hold TNS" \
+	  "lane hold" "insertion" seconds; \
+	failed=0; \
+	for session in $(FLAT_SESSIONS); do \
+	  log=$(FLAT_DIR)/$$session.log; \
+	  awk -v session=$$session 'BEGIN { result = "none" } \
+	    /^flat_timing: figures / { for (i = 5; i <= NF; i++) { split($$i, pair, "="); value[pair[1]] = pair[2] } } \
+	    { last = $$0 } \
+	    END { if (last ~ /^flat_timing: (PASS|FAIL)( |$$)/) { split(last, word, " "); result = word[2] } \
+	      printf "%-9s %-6s %10s %10s %10s %10s %10s %10s %8s\n", session, result, value["setup_wns"], value["setup_tns"], \
+	        value["hold_wns"], value["hold_tns"], value["lane_hold"], value["lane_insertion"], value["seconds"] }' $$log 2> /dev/null \
+	    || printf '%-9s %-6s\n' $$session none; \
+	  tail -n 1 $$log 2> /dev/null | grep -q '^flat_timing: PASS' || failed=1; \
+	done; \
+	for session in $(FLAT_SESSIONS); do \
+	  tail -n 1 $(FLAT_DIR)/$$session.log 2> /dev/null | grep '^flat_timing: FAIL' | sed "s/^/$$session: /"; \
+	done; \
+	test $$failed -eq 0
+
+# The script must fail on constraints with a clk_core period of 800 ps, and on a lane SPEF that is missing.
+FLAT_BAD_SDC = $(FLAT_FAILS_DIR)/period_800.sdc
+FLAT_NO_SPEF = $(FLAT_FAILS_DIR)/no_such_lane.spef
+FLAT_BAD_LANES = $(FLAT_LANE_SPEF_DIR)/SS.spef $(FLAT_LANE_SPEF_DIR)/SS.spef $(FLAT_NO_SPEF) $(FLAT_LANE_SPEF_DIR)/SS.spef
+
+flat-timing-fails:
+	@mkdir -p $(FLAT_FAILS_DIR)
+	@rm -f $(FLAT_NO_SPEF)
+	sed 's/^set core_period 1111$$/set core_period 800/' constraints/livenza_cabac.func.sdc > $(FLAT_BAD_SDC)
+	@if cmp -s constraints/livenza_cabac.func.sdc $(FLAT_BAD_SDC); then echo "flat_timing: the period patch changed nothing"; exit 1; fi
+	@if $(call flat_session,func,SS,$(FLAT_FAILS_DIR)/period.log,FLAT_SDC=$(FLAT_BAD_SDC)); then \
+	  echo "flat_timing: passed with a period of 800 ps"; exit 1; \
+	fi
+	tail -n 1 $(FLAT_FAILS_DIR)/period.log
+	@tail -n 1 $(FLAT_FAILS_DIR)/period.log | grep -q '^flat_timing: FAIL.*setup WNS -'
+	@if $(call flat_session,func,SS,$(FLAT_FAILS_DIR)/spef.log,FLAT_LANE_SPEF="$(FLAT_BAD_LANES)"); then \
+	  echo "flat_timing: passed with a missing lane SPEF"; exit 1; \
+	fi
+	tail -n 1 $(FLAT_FAILS_DIR)/spef.log
+	@tail -n 1 $(FLAT_FAILS_DIR)/spef.log | grep -q '^flat_timing: FAIL.*missing.*$(FLAT_NO_SPEF)'

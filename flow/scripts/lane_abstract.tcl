@@ -36,6 +36,22 @@ if {![string match 3_* $::env(ABSTRACT_STAGE)]} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# mean clock arrival at the lane's registers, for the top's tree
+set total 0.0
+set count 0
+foreach pin [get_pins -hierarchical */CLK] {
+  if {![regexp {^(DFF|SDF|ASYNC_DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq ""} continue
+  set total [expr {$total + $arrival}]
+  incr count
+}
+if {$count == 0} { error "no register clock arrival in the lane" }
+set channel [open $::env(RESULTS_DIR)/cabac_lane_clock_$view_corner.txt w]
+puts $channel [format %.1f [expr {$total / $count}]]
+close $channel
+puts "abstract: mean clock arrival [format %.1f [expr {$total / $count}]] ps at $count registers ($view_corner)"
+
 write_timing_model -library_name cabac_lane_$view_corner $::env(RESULTS_DIR)/cabac_lane_$view_corner.lib
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/cabac_lane.lef
