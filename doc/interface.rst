@@ -213,7 +213,9 @@ A word that does not fit the lane's state is dropped and sets the lane's bad-com
 
 Each lane codes one substream at a time. The context-coded bin rate is one a cycle, with up to four bypass bins alongside it when encoding. When decoding, each cycle takes one DCTX, one TERM or one DBYP of one or two bins.
 
-The lane drops ``bin<i>_ready`` while it cannot take a word: while it loads a context set, while it sends one after SAVE, while its substream buffer is full, while the return queue could not hold the answers to the requests in flight, and while a START waits for the previous substream to drain. It also drops it from the cycle after it takes a START, SAVE or END (or a word whose opcode it does not know) until that word has been carried out or dropped, and it paces a chain of DCTX requests on one context word to one request in two cycles from the third request on, so that every return keeps the latency given under Return channel.
+The lane drops ``bin<i>_ready`` while it cannot take a word: while it loads a context set, while it sends one after SAVE, while its substream buffer is full, while the return queue could not hold the answers to the requests in flight, while a START waits for the previous substream to drain, and, when encoding, while it writes out a run of more than 54 outstanding bits. It also drops it from the cycle after it takes a START, SAVE or END (or a word whose opcode it does not know) until that word has been carried out or dropped, and it paces a chain of DCTX requests on one context word to one request in two cycles from the third request on, so that every return keeps the latency given under Return channel. The pacing counts requests, not cycles, so a gap in ``bin<i>_valid`` inside such a chain can leave a request waiting one cycle that the gap made unnecessary.
+
+Outside these cases an encoding lane keeps ``bin<i>_ready`` high from the first word after its START until it takes a SAVE or END, so it takes a BIN or TERM word in every cycle in which one is offered, however the words are spaced.
 
 Coding
 ------
@@ -336,7 +338,7 @@ A reset of each domain alone does the following.
    * - reset
      - effect
    * - ``rst_core_n``
-     - Ends every substream: lanes go idle, substream buffers and snapshot slots are emptied, and the return queues, stall counters and error flags are cleared. ``bin<i>_ready``, ``ret<i>_valid``, ``s_axis_tready``, ``s_axis_room`` and ``m_axis_tvalid`` are low from the first ``clk_core`` edge after the assertion until at least three ``clk_core`` edges after the release. A word transferred at that first edge is lost. The fabric registers and the table keep their values. An AHB access that needs the core side during the reset, or that was waiting for it when the reset came, ends with an ERROR response. After the release, the core side takes ``CTRL`` again before any lane takes a START.
+     - Ends every substream: lanes go idle, substream buffers and snapshot slots are emptied, and the return queues, stall counters and error flags are cleared. ``bin<i>_ready``, ``ret<i>_valid``, ``s_axis_tready``, ``s_axis_room`` and ``m_axis_tvalid`` are low from the first ``clk_core`` edge after the assertion until at least three ``clk_core`` edges after the release. Counted from the first ``clk_core`` edge that samples ``rst_core_n`` high, ``s_axis_tready`` rises at the third edge and ``bin<i>_ready`` of every lane at the sixth, whether or not the lane is enabled. A word transferred at that first edge is lost. The fabric registers and the table keep their values. An AHB access that needs the core side during the reset, or that was waiting for it when the reset came, ends with an ERROR response. After the release, the core side takes ``CTRL`` again before any lane takes a START.
    * - ``ahb_hresetn``
      - Resets the fabric registers, so every lane enable is 0 and no new substream starts until firmware enables the lanes again. Running substreams go on untouched. The first transfer after the release is accepted. An access to the core side after the release waits until a clearing handshake has shown both sides idle, so an access that was pending when the reset came is either finished by the core side with its own data or not done at all, and never mixed with a later one.
 

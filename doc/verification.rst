@@ -132,22 +132,30 @@ Continuous integration
 - the floorplan check on the lane's global placement,
 - the failing cases of both checks: lane settings with M7 as the top signal layer, constraints with a misspelt port, and constraints without output delays.
 
-The sign-off checks run beside the flow. At commit 7fdf9bb the mutants check caught 29 of 30 mutants over all modules and 16 of 20 in control logic (bars 26 and 14), and coverage reached 99.5% of lines (1,164 of 1,170) and 98.9% of branches (636 of 643), with no exclusion. The surviving mutants are:
+The sign-off checks run beside the flow. At commit 7fdf9bb the mutants check caught 29 of 30 mutants over all modules and 16 of 20 in control logic (bars 26 and 14), and coverage reached 99.5% of lines (1,164 of 1,170) and 98.9% of branches (636 of 643), with no exclusion. Four of the five survivors then got checks of their own, and the check caught 30 of 30 and 19 of 20 with the testbench of commit COMMIT_MUTANTS:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 40 30
 
    * - mutant
-     - why no test catches it
+     - what it changes at the ports
+     - check
    * - ``reset_age`` of the bin channel, one bit inverted in its increment
-     - ``bin<i>_ready`` then rises earlier after a core reset, but still after the three edges that the Interface chapter allows, so nothing at the ports breaks a stated rule.
-   * - ``second_plain`` stuck at 0 in the bin channel's closing term, and ``schedule_three`` inverted
-     - They change ``bin<i>_ready`` only while a word is already held in the skid buffer, where the Interface chapter leaves the timing open.
-   * - a reset value of the bin channel's ``schedule``
-     - The schedule is rewritten before it is read, because a START takes at least 256 cycles after a reset.
+     - ``bin<i>_ready`` rises at the fourth edge after a core reset instead of the sixth.
+     - every run: ``bin<i>_ready`` low at edges 1 to 5 after the release and high at the sixth, ``s_axis_tready`` high at the third (Interface, Resets)
+   * - ``second_plain`` stuck at 0 in the bin channel's closing term
+     - A SAVE that enters behind a held request raises ``bin<i>_ready`` for a cycle before the SAVE is carried out, and a word offered then is taken behind it.
+     - ``+test=wpp``: a decoding picture whose SAVEs land behind requests held by a full return queue, and in every run ``bin<i>_ready`` must stay low for 200 cycles after a SAVE and 256 after a restoring START (Interface, Bin channel and Snapshot hand-off)
+   * - ``schedule_three`` inverted in the bin channel
+     - ``bin<i>_ready`` falls for a cycle after each gap in ``bin<i>_valid`` while encoding, which lowers the rate only.
+     - ``+test=hazards``: every lane encodes with 30% gaps in ``bin<i>_valid``, and ``bin<i>_ready`` must stay high between a BIN or TERM and the next command (Interface, Bin channel)
    * - the enable of the initialization engine's read-data clock gate, inverted
-     - Not found by three table-access tests. The analysis of why it does not show at the ports is open.
+     - The register that holds a ``TABLE_DATA`` read misses the read and follows the SRAM output in every other cycle, so a pass that starts during the read overwrites the word before the fabric side takes it.
+     - ``+test=init``: 12 table reads with a table START released 2 to 24 core cycles into each, each read returning its own word, and at least four reads overlapping a pass (Interface, Registers and Meeting requests)
+   * - a reset value of the bin channel's ``schedule`` (2 for 0)
+     - Nothing. The schedule counts down to 0 in the first two edges after the release, before ``ports_enable`` lets any word in, and it is read only while the channel is open. A k-induction proof of the bin channel alone with free inputs finds no difference, and finds one for a reset value of 7.
+     - none; the sign-off command lists it as a survivor
 
 The flow part of CI first passed at RTL commit 375852d (run ci_r1, runs/ci_r1.rst), and the whole of ``make ci`` passed on a clean clone at commit 38d9929. The early sign-off judges constraints and taps only. The full rebuild to GDS and the complete sign-off of both levels run outside CI.
 

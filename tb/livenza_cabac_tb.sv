@@ -190,6 +190,7 @@ module livenza_cabac_tb;
   int gate_release [LANES];
   int dma_gate_release [LANES];
   bit timing_mode [LANES];
+  bit steady_check [LANES];
   bit require_tready;
   bit dropped_hold_check;
 
@@ -199,6 +200,7 @@ module livenza_cabac_tb;
   int accepted_items [LANES];
   longint accepted_bins [LANES];
   longint first_start_cycle [LANES];
+  longint last_start_cycle [LANES];
   longint last_end_cycle [LANES];
   int substreams_received [LANES];
   int tlasts_delivered [LANES];
@@ -215,6 +217,9 @@ module livenza_cabac_tb;
   int history_substream [LANES][32];
   bit history_last [LANES][32];
   longint held_cycles [LANES];
+  longint steady_cycles [LANES];
+  longint steady_gaps [LANES];
+  int saves_behind_full [LANES];
   longint latency_checked [LANES];
   longint latency_waits [LANES];
   longint returns_received [LANES];
@@ -270,6 +275,7 @@ module livenza_cabac_tb;
     if (accepted_items[l] >= 3) window_bins[l] += longint'(item.bin_count);
     if (item.word[63:60] == OP_START) begin
       if (first_start_cycle[l] < 0) first_start_cycle[l] = cycle;
+      last_start_cycle[l] = cycle;
       if (item.opens_input) begin
         open_decodes[l]++;
         room_block_words[l] = int'(item.drain_words);
@@ -302,7 +308,10 @@ module livenza_cabac_tb;
     bit took_request;
     bit took_command;
     longint closed_until;
+    logic [63:0] closing_word;
     logic [63:0] last_word;
+    bit steady_body;
+    bit word_waited;
 
     initial begin
       bin_valid[gl] = 1'b0;
@@ -318,6 +327,8 @@ module livenza_cabac_tb;
       took_request = 1'b0;
       took_command = 1'b0;
       closed_until = 0;
+      steady_body = 1'b0;
+      word_waited = 1'b0;
     end
 
     function automatic bit same_word_wait(bin_item_t item);
@@ -336,9 +347,23 @@ module livenza_cabac_tb;
         took_command = 1'b0;
         model_trusted = 1'b0;
         closed_until = 0;
+        steady_body = 1'b0;
+        word_waited = 1'b0;
       end else begin
+        if (bin_ready[gl] && cycle < closed_until)
+          fail($sformatf("lane %0d raised bin_ready while %h, which it took before, could not have been carried out yet", gl, closing_word));
+
+        // encoding with room in the buffer and no long outstanding run
+        if (steady_check[gl] && steady_body) begin
+          steady_cycles[gl]++;
+          if (!bin_valid[gl]) steady_gaps[gl]++;
+          if (!bin_ready[gl])
+            fail($sformatf("lane %0d dropped bin_ready while encoding with room in its buffer and no long outstanding run", gl));
+        end
+
         if (bin_valid[gl] && !bin_ready[gl]) begin
           held_cycles[gl]++;
+          word_waited = 1'b1;
 
           // a decoding lane whose pipeline is free must take the next request
           item = bench.bin_queue[gl][0];
@@ -379,6 +404,10 @@ module livenza_cabac_tb;
           // 200 are taken as certain
           if (!item.dropped && item.word[63:60] == OP_START && item.word[58]) closed_until = cycle + 256;
           if (!item.dropped && item.word[63:60] == OP_SAVE) closed_until = cycle + 200;
+          if (closed_until > cycle) closing_word = item.word;
+          if (!item.dropped && item.word[63:60] == OP_SAVE && word_waited) saves_behind_full[gl]++;
+          steady_body = !item.dropped && (item.word[63:60] == OP_BIN || (item.word[63:60] == OP_TERM && !item.has_ret));
+          word_waited = 1'b0;
           last_word = item.word;
           took_request = item.has_ret;
           took_command = item.word[63:60] == OP_START || item.word[63:60] == OP_SAVE || item.word[63:60] == OP_END || (item.dropped && dropped_hold_check && !known_request(item.word[63:60]));
@@ -629,6 +658,14 @@ module livenza_cabac_tb;
     end else begin
       if (release_edges < 3 && any_out)
         fail($sformatf("a core-domain output is high %0d edges after rst_core_n was released, before the third edge", release_edges + 1));
+      for (int l = 0; l < LANES; l++) begin
+        if (release_edges < 6 && bin_ready[l])
+          fail($sformatf("bin%0d_ready rose at edge %0d after the release of rst_core_n, before the sixth", l, release_edges));
+        if (release_edges == 6 && !bin_ready[l])
+          fail($sformatf("bin%0d_ready did not rise at the sixth edge after the release of rst_core_n", l));
+      end
+      if (release_edges == 3 && !s_axis_tready)
+        fail("s_axis_tready did not rise at the third edge after the release of rst_core_n");
       reset_edges = 0;
       powered_up = 1'b1;
       if (release_edges < 1000) release_edges++;
@@ -1053,9 +1090,14 @@ module livenza_cabac_tb;
       gate_release[l] = 0;
       dma_gate_release[l] = 0;
       timing_mode[l] = 1'b0;
+      steady_check[l] = 1'b0;
+      steady_cycles[l] = 0;
+      steady_gaps[l] = 0;
+      saves_behind_full[l] = 0;
       accepted_items[l] = 0;
       accepted_bins[l] = 0;
       first_start_cycle[l] = -1;
+      last_start_cycle[l] = -1;
       last_end_cycle[l] = -1;
       substreams_received[l] = 0;
       tlasts_delivered[l] = 0;
@@ -1295,6 +1337,56 @@ module livenza_cabac_tb;
     wait_done($sformatf("sequence (a) %s", decode ? "decoding" : "encoding"));
   endtask
 
+  task automatic pulse_return(int l);
+    core_wait(6);
+    @(negedge clk_core) ret_ready_pct[l] = 100;
+    @(negedge clk_core) ret_ready_pct[l] = 0;
+  endtask
+
+  // a decoding picture with ret_ready raised for one cycle at a time until each row's SAVE is
+  // taken, so that one request leaves, one word enters, and the SAVE lands behind a held request
+  task automatic saves_behind_held_requests(int picture, int rows);
+    int save_position [$];
+    int start_position [$];
+    int lane;
+    int first;
+    for (int l = 0; l < LANES; l++) saves_behind_full[l] = 0;
+    for (int r = 0; r < rows; r++) begin
+      lane = r % LANES;
+      first = accepted_items[lane] + bench.bin_queue[lane].size();
+      bench.gen_words_per_ctu = 7;
+      bench.gen_decode(lane, r > 0, 1, 29, r > 0 ? bench.row_tag(picture, r) : 0, 2,
+                       r + 1 < rows ? bench.row_tag(picture, r + 1) : -1);
+      start_position.push_back(first);
+      save_position.push_back(-1);
+      for (int k = first - accepted_items[lane]; k < bench.bin_queue[lane].size(); k++)
+        if (bench.bin_queue[lane][k].word[63:60] == OP_SAVE) save_position[r] = accepted_items[lane] + k;
+    end
+
+    for (int l = 0; l < LANES; l++) begin
+      fork
+        automatic int pulsed = l;
+        begin
+          for (int r = pulsed; r < rows; r += LANES) begin
+            while (accepted_items[pulsed] <= start_position[r] || ret_queue[pulsed].size() != 0) @(posedge clk_core);
+            ret_ready_pct[pulsed] = 0;
+            if (save_position[r] >= 0) begin
+              while (accepted_items[pulsed] <= save_position[r]) pulse_return(pulsed);
+              repeat (3) pulse_return(pulsed);
+            end
+            ret_ready_pct[pulsed] = 100;
+          end
+        end
+      join_none
+    end
+    wait_done("wpp: SAVE behind requests held by a full return queue");
+
+    for (int l = 0; l < LANES; l++) begin
+      $display("wpp: lane %0d took %0d SAVE words that had waited with bin_ready low", l, saves_behind_full[l]);
+      if (saves_behind_full[l] < 2) fail($sformatf("wpp: lane %0d took only %0d SAVE words after waiting with bin_ready low", l, saves_behind_full[l]));
+    end
+  endtask
+
   task automatic run_wpp();
     bit slices [16];
     logic [31:0] data;
@@ -1338,6 +1430,10 @@ module livenza_cabac_tb;
     snapshot_wait();
     ahb_expect(REG_ERROR, '1, 32'h0, "ERROR after W1C");
     ahb_expect(REG_STATUS, 32'h000f_0f00, 32'h0, "STATUS after the pictures (busy and slot full)");
+
+    random_knobs(0, 100, 100, 0);
+    bench.gen_fill_pct = 0;
+    saves_behind_held_requests(16, 9);
   endtask
 
   // 4: hazards
@@ -1418,6 +1514,27 @@ module livenza_cabac_tb;
       else bench.gen_decode(l, 1'b0, 1, 35, 0, 3);
     end
     wait_done("hazards with gaps");
+
+    // encoding with gaps in bin_valid and m_axis always ready
+    random_knobs(30, 100, 100, 0);
+    bench.gen_words_per_ctu = 50;
+    bench.gen_context_base = 0;
+    bench.gen_context_pool = CONTEXTS;
+    bench.gen_pct_context_only = 60;
+    bench.gen_pct_context_bypass = 30;
+    bench.gen_mps_pct = 80;
+    for (int l = 0; l < LANES; l++) begin
+      steady_check[l] = 1'b1;
+      bench.gen_encode(l, 1'b0, (l + 2) % 3, 24 + 4 * l, 0, 3);
+      if (bench.model.coder[l].outstanding_peak > 54)
+        fail($sformatf("hazards: lane %0d stimulus has a run of %0d outstanding bits, which may hold the lane", l, bench.model.coder[l].outstanding_peak));
+    end
+    wait_done("hazards: encoding with gaps in bin_valid");
+    for (int l = 0; l < LANES; l++) begin
+      steady_check[l] = 1'b0;
+      $display("hazards: lane %0d kept bin_ready high for %0d encoding cycles, %0d of them without a word", l, steady_cycles[l], steady_gaps[l]);
+      if (steady_gaps[l] < 20) fail($sformatf("hazards: lane %0d saw only %0d gaps in bin_valid while encoding", l, steady_gaps[l]));
+    end
   endtask
 
   // 5: init
@@ -1448,6 +1565,7 @@ module livenza_cabac_tb;
     int write_id;
     int read_id;
     int first_id;
+    int overlaps;
     bench_start();
     random_knobs(5, 100, 90, 0);
 
@@ -1548,6 +1666,35 @@ module livenza_cabac_tb;
     if (resp != RESP_OKAY || data[29:0] !== bench.model.table_words[index])
       fail($sformatf("table read behind a running pass, with another pass due, gave %h with response %0d, expected %h", data, resp, bench.model.table_words[index]));
     wait_done("init: pass that fell due while a table read waited");
+
+    // a pass falling due during a table read: the START is released 2 to 24 core cycles into the
+    // read's data phase, so in some steps the pass becomes due while the read is being done
+    overlaps = 0;
+    for (int offset = 2; offset <= 24; offset += 2) begin
+      int l;
+      int gate;
+      int start_at;
+      l = (offset / 2) % LANES;
+      index = 300 + offset / 2;
+      gate = gate_release[l] + 1;
+      ahb_write(REG_TABLE_INDEX, 32'(index));
+      start_at = accepted_items[l] + bench.bin_queue[l].size();
+      bench.send_word(l, word_start(1'b0, 1'b0, offset % 3, 20 + offset, 0), GATE_MANUAL, gate);
+      bench.send_word(l, word_term(1'b1));
+      bench.send_word(l, word_end());
+      read_id = ahb_push(REG_TABLE_DATA, 1'b0, '0);
+      while (data_phase_id != read_id) @(posedge clk_fabric);
+      core_wait(offset);
+      gate_release[l] = gate;
+      ahb_wait(read_id, data, resp);
+      if (resp != RESP_OKAY || data[29:0] !== bench.model.table_words[index])
+        fail($sformatf("table read with lane %0d's START released %0d core cycles into it gave %h with response %0d, expected %h",
+                       l, offset, data, resp, bench.model.table_words[index]));
+      if (accepted_items[l] > start_at && cycle - last_start_cycle[l] >= 10 && ahb_result_waits[read_id % 256] < 30) overlaps++;
+      wait_done("init: pass falling due during a table read");
+    end
+    $display("init: %0d table reads of 12 ended at least 10 core cycles after a START from the table, without waiting for its pass", overlaps);
+    if (overlaps < 4) fail($sformatf("init: only %0d table reads had a pass fall due while they were done", overlaps));
 
     // every table word read back by TABLE_DATA reads back to back
     ahb_write(REG_TABLE_INDEX, 32'd0);
