@@ -132,7 +132,7 @@ Continuous integration
 - the floorplan check on the lane's global placement,
 - the failing cases of both checks: lane settings with M7 as the top signal layer, constraints with a misspelt port, and constraints without output delays.
 
-The sign-off checks run beside the flow. At commit 7fdf9bb the mutants check caught 29 of 30 mutants over all modules and 16 of 20 in control logic (bars 26 and 14), and coverage reached 99.5% of lines (1,164 of 1,170) and 98.9% of branches (636 of 643), with no exclusion. Four of the five survivors then got checks of their own, and the check caught 30 of 30 and 19 of 20 with the testbench of commit COMMIT_MUTANTS:
+The sign-off checks run beside the flow. At commit 7fdf9bb the mutants check caught 29 of 30 mutants over all modules and 16 of 20 in control logic (bars 26 and 14), and coverage reached 99.5% of lines (1,164 of 1,170) and 98.9% of branches (636 of 643), with no exclusion. Four of the five survivors then got checks of their own, and the check caught 30 of 30 and 19 of 20 with the testbench of commit 1662e96:
 
 .. list-table::
    :header-rows: 1
