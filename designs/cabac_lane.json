@@ -61,7 +61,15 @@
     "plusargs": [
       "+test=encode",
       "+test=decode",
-      "+test=hazards"
+      "+test=wpp",
+      "+test=hazards",
+      "+test=init",
+      "+test=drain",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=registers",
+      "+test=workload",
+      "+test=decode_rate"
     ]
   },
   "spec": "doc/partition.rst",

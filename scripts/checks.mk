@@ -120,8 +120,8 @@ check-targets-fails:
 
 FLAT_DIR = $(CHECKS_DIR)/flat_timing
 FLAT_FAILS_DIR = $(CHECKS_DIR)/flat_timing_fails
-FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
-FLAT_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
+FLAT_TOP_NETLIST ?= build/signoff/livenza_cabac/layout/final.v
+FLAT_LANE_NETLIST ?= build/signoff/cabac_lane/layout/final.v
 FLAT_TOP_SPEF_DIR ?= build/signoff/livenza_cabac/parasitics
 FLAT_LANE_SPEF_DIR ?= build/signoff/cabac_lane/parasitics
 FLAT_STA ?= sta
