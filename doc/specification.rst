@@ -8,7 +8,9 @@ The arithmetic coding is the CABAC process of ITU-T H.266 (Versatile Video Codin
 Levels
 ------
 
-The design has two levels. The lane is hardened once and placed ``LANES`` times, and each level is signed off by itself. A script of the project is to time the two netlists flat.
+The design has two levels. The lane is hardened once and placed ``LANES`` times, and each level is signed off by itself. The project's flat timing script times the two netlists together.
+
+The RTL is frozen at commit 3d58d87. A later change to ``rtl/`` or ``macros/`` needs a reason from a report, a review or a failing test, and its commit message and run record name that reason.
 
 .. list-table::
    :header-rows: 1

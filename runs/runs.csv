@@ -11,3 +11,5 @@ lane_r3,cabac_lane,28e87dd,3_place,57.3,0.0,-19.0,745 tiles (4.30%) at global pl
 top_r5,livenza_cabac,3d58d87,3_place,29.7,0.0,-9.0,routability mode off,not routed,1074.2,runs/top_r5.rst
 lane_r4,cabac_lane,28e87dd,6_final,6.1,0.0,5.9,0 at global route,0 router violations,1938.7,runs/lane_r4.rst
 top_r6,livenza_cabac,3d58d87,4_1_cts (failed in post_cts.tcl),,,,not routed,not routed,,runs/top_r6.rst
+top_r7,livenza_cabac,3d58d87,5_2_route (stopped at 202 router violations),-23.2,-23.2,,0 at global route,202 router violations after 12 iterations,,runs/top_r7.rst
+lane_r5,cabac_lane,3d58d87,6_final,2.1,0.0,6.9,0 at global route,0 router violations; sign-off drc passed,1933.9,runs/lane_r5.rst
