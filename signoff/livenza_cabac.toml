@@ -3,11 +3,12 @@ design = "design.json"
 
 [vars]
 lane = "build/orfs/results/asap7/cabac_lane/base"
+top = "build/orfs/results/asap7/livenza_cabac/base"
 
 [files]
-synth = "build/orfs/results/asap7/livenza_cabac/base/1_2_yosys.v"
-odb = "build/orfs/results/asap7/livenza_cabac/base/6_final.odb"
-gds = "build/orfs/results/asap7/livenza_cabac/base/6_final.gds"
+synth = "$top/1_2_yosys.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
 
 # the hardened lane and the memories of both levels
 
@@ -80,3 +81,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the top's flops for scan flops and stitches one chain for each clock after global placement, and the lanes bring their own chains"
+
+# structure
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave treats NONSEQ and SEQ transfers alike and reads only whether a transfer is active (Interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[30]"]
+reason = "no register has a writable bit 30: the table word ends at bit 29 and ERROR uses bits 15 to 0 and 31 with four lanes"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tid[2]"]
+reason = "m_axis_tid carries lane numbers up to 4 for a five-lane build, so its top bit is 0 with four lanes"
