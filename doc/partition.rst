@@ -109,7 +109,7 @@ Ports
      - out
      - 9, 1
      - east
-     - substream buffer level in words, and full flag
+     - substream buffer level in words (0 to 256), and full flag, set while the level is 256; the top reads the level only
    * - ``stall_full``
      - out
      - 1

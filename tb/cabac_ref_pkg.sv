@@ -1122,6 +1122,39 @@ package cabac_ref_pkg;
       send_word(l, word_end());
     endfunction
 
+    // a run of exactly run_bits outstanding bits; the last BIN word carries the run's last bit and
+    // then the bin that ends it, so that the cycle that resolves the run also adds to it
+    function void gen_outstanding_run(int l, int run_bits);
+      int low;
+      int next;
+      int run;
+      int count;
+      logic [3:0] values;
+      send_word(l, word_start(1'b0, 1'b0, 0, 30, 0));
+      while (model.coder[l].outstanding < run_bits - 1) begin
+        low = model.coder[l].low;
+        run = model.coder[l].outstanding;
+        values = 4'h0;
+        count = 0;
+        while (count < 4 && run < run_bits - 1) begin
+          values[3-count] = low <= 256;
+          next = 2 * low + (values[3-count] ? model.coder[l].range : 0);
+          low = next >= 1024 ? next - 1024 : next >= 512 ? next - 512 : next;
+          if (next >= 512 && next < 1024) run++;
+          count++;
+        end
+        send_word(l, word_bin(1'b0, 0, 1'b0, count, values));
+      end
+      low = model.coder[l].low;
+      values = 4'h0;
+      values[3] = low <= 256;
+      next = 2 * low + (values[3] ? model.coder[l].range : 0);
+      values[2] = next - 512 > 256;
+      send_word(l, word_bin(1'b0, 0, 1'b0, 2, values));
+      send_word(l, word_term(1'b1));
+      send_word(l, word_end());
+    endfunction
+
     // every word a context-coded bin and four bypass bins, picked from a few tries so that the
     // run of outstanding bits goes on, and every resolve_every words one that ends it
     function void gen_outstanding_mixed(int l, int words, int resolve_every);

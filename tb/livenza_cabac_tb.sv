@@ -2165,6 +2165,13 @@ module livenza_cabac_tb;
     snapshot_wait();
     ahb_expect(REG_STALL_COUNT + 12'd4, '1, 32'h0, "STALL_COUNT1 after the clear");
 
+    // a substream of about 150 words never fills its buffer, even when a long run leaves it in
+    // one word a cycle, so the counter must stay at 0
+    bench.gen_outstanding_run(0, 9600);
+    wait_done("registers: outstanding run of 150 words");
+    snapshot_wait();
+    ahb_expect(REG_STALL_COUNT, '1, 32'h0, "STALL_COUNT0 after a substream of about 150 words with m_axis_tready high");
+
     // lane enables
     ahb_write(REG_CTRL, 32'h0000_000e);
     snapshot_wait();
@@ -2198,9 +2205,14 @@ module livenza_cabac_tb;
     bench.gen_outstanding(1, 16000);
     if (bench.model.coder[0].outstanding_peak < OUTSTANDING_LIMIT || bench.model.coder[1].outstanding_peak > OUTSTANDING_LIMIT - 1000)
       fail($sformatf("registers: outstanding runs of %0d and %0d bits do not straddle the limit", bench.model.coder[0].outstanding_peak, bench.model.coder[1].outstanding_peak));
+
+    // a run one bit short of the limit is still coded exactly
+    bench.gen_outstanding_run(2, OUTSTANDING_LIMIT - 1);
+    if (bench.model.coder[2].outstanding_peak != OUTSTANDING_LIMIT - 1 || bench.model.coder[2].outstanding != 0)
+      fail($sformatf("registers: lane 2 stimulus has a run of %0d outstanding bits, %0d left unresolved", bench.model.coder[2].outstanding_peak, bench.model.coder[2].outstanding));
     wait_done("registers: long outstanding runs");
     snapshot_wait();
-    ahb_expect(REG_ERROR, '1, 32'h1 << 2, "ERROR after outstanding runs of about 68,000 bits on lane 0 and 64,000 on lane 1");
+    ahb_expect(REG_ERROR, '1, 32'h1 << 2, "ERROR after outstanding runs of about 68,000 bits on lane 0, 64,000 on lane 1 and 65,534 on lane 2");
     ahb_write(REG_ERROR, 32'hffff_ffff);
 
     // every kind of dropped word on every lane, each with another word right behind it, while
