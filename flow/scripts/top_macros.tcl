@@ -43,4 +43,8 @@ foreach table [instances_of fakeram7_256x32] {
   lassign [master_size $table] table_width table_height
   set table_y [expr {floor(($table_y - $table_height) / $pitch) * $pitch}]
   place_macro -macro_name $table -location [list [expr {$core_right - $table_width}] $table_y] -orientation R0
+
+  # Abutted, the upper SRAM's lowest pin stood 48 nm above the lower one's obstruction, and its
+  # wire broke the M4 spacing rule in every pass of detailed routing.
+  set table_y [expr {$table_y - 0.5}]
 }
