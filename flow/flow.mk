@@ -47,9 +47,9 @@ lane-final:
 lane-abstract: $(LANE_RESULTS)/cabac_lane.lef
 
 $(LANE_RESULTS)/cabac_lane.lef: $(LANE_RESULTS)/6_final.odb
-	$(ORFS_LANE) run RUN_SCRIPT=flow/scripts/lane_abstract.tcl ABSTRACT_STAGE=6_final CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
-	$(ORFS_LANE) run RUN_SCRIPT=flow/scripts/lane_abstract.tcl ABSTRACT_STAGE=6_final CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
-	$(ORFS_LANE) run RUN_SCRIPT=flow/scripts/lane_abstract.tcl ABSTRACT_STAGE=6_final CORNERS=typical RUN_LOG_NAME_STEM=abstract_typical
+	$(ORFS_LANE) run RUN_SCRIPT=flow/scripts/views.tcl ABSTRACT_STAGE=6_final CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
+	$(ORFS_LANE) run RUN_SCRIPT=flow/scripts/views.tcl ABSTRACT_STAGE=6_final CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
+	$(ORFS_LANE) run RUN_SCRIPT=flow/scripts/views.tcl ABSTRACT_STAGE=6_final CORNERS=typical RUN_LOG_NAME_STEM=abstract_typical
 
 $(LANE_RESULTS)/6_final.odb:
 	$(ORFS_LANE) finish
@@ -104,9 +104,9 @@ early-lane: ci-lane-place
 
 # The top is judged on its synthesized netlist, with views of the lane written from the CI placement.
 early-top: ci-lane-place
-	$(ORFS_LANE) FLOW_VARIANT=ci run RUN_SCRIPT=flow/scripts/lane_abstract.tcl ABSTRACT_STAGE=3_3_place_gp CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
-	$(ORFS_LANE) FLOW_VARIANT=ci run RUN_SCRIPT=flow/scripts/lane_abstract.tcl ABSTRACT_STAGE=3_3_place_gp CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
-	$(ORFS_LANE) FLOW_VARIANT=ci run RUN_SCRIPT=flow/scripts/lane_abstract.tcl ABSTRACT_STAGE=3_3_place_gp CORNERS=typical RUN_LOG_NAME_STEM=abstract_typical
+	$(ORFS_LANE) FLOW_VARIANT=ci run RUN_SCRIPT=flow/scripts/views.tcl ABSTRACT_STAGE=3_3_place_gp CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
+	$(ORFS_LANE) FLOW_VARIANT=ci run RUN_SCRIPT=flow/scripts/views.tcl ABSTRACT_STAGE=3_3_place_gp CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
+	$(ORFS_LANE) FLOW_VARIANT=ci run RUN_SCRIPT=flow/scripts/views.tcl ABSTRACT_STAGE=3_3_place_gp CORNERS=typical RUN_LOG_NAME_STEM=abstract_typical
 	$(ORFS_TOP) FLOW_VARIANT=ci LANE_VIEWS=$(CI_RESULTS) $(TOP_CI_RESULTS)/1_2_yosys.v
 	signoff run signoff/livenza_cabac.toml --early $(TOP_CI_RESULTS)/1_2_yosys.v -D lane=$(CI_RESULTS) --out build/signoff/early_livenza_cabac
 
@@ -145,3 +145,35 @@ check-placement-fails: ci-lane-place
 	  fi; \
 	  grep "^FAIL" build/flow_check/$$case.log; \
 	done
+
+# hand-off: views of the routed top, and every view of both levels in one folder each
+.PHONY: top-views handoff
+
+top-views: $(TOP_RESULTS)/livenza_cabac.lef
+
+$(TOP_RESULTS)/livenza_cabac.lef: $(TOP_RESULTS)/6_final.odb
+	$(ORFS_TOP) run RUN_SCRIPT=flow/scripts/views.tcl ABSTRACT_STAGE=6_final CORNERS=slow RUN_LOG_NAME_STEM=views_slow
+	$(ORFS_TOP) run RUN_SCRIPT=flow/scripts/views.tcl ABSTRACT_STAGE=6_final CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+	$(ORFS_TOP) run RUN_SCRIPT=flow/scripts/views.tcl ABSTRACT_STAGE=6_final CORNERS=typical RUN_LOG_NAME_STEM=views_typical
+
+$(TOP_RESULTS)/6_final.odb: lane-abstract
+	$(ORFS_TOP) finish
+
+HANDOFF = build/handoff
+
+# $(call handoff_level,design,results,signoff folder)
+define handoff_level
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(2)/$(1).lef $(HANDOFF)/$(1)/$(1).lef
+	for corner in slow typical fast; do cp $(2)/$(1)_$$corner.lib $(HANDOFF)/$(1)/; done
+	for corner in SS TT FF; do cp $(3)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; done
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+	CHECK_ODB=$(2)/6_final.odb SPARE_MAP=$(HANDOFF)/$(1)/$(1)_spares.csv $(OPENROAD) -exit -no_init flow/scripts/spare_map.tcl
+endef
+
+# The parasitics are those that sign-off extracted for each corner, so the levels' sign-off runs come first.
+handoff: lane-abstract top-views
+	$(call handoff_level,cabac_lane,$(LANE_RESULTS),build/signoff/cabac_lane)
+	$(call handoff_level,livenza_cabac,$(TOP_RESULTS),build/signoff/livenza_cabac)

@@ -24,6 +24,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(if $(LANE_VIEWS),$(LANE_VIEWS)/cabac_lane_slow.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(if $(LANE_VIEWS),$(LANE_VIEWS)/cabac_lane_fast.lib)
+# the typical libraries serve only the top's typical view for integration
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(if $(LANE_VIEWS),$(LANE_VIEWS)/cabac_lane_typical.lib)
 
 # cells
 # DFFHQx4 has no scan twin, and the platform sets this list with a plain assignment.

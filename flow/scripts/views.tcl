@@ -13,7 +13,8 @@ read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).odb
 set source [open $::env(FUNC_SDC)]
 set constraints [read $source]
 close $source
-set view_sdc $::env(OBJECTS_DIR)/cabac_lane_views.sdc
+set design $::env(DESIGN_NAME)
+set view_sdc $::env(OBJECTS_DIR)/${design}_views.sdc
 set sink [open $view_sdc w]
 foreach line [split $constraints "\n"] {
   if {![string match set_driving_cell* $line]} { puts $sink $line }
@@ -36,7 +37,7 @@ if {![string match 3_* $::env(ABSTRACT_STAGE)]} {
 }
 set_clock_latency -source 0 [all_clocks]
 
-# mean clock arrival at the lane's registers, for the top's tree
+# mean clock arrival at the registers, for the tree of the level above
 set total 0.0
 set count 0
 foreach pin [get_pins -hierarchical */CLK] {
@@ -46,13 +47,13 @@ foreach pin [get_pins -hierarchical */CLK] {
   set total [expr {$total + $arrival}]
   incr count
 }
-if {$count == 0} { error "no register clock arrival in the lane" }
-set channel [open $::env(RESULTS_DIR)/cabac_lane_clock_$view_corner.txt w]
+if {$count == 0} { error "no register clock arrival in $design" }
+set channel [open $::env(RESULTS_DIR)/${design}_clock_$view_corner.txt w]
 puts $channel [format %.1f [expr {$total / $count}]]
 close $channel
 puts "abstract: mean clock arrival [format %.1f [expr {$total / $count}]] ps at $count registers ($view_corner)"
 
-write_timing_model -library_name cabac_lane_$view_corner $::env(RESULTS_DIR)/cabac_lane_$view_corner.lib
+write_timing_model -library_name ${design}_$view_corner $::env(RESULTS_DIR)/${design}_$view_corner.lib
 if {$view_corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/cabac_lane.lef
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef
 }
