@@ -51,18 +51,45 @@ if {[setting MIN_ROUTING_LAYER] ne $lowest || [setting MAX_ROUTING_LAYER] ne $hi
 } else {
   pass "signal layers $lowest to $highest"
 }
+# Routed segments of a net as {layer_number x0 y0 x1 y1}, decoded from its wire, since dbWire has no
+# shape list in Tcl.
+proc wire_segments {wire} {
+  set segments {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous ""
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set previous ""
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      lassign [$decoder getPoint] x y
+      set layer [string range [[$decoder getLayer] getName] 1 end]
+      if {$previous ne "" && [lindex $previous 0] == $layer} {
+        lassign $previous - x0 y0
+        lappend segments [list $layer [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x0, $x)}] [expr {max($y0, $y)}]]
+      }
+      set previous [list $layer $x $y]
+    } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA] && $previous ne ""} {
+      lset previous 0 [string range [[$decoder getLayer] getName] 1 end]
+    }
+  }
+  return $segments
+}
+
 set highest_number [string range $highest 1 end]
 set high_wires 0
+set routed_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[string range [[$shape getTechLayer] getName] 1 end] > $highest_number} { incr high_wires }
+  incr routed_nets
+  foreach segment [wire_segments $wire] {
+    if {[lindex $segment 0] > $highest_number} { incr high_wires }
   }
 }
-if {$high_wires} { fail "$high_wires signal wire shapes above $highest" }
+if {$high_wires} { fail "$high_wires signal wire segments above $highest" }
+puts "info: $routed_nets routed signal nets read"
 
 # outline
 if {$level eq "lane"} {
@@ -224,10 +251,10 @@ if {$level eq "top"} {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} continue
-      if {[string range [[$shape getTechLayer] getName] 1 end] > 5} continue
-      if {[$shape xMax] > [$keepout xMin] && [$shape yMin] < [$keepout yMax]} { incr low_wires }
+    foreach segment [wire_segments $wire] {
+      lassign $segment layer x0 y0 x1 y1
+      if {$layer > 5} continue
+      if {$x1 > [$keepout xMin] && $y0 < [$keepout yMax]} { incr low_wires }
     }
   }
   if {$low_wires} { fail "$low_wires signal wires below M6 cross the keep-out" }

@@ -1,5 +1,6 @@
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set die [$block getDieArea]
 
 # the first standard cell, moved just inside the keep-out
@@ -9,4 +10,15 @@ foreach inst [$block getInsts] {
 $inst setPlacementStatus PLACED
 $inst setLocation [expr {[$die xMax] - 5000}] [expr {[$die yMin] + 5000}]
 puts "moved [$inst getName] into the keep-out"
+
+# a signal wire on M4 across the keep-out
+set net [odb::dbNet_create $block keepout_probe]
+set wire [odb::dbWire_create $net]
+set encoder [odb::dbWireEncoder]
+$encoder begin $wire
+$encoder newPath [$tech findLayer M4] ROUTED
+$encoder addPoint [expr {[$die xMax] - 20000}] [expr {[$die yMin] + 10008}]
+$encoder addPoint [expr {[$die xMax] - 2000}] [expr {[$die yMin] + 10008}]
+$encoder end
+puts "routed [$net getName] on M4 across the keep-out"
 write_db $::env(BAD_ODB)
