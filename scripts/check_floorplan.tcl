@@ -413,6 +413,34 @@ if {$off_rows} {
   puts "info: $off_rows cells are not yet on a row and were not measured against the spare groups"
 }
 
+# spare flops on clock nets that also clock working flops
+set spare_flops 0
+set lonely_flops {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_\d+_flop} [$inst getName]]} continue
+  incr spare_flops
+  set shared 0
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net ne "NULL"} {
+    foreach iterm [$clock_net getITerms] {
+      set other [$iterm getInst]
+      if {[string match spare_* [$other getName]]} continue
+      if {[regexp {^(DFF|SDF)} [[$other getMaster] getName]]} {
+        set shared 1
+        break
+      }
+    }
+  }
+  if {!$shared} { lappend lonely_flops [$inst getName] }
+}
+if {$spare_flops == 0} {
+  fail "no spare flop"
+} elseif {[llength $lonely_flops]} {
+  fail "[llength $lonely_flops] spare flops clocked by nets with no working flop: [lrange $lonely_flops 0 4]"
+} else {
+  pass "$spare_flops spare flops on clock nets shared with working flops"
+}
+
 # scan: every flop but the excluded ones is a scan flop on exactly one chain of one clock
 set excluded [expr {[dict exists $settings SCAN_EXCLUDE] ? [dict get $settings SCAN_EXCLUDE] : {}}]
 if {[lsearch -glob [setting DONT_USE_CELLS] DFFHQx4*] < 0} {

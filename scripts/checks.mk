@@ -97,19 +97,21 @@ check-targets: ir-share
 ir-share:
 	$(PYTHON) scripts/ir_share.py $(IR_LANE_REPORT) $(IR_TOP_REPORT)
 
-# The checks must fail on a copy of the routed top with one cell moved into the keep-out and an M4
-# wire across it, and on sign-off reports whose drops add up to more than 2.5%.
+# The checks must fail on a copy of the routed top with one cell moved into the keep-out, an M4 wire
+# across it and a spare flop on a clock net of its own, and on sign-off reports whose drops add up to
+# more than 2.5%.
 TARGETS_BAD = $(CHECKS_DIR)/targets_bad
 
 check-targets-fails:
 	mkdir -p $(TARGETS_BAD)
-	CHECK_ODB=$(TARGET_TOP_ODB) BAD_ODB=$(TARGETS_BAD)/top.odb $(OPENROAD) -exit -no_init scripts/keepout_intruder.tcl
+	CHECK_ODB=$(TARGET_TOP_ODB) BAD_ODB=$(TARGETS_BAD)/top.odb $(OPENROAD) -exit -no_init scripts/damage_top.tcl
 	@if CHECK_LEVEL=top CHECK_ODB=$(TARGETS_BAD)/top.odb CHECK_CONFIG=$(TOP_CONFIG) CHECK_LANE_ODB=$(TARGET_LANE_ODB) \
 	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(TARGETS_BAD)/top.log 2>&1; then \
 	  echo "check_floorplan passed a top with a cell in the keep-out"; exit 1; \
 	fi
 	grep "FAIL: .* in the keep-out" $(TARGETS_BAD)/top.log
 	grep "FAIL: .* below M6 cross the keep-out" $(TARGETS_BAD)/top.log
+	grep "FAIL: .* spare flops clocked by nets with no working flop" $(TARGETS_BAD)/top.log
 	$(PYTHON) -c "import json, sys; report = {'checks': {'ir': {'figures': {'ir_drop_pct': {'value': float(sys.argv[2])}}}}}; json.dump(report, open(sys.argv[1], 'w'))" $(TARGETS_BAD)/lane.json 0.9
 	$(PYTHON) -c "import json, sys; report = {'checks': {'ir': {'figures': {'ir_drop_pct': {'value': float(sys.argv[2])}}}}}; json.dump(report, open(sys.argv[1], 'w'))" $(TARGETS_BAD)/top.json 1.7
 	@if $(PYTHON) scripts/ir_share.py $(TARGETS_BAD)/lane.json $(TARGETS_BAD)/top.json > $(TARGETS_BAD)/ir.log 2>&1; then \

@@ -21,4 +21,13 @@ $encoder addPoint [expr {[$die xMax] - 20000}] [expr {[$die yMin] + 10008}]
 $encoder addPoint [expr {[$die xMax] - 2000}] [expr {[$die yMin] + 10008}]
 $encoder end
 puts "routed [$net getName] on M4 across the keep-out"
+
+# a spare flop taken off its clock leaf onto a net of its own
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_\d+_flop} [$inst getName]]} break
+}
+set clock [odb::dbNet_create $block spare_probe_clock]
+[$inst findITerm CLK] disconnect
+[$inst findITerm CLK] connect $clock
+puts "moved [$inst getName] onto a clock net of its own"
 write_db $::env(BAD_ODB)
