@@ -148,3 +148,6 @@ dict for {clock chains} $chains_of_clock {
     puts "scan: chain $scan_in to $scan_out on $clock has [llength $band] flops"
   }
 }
+
+# supplies of the chain ends' output buffers
+global_connect
