@@ -75,6 +75,9 @@ export LANE_CLOCK_DELAY_CELLS = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/pre_global_route.tcl
+# Runs r9 and r10 were down to one violation by the tenth pass and kept it for every pass after,
+# so detailed routing stops at the fifteenth.
+export DETAILED_ROUTE_END_ITERATION = 15
 
 # final
 export PRE_FINAL_REPORT_TCL = flow/scripts/top_final_rc.tcl
