@@ -159,6 +159,30 @@ The sign-off checks run beside the flow. At commit 7fdf9bb the mutants check cau
 
 The flow part of CI first passed at RTL commit 375852d (run ci_r1, runs/ci_r1.rst), and the whole of ``make ci`` passed on a clean clone at commit 38d9929. The early sign-off judges constraints and taps only. The full rebuild to GDS and the complete sign-off of both levels run outside CI.
 
+Sign-off checks
+---------------
+
+``make signoff`` runs the sign-off command on both levels with every check and ``--record``, after the flow, and then the project's own scripts. The lane's run at commit 281f078 (on lane run r5) passed 26 checks, among them the bench, gate-level simulation of the final netlist, coverage (99.1% of lines, 99.3% of branches), equivalence, crossings, slack in both modes at SS, TT and FF (setup +2.1 ps at SS, hold +6.9 ps at FF), port skew, electrical rules, IR drop (0.74%), DRC and LVS. It failed ``mutants`` with 25 of 30 over all modules against 26 (18 of 20 in control logic). The lane's bench is the top-level testbench with the lane instance ``g_lane[0].u_lane``, and these survivors are left:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - why no test catches it
+   * - ``sbuf_full`` of the stream buffer stuck at 0, and its reset value stuck at 0
+     - The top leaves the lane's ``sbuf_full`` unread and takes the buffer level from ``sbuf_level``, so no top-level test can see the flag. A testbench of the lane alone would, and none exists yet.
+   * - ``record_valid`` stuck at 1 in the bit resolver's ``record_done``
+     - Equivalent: ``record_done`` is read only in ``record_valid && !record_done``, which is unchanged.
+   * - ``in_store`` stuck at 1 in the stream buffer's staging push
+     - While decoding the staging register holds at most one word, so the extra write lands past the valid words and is overwritten before it is read. Argued, not proved.
+   * - bit 0 of bank B's write mask stuck at 1
+     - Every half-word write carries the stored value of the other half, because the write registers hold the newest copy of the whole word, so bit 0 is rewritten with its own value. Argued, not proved.
+   * - ``idle_like || encoding`` stuck at 1 in the lane control's drop term, and ``out_valid`` without its reset (control logic)
+     - No head word reaches the lane control while it loads or saves, and the top's reset synchronizer holds the lane in reset for two edges, by which time ``out_valid`` is cleared. Argued, not proved.
+
+The two checks of the lane's mutants that these survivors led to (a run of 65,534 outstanding bits on lane 2, and ``STALL_COUNT0`` after a long drained run) are in ``+test=registers``.
+
 The project's own scripts
 -------------------------
 
@@ -169,33 +193,35 @@ The project's own scripts
    * - script
      - checks
      - state
-   * - floorplan check, ``scripts/check_floorplan.tcl``
-     - The placed design and the flow's settings: routing layers, outline, macro orientation and edges, ring order, rows beside memories, pin sides, the keep-out with its placement and routing blockages, utilization, SLVT over both levels, spare area and distance to a group, scan chains by clock.
-     - runs in CI on the lane, and fails there on lane settings whose signal layers reach M7 (ci_r1). It passed on the placed lane and top of lane_r2 and top_r3
+   * - floorplan and target check, ``scripts/check_floorplan.tcl``
+     - The placed or routed design and the flow's settings: routing layers of the settings and of every routed wire, outline, macro orientation and edges, ring order, rows beside memories, pin sides, the keep-out with its placement and routing blockages and no cell or wire below M6 in it, utilization and SLVT share over both levels, spare area, distance to a group, spare flops on clock nets shared with working flops, scan chains by clock.
+     - runs in CI on the lane's global placement, and fails there on lane settings whose signal layers reach M7 (ci_r1). ``make check-targets`` runs it on both routed levels, and ``make check-targets-fails`` on a copy of the top with a cell and an M4 wire in the keep-out and a spare flop on a clock net of its own, which it fails on all three. Until commit 40354d9 it read no routed wire, because the Tcl interface of the database has no list of a wire's shapes. RESULT_TARGETS
    * - placement check, ``scripts/check_placement.tcl``
      - Constraints that match nothing, ``check_setup``, macros placed, fixed, on the grid and not overlapping, supplies connected and each grid in one piece.
      - runs in CI on the lane, and fails there on a misspelt port and on missing output delays (ci_r1)
+   * - IR share, ``scripts/ir_share.py``
+     - Each level's static drop from its sign-off report against its share in the limits (lane 1.0%, top 1.5%), and the sum against the specification's 2.5%.
+     - fails on reports of 0.9% and 1.7%, and on a missing report. RESULT_IR
    * - scan shift simulation, ``scripts/scan_shift.tcl`` and ``scripts/scan_shift.v``
-     - A pseudo-random pattern shifted through every chain of the placed netlist in ``shift``, against the chain traced in the netlist.
-     - passes on the 4 lane chains and the 18 chains of the top, and fails on a netlist with two chain links swapped and on one with an open scan enable (runs/checks.rst). Not in CI, because the top takes 11 minutes
+     - A pseudo-random pattern shifted through every chain of the netlist in ``shift``, against the chain traced in the netlist.
+     - passes on the 4 chains of the routed lane (lane run r5), and fails on a netlist with two chain links swapped and on one with an open scan enable (runs/checks.rst). RESULT_SCAN
    * - four-state reset simulation, ``scripts/reset_x.v``
      - A short Icarus simulation of the top and of the lane from unknown state in which no control output is unknown after each reset, with first accesses after the release.
      - passes, and fails on a return queue whose ``ret_valid`` has lost its reset (runs/checks.rst). Runs in CI
-   * - flat timing
-     - The two levels timed together at SS and FF, with the lane port budgets and the lane clock insertion within 15 ps of the top's mean arrival.
-     - not written
-   * - remaining targets
-     - Spare flops on existing clock leaves and chains, and the 30-gate limit of each A1 change.
-     - not written
+   * - flat timing, ``scripts/flat_timing.tcl``
+     - Both levels' final netlists linked as one, with each level's sign-off parasitics (the lane's once per instance), the top's constraints of one mode, one corner a session, at SS and FF in both modes. Setup and hold, paths across the lane boundary, hold inside the lanes, annotation, unconstrained endpoints, and each lane's mean register clock arrival within 15 ps of the top's.
+     - fails on constraints with an 800 ps period and on a missing lane SPEF. RESULT_FLAT
+   * - A1 change size
+     - The 30-gate limit of each metal-only change.
+     - not written, since A1 has not begun
 
 A script of the project is first seen to fail on a bad input before its result is used. A script that cannot run, or a report section that it cannot read, is a failure.
 
 Not done yet
 ------------
 
-- Tests for the surviving mutants listed above.
-- Gate-level simulation of the netlists.
-- Flat timing and the remaining target scripts in the table above.
-- Every sign-off check after ``bench``: equivalence, crossings, timing with extracted parasitics, electrical rules, power grid and IR drop, DRC and LVS. No level has been routed.
+- A testbench of the lane alone, which the lane's two ``sbuf_full`` mutants need.
+- Proofs of the mutants argued equivalent above.
+- ``make signoff`` as one run from a clean checkout. Its parts have run one by one (runs/lane_r5.rst, runs/top_r10.rst).
 
 The model has no notion of cycles, so latency, stalls, hazards and resets are checked by the testbench's assertions alone.

@@ -1,5 +1,7 @@
 include = "signoff/livenza_cabac.limits.toml"
 design = "design.json"
+# the gate-level bench simulates the four lanes' netlists inside the top's
+patience = 4
 
 [vars]
 lane = "build/orfs/results/asap7/cabac_lane/base"
