@@ -73,6 +73,11 @@ reason = "the command word is held while its request crosses and is captured onc
 
 [[crossing]]
 scheme = "qualified"
+from = ["u_init_engine.table_rdata"]
+reason = "a TABLE_DATA read word is loaded once in the core domain before the acknowledge is sent and held until the next table access, and the fabric side captures it once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
 from = ["u_core_link.snapshot"]
 reason = "the status snapshot is held while its request crosses and is copied once the synchronized request is seen"
 
