@@ -14,3 +14,4 @@ top_r6,livenza_cabac,3d58d87,4_1_cts (failed in post_cts.tcl),,,,not routed,not 
 top_r7,livenza_cabac,3d58d87,5_2_route (stopped at 202 router violations),-23.2,-23.2,,0 at global route,202 router violations after 12 iterations,,runs/top_r7.rst
 lane_r5,cabac_lane,3d58d87,6_final,2.1,0.0,6.9,0 at global route,0 router violations; sign-off drc passed,1933.9,runs/lane_r5.rst
 top_r9,livenza_cabac,3d58d87,5_2_route (stopped at 1 router violation),-1.4,-4.8,10.0,0 at global route,1 router violation after 20 passes,,runs/top_r9.rst
+top_r10,livenza_cabac,3d58d87,6_final,31.9,0.0,1.2,0 at global route,1 router violation; sign-off drc 2972 markers in three M4 rules,1268.2,runs/top_r10.rst
