@@ -72,7 +72,7 @@ The plan was reviewed by reviewers who had no part in it and were given only the
      - serious
      - Lane west budgets of 460 ps in and 510 ps out, and lane insertion within 15 ps of the top's mean arrival.
      - lane constraints, flat timing of both levels
-     - lane constraints written. Flat timing not run, later work
+     - flat timing of top run r10 meets setup across the lane boundary (+12.6 ps at SS), but lanes 0 and 3 sit 19.9 and 25.8 ps from the top's mean arrival, so the insertion part is open
    * - B2
      - A lane of 12,000 cells makes three lanes as near 48,000 cells as four, and three lanes give 3.78 Gbins/s. The save and restore stalls were not in the rate.
      - serious
@@ -102,7 +102,7 @@ The plan was reviewed by reviewers who had no part in it and were given only the
      - minor
      - Ring ports at 70% at both ends, which leaves 475 ps for the hop.
      - lane constraints, flat timing of both levels
-     - lane constraints written. Flat timing not run, later work
+     - covered (flat timing of top run r10: setup and hold met across the lane boundaries, hold across them +56.4 ps at SS)
    * - R1
      - (a) Rows 0, 1 to 3 and 4 to 5 as three slices on four lanes, with lane 1 busy on the previous picture. Lane 0 saves into lane 1's slot for row 5, lane 1 then starts row 1 from the table and discards the set, and row 5 waits forever. (b) Every row sends SAVE, a three-row picture leaves lane 3's slot full, and row 2 of the next picture hangs in SAVE.
      - serious

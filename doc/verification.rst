@@ -181,6 +181,8 @@ Sign-off checks
    * - ``idle_like || encoding`` stuck at 1 in the lane control's drop term, and ``out_valid`` without its reset (control logic)
      - No head word reaches the lane control while it loads or saves, and the top's reset synchronizer holds the lane in reset for two edges, by which time ``out_valid`` is cleared. Argued, not proved.
 
+The top's run at commit acab309 (on top run r10) passed 21 checks, among them slack in both modes at SS, TT and FF (setup +31.9 ps at SS, hold +1.2 ps at FF), the bench, gate-level simulation, coverage (99.5% of lines, 99.1% of branches), mutants (30 of 30 and 19 of 20) and equivalence. Its misses (crossings, since listed; electrical, clocks, routing, IR drop, DRC, LVS and levels) are in runs/top_r10.rst and signoff/pending.
+
 The two checks of the lane's mutants that these survivors led to (a run of 65,534 outstanding bits on lane 2, and ``STALL_COUNT0`` after a long drained run) are in ``+test=registers``.
 
 The project's own scripts
@@ -195,22 +197,22 @@ The project's own scripts
      - state
    * - floorplan and target check, ``scripts/check_floorplan.tcl``
      - The placed or routed design and the flow's settings: routing layers of the settings and of every routed wire, outline, macro orientation and edges, ring order, rows beside memories, pin sides, the keep-out with its placement and routing blockages and no cell or wire below M6 in it, utilization and SLVT share over both levels, spare area, distance to a group, spare flops on clock nets shared with working flops, scan chains by clock.
-     - runs in CI on the lane's global placement, and fails there on lane settings whose signal layers reach M7 (ci_r1). ``make check-targets`` runs it on both routed levels, and ``make check-targets-fails`` on a copy of the top with a cell and an M4 wire in the keep-out and a spare flop on a clock net of its own, which it fails on all three. Until commit 40354d9 it read no routed wire, because the Tcl interface of the database has no list of a wire's shapes. RESULT_TARGETS
+     - runs in CI on the lane's global placement, and fails there on lane settings whose signal layers reach M7 (ci_r1). ``make check-targets`` runs it on both routed levels, and ``make check-targets-fails`` on a copy of the top with a cell and an M4 wire in the keep-out and a spare flop on a clock net of its own, which it fails on all three. Until commit 40354d9 it read no routed wire, because the Tcl interface of the database has no list of a wire's shapes. On the routed levels (lane run r5, top run r10) it passed every item but one: 19 of the top's spare flops are clocked by leaf nets of their own.
    * - placement check, ``scripts/check_placement.tcl``
      - Constraints that match nothing, ``check_setup``, macros placed, fixed, on the grid and not overlapping, supplies connected and each grid in one piece.
      - runs in CI on the lane, and fails there on a misspelt port and on missing output delays (ci_r1)
    * - IR share, ``scripts/ir_share.py``
      - Each level's static drop from its sign-off report against its share in the limits (lane 1.0%, top 1.5%), and the sum against the specification's 2.5%.
-     - fails on reports of 0.9% and 1.7%, and on a missing report. RESULT_IR
+     - fails on reports of 0.9% and 1.7%, and on a missing report. On the two sign-off runs it failed: the top drops 2.52% and both levels 3.26%.
    * - scan shift simulation, ``scripts/scan_shift.tcl`` and ``scripts/scan_shift.v``
      - A pseudo-random pattern shifted through every chain of the netlist in ``shift``, against the chain traced in the netlist.
-     - passes on the 4 chains of the routed lane (lane run r5), and fails on a netlist with two chain links swapped and on one with an open scan enable (runs/checks.rst). RESULT_SCAN
+     - passes on the 4 chains of the routed lane (lane run r5), and fails on a netlist with two chain links swapped and on one with an open scan enable (runs/checks.rst). Passes on the 18 chains of the routed top with the routed lane netlist (top run r10, 10 minutes). Not in CI
    * - four-state reset simulation, ``scripts/reset_x.v``
      - A short Icarus simulation of the top and of the lane from unknown state in which no control output is unknown after each reset, with first accesses after the release.
      - passes, and fails on a return queue whose ``ret_valid`` has lost its reset (runs/checks.rst). Runs in CI
    * - flat timing, ``scripts/flat_timing.tcl``
      - Both levels' final netlists linked as one, with each level's sign-off parasitics (the lane's once per instance), the top's constraints of one mode, one corner a session, at SS and FF in both modes. Setup and hold, paths across the lane boundary, hold inside the lanes, annotation, unconstrained endpoints, and each lane's mean register clock arrival within 15 ps of the top's.
-     - fails on constraints with an 800 ps period and on a missing lane SPEF. RESULT_FLAT
+     - fails on constraints with an 800 ps period and on a missing lane SPEF. On top run r10 with lane run r5 setup and hold pass in both modes at SS and FF (setup +12.6 ps, hold +6.7 ps at SS and +1.2 ps at FF), but lanes 0 and 3 are clocked 19.9 and 25.8 ps from the top's mean at SS, so it fails.
    * - A1 change size
      - The 30-gate limit of each metal-only change.
      - not written, since A1 has not begun
