@@ -102,7 +102,7 @@ The plan was reviewed by reviewers who had no part in it and were given only the
      - minor
      - Ring ports at 70% at both ends, which leaves 475 ps for the hop.
      - lane constraints, flat timing of both levels
-     - covered (flat timing of top run r10: setup and hold met across the lane boundaries, hold across them +56.4 ps at SS)
+     - covered (flat timing of top run r10: setup and hold met across the lane boundaries, hold across them +56.4 ps at SS and +2.6 ps at FF)
    * - R1
      - (a) Rows 0, 1 to 3 and 4 to 5 as three slices on four lanes, with lane 1 busy on the previous picture. Lane 0 saves into lane 1's slot for row 5, lane 1 then starts row 1 from the table and discards the set, and row 5 waits forever. (b) Every row sends SAVE, a three-row picture leaves lane 3's slot full, and row 2 of the next picture hangs in SAVE.
      - serious
