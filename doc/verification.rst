@@ -157,7 +157,7 @@ The sign-off checks run beside the flow. At commit 7fdf9bb the mutants check cau
      - Nothing. The schedule counts down to 0 in the first two edges after the release, before ``ports_enable`` lets any word in, and it is read only while the channel is open. A k-induction proof of the bin channel alone with free inputs finds no difference, and finds one for a reset value of 7.
      - none; the sign-off command lists it as a survivor
 
-The flow part of CI first passed at RTL commit 375852d (run ci_r1, runs/ci_r1.rst), and the whole of ``make ci`` passed on a clean clone at commit 38d9929. The early sign-off judges constraints and taps only. The full rebuild to GDS and the complete sign-off of both levels run outside CI.
+The flow part of CI first passed at RTL commit 375852d (run ci_r1, runs/ci_r1.rst), and the whole of ``make ci`` passed on a clean clone at commit 38d9929 and again at commit 78a47dc, in 14 minutes. The early sign-off judges constraints and taps only. The full rebuild to GDS and the complete sign-off of both levels run outside CI.
 
 Sign-off checks
 ---------------

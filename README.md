@@ -47,7 +47,7 @@ The test command, which CI runs, is
 
 It takes about 12 minutes on 15 cores and runs the reference model's tests, the four-state reset simulation, `signoff run signoff/livenza_cabac.toml --only lock,design,bench,mutants,coverage` (the locked limits, the design description, every testbench run on the RTL, the mutants and coverage), the lane flow through global placement with its checks of constraints, macros and supplies, `signoff run --early` on both levels, and the floorplan and scan target check with its failing cases.
 
-`make signoff` rebuilds both levels from the checkout to GDS (the lane with its views first, then the top), runs `signoff run` on both configurations with every check and `--record`, and then the project's own scripts: the four-state reset simulation, the scan shift simulation of the routed netlists, flat timing, and the target checks on the routed databases, each with its failing case. It continues past a failed step so that one run lists every miss, and it prints its run time. `make handoff` collects, for each level, the GDS, netlist, LEF, Liberty at SS, TT and FF, the parasitics that sign-off extracted for each corner, the constraints of both modes and a spare map in build/handoff/. Other targets: `make lane-final`, `make top-final`, `make flat-timing`, `make check-targets`, `make scan-shift`, `make cases` (the vectors in tests/cases/ from model/gen_cases.py) and `make mutants`.
+`make signoff` rebuilds both levels from the checkout to GDS (the lane with its views first, then the top), runs `signoff run` on both configurations with every check and `--record`, and then the project's own scripts: the four-state reset simulation, the scan shift simulation of the routed netlists, flat timing, and the target checks on the routed databases, each with its failing case. It continues past a failed step so that one run lists every miss, and it prints its run time. `make handoff` (about 2 minutes once both sign-off runs exist) collects, for each level, the GDS, netlist, LEF, Liberty at SS, TT and FF, the parasitics that sign-off extracted for each corner, the constraints of both modes and a spare map in build/handoff/. Other targets: `make lane-final`, `make top-final`, `make flat-timing`, `make check-targets`, `make scan-shift`, `make cases` (the vectors in tests/cases/ from model/gen_cases.py) and `make mutants`.
 
 The project needs these installed tools: `signoff` (the project's sign-off command; only SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform in $FLOW_HOME, OpenSTA (`sta`), Yosys, Verilator 5, Icarus Verilog, KLayout and Python 3 with pytest (CI installs pytest).
 
