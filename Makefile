@@ -46,7 +46,7 @@ include scripts/checks.mk
 # full rebuild and sign-off of both levels, outside CI
 # Every step runs even when one before it fails, so that one run lists every miss.
 .PHONY: signoff signoff-flow signoff-runs signoff-checks signoff-lane signoff-top
-SIGNOFF_RUN_JOBS ?= 6
+SIGNOFF_RUN_JOBS ?= 10
 
 signoff:
 	@mkdir -p build
@@ -61,9 +61,11 @@ signoff-flow:
 	$(MAKE) --no-print-directory lane-abstract
 	$(MAKE) --no-print-directory top-final
 
-# the two levels side by side
+# the lane first: the top's levels item reads the lane's recorded verdict on the same GDS, and at the
+# start of a run beside it found none
 signoff-runs:
-	$(MAKE) --no-print-directory -j 2 signoff-lane signoff-top
+	$(MAKE) --no-print-directory signoff-lane
+	$(MAKE) --no-print-directory signoff-top
 
 signoff-lane:
 	signoff run signoff/cabac_lane.toml -j $(SIGNOFF_RUN_JOBS) --record --out build/signoff/cabac_lane

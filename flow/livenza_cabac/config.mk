@@ -59,11 +59,13 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = flow/scripts/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/post_detail_place.tcl
 export CASE_PORTS = test_mode
+export MAX_WIRE_UM = 100
 export SPARE_CLOCKS = clk_core clk_fabric
 # spare groups beside the arbiter, the register file and both links, where the A1 changes fall
 export SPARE_ANCHORS = u_stream_out/* {clk_core clk_fabric} u_ahb_regs/* {clk_core clk_fabric} \
                        u_fabric_link/* {clk_fabric} u_core_link/* {clk_core}
 export SCAN_CHAINS = scan_in[16] scan_out[16] clk_core scan_in[17] scan_out[17] clk_fabric
+export SCAN_BY_GATE = 1
 
 # clock tree
 # The lanes stay sinks of the tree builder, which counts their own insertion from their views.
@@ -73,6 +75,10 @@ export POST_CTS_TCL = flow/scripts/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_REPAIR_MARGIN = 10
 export LATE_SINKS = u_ring_wrap/*
+export LATE_LEAF_PS = 40
+export MEMORY_CLOCK_BALANCE = 1
+export SPARE_LEAF_DRIVER = 1
+export STRAY_SINK_UM = 25
 export LANE_CLOCK_FILE = $(LANE_VIEWS)/cabac_lane_clock_slow.txt
 export LANE_CLOCK_DELAY_CELLS = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 

@@ -33,6 +33,44 @@ proc net_driver {net} {
   return ""
 }
 
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
+  }
+  return ""
+}
+
+# nets above a buffer's input, through buffers only
+proc feed_chain {inst depth} {
+  set chain {}
+  set net [[input_net $inst] getNet]
+  while {[llength $chain] < $depth && $net ne "NULL"} {
+    lappend chain $net
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set net [[input_net [$driver getInst]] getNet]
+  }
+  return $chain
+}
+
+proc clock_root {net} {
+  while 1 {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return $net }
+    set net [[input_net [$driver getInst]] getNet]
+  }
+}
+
+proc register_sink {iterm} {
+  return [expr {[$iterm isInputSignal] && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]}]
+}
+
+proc pin_mean {pins} {
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}] }
+  return [expr {$total / [llength $pins]}]
+}
+
 set block [ord::get_db_block]
 set memory_pins {}
 foreach pin $::memory_clock_pins {
@@ -40,6 +78,7 @@ foreach pin $::memory_clock_pins {
   dict lappend memory_pins [list $inst_name $net_name] $term_name
 }
 set count 0
+set ::memory_buffers {}
 dict for {key terms} $memory_pins {
   lassign $key inst_name net_name
   set inst [$block findInst $inst_name]
@@ -72,10 +111,71 @@ dict for {key terms} $memory_pins {
     if {[$iterm isOutputSignal]} { $iterm connect $net }
   }
   foreach term_name $terms { [$inst findITerm $term_name] connect $net }
+  lappend ::memory_buffers [list $name [lmap term_name $terms {string cat [$inst getName] / $term_name}]]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   incr count
   puts "clock: $inst_name [join $terms ,] on $name, beside [$leaf_buffer getName] at [format %.1f [expr {$best_distance / 1000.0}]] um"
+}
+
+# registers far from their leaf buffer
+# The tree builder put a ring wrap register of the lane 0/1 channel on a leaf 60 um south, whose wire
+# then broke the clock slew limit at its far end, and the channel's spare flops joined that leaf
+# (run r12). Such a register moves to the leaf of the same root whose buffer is nearest, when that
+# buffer is at most half as far, and otherwise gets a leaf buffer beside it.
+if {[info exists ::env(STRAY_SINK_UM)]} {
+  set reach [expr {int($::env(STRAY_SINK_UM) * 1000)}]
+  set drivers [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set registers 0
+    foreach iterm [$net getITerms] { if {[register_sink $iterm]} { incr registers } }
+    if {$registers} { dict lappend drivers [[clock_root $net] getName] $net }
+  }
+  set moved 0
+  set stray 0
+  foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || ![register_sink $clock] || [$clock getNet] eq "NULL"} continue
+    if {[string match spare_* [$inst getName]]} continue
+    set leaf [$clock getNet]
+    set driver [net_driver $leaf]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance <= $reach} continue
+    set root [[clock_root $leaf] getName]
+    set best ""
+    set best_distance [expr {$distance / 2}]
+    foreach net [dict get $drivers $root] {
+      lassign [[[net_driver $net] getInst] getLocation] nx ny
+      set d [expr {abs($nx - $x) + abs($ny - $y)}]
+      if {$d < $best_distance} { set best $net; set best_distance $d }
+    }
+    if {$best eq ""} {
+      # no leaf near: a leaf buffer of its own beside it, fed from its old leaf's parent
+      set name clkbuf_stray_$stray
+      set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+      set best [odb::dbNet_create $block ${name}_net]
+      $best setSigType CLOCK
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect [[input_net [$driver getInst]] getNet] }
+        if {[$iterm isOutputSignal]} { $iterm connect $best }
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      dict lappend drivers $root $best
+      set best_distance 0
+      incr stray
+    }
+    $clock connect $best
+    incr moved
+    puts "clock: [$inst getName] from [$leaf getName], [format %.1f [expr {$distance / 1000.0}]] um, to [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um"
+  }
+  puts "clock: $moved registers moved to a nearer leaf, $stray of them onto leaf buffers of their own"
 }
 
 # spare flops onto the leaf of the nearest working register
@@ -86,6 +186,19 @@ foreach pin $::spare_clock_pins {
   set best ""
   set best_distance inf
   foreach leaf [clock_leaves $net_name] {
+    # With SPARE_LEAF_DRIVER, the nearest leaf buffer decides: the nearest register's leaf can end
+    # on a long wire (spare_18 in run r12, 12 um from its register and 60 um from that leaf's buffer).
+    if {[info exists ::env(SPARE_LEAF_DRIVER)]} {
+      set driver [net_driver $leaf]
+      if {$driver eq ""} continue
+      lassign [[$driver getInst] getLocation] sink_x sink_y
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+      continue
+    }
     foreach iterm [$leaf getITerms] {
       set sink [$iterm getInst]
       if {![$iterm isInputSignal] || ![regexp {^(DFF|SDF)} [[$sink getMaster] getName]]} continue
@@ -99,7 +212,7 @@ foreach pin $::spare_clock_pins {
   }
   if {$best eq ""} { error "no leaf of $net_name for $inst_name" }
   [$inst findITerm CLK] connect $best
-  puts "clock: $inst_name on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its nearest register"
+  puts "clock: $inst_name on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its nearest [expr {[info exists ::env(SPARE_LEAF_DRIVER)] ? {leaf buffer} : {register}}]"
 }
 
 # constraints again, with port budgets from the built tree
@@ -123,12 +236,6 @@ report_worst_slack -min
 # the level of the tree that brings the registers' mean nearest the mean of all.
 source [file join [file dirname [info script]] lane_clock.tcl]
 if {[info exists ::env(LATE_SINKS)]} {
-  proc input_net {inst} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
-    }
-    return ""
-  }
   proc sinks_mean {pattern} {
     set total 0.0
     set count 0
@@ -184,6 +291,70 @@ if {[info exists ::env(LATE_SINKS)]} {
   }
   estimate_parasitics -placement
   puts "clock: [dict size $branches] branch buffers of $::env(LATE_SINKS) take their input $best_level levels up"
+}
+
+# memory clocks onto the mean
+# The even table's buffer stood 32 um from its leaf's parent net, and its SRAM was clocked late
+# enough that hold repair put about 900 buffers on the SRAM's inputs (run r12). Each memory buffer
+# takes its input from the level of the tree above it that brings its pins nearest the mean.
+if {[info exists ::env(MEMORY_CLOCK_BALANCE)]} {
+  foreach entry $::memory_buffers {
+    lassign $entry name pins
+    set buffer [$block findInst $name]
+    set chain [feed_chain $buffer 4]
+    set target [mean_register_arrival clk_core]
+    set best_level 0
+    set best_gap inf
+    for {set level 0} {$level < [llength $chain]} {incr level} {
+      [input_net $buffer] connect [lindex $chain $level]
+      estimate_parasitics -placement
+      set gap [expr {[pin_mean $pins] - $target}]
+      puts [format "clock: %s %.1f ps from the mean fed %d levels up" $name $gap $level]
+      if {abs($gap) < abs($best_gap)} { set best_level $level; set best_gap $gap }
+    }
+    [input_net $buffer] connect [lindex $chain $best_level]
+    estimate_parasitics -placement
+    puts [format "clock: %s fed %d levels up, %.1f ps from the mean" $name $best_level $best_gap]
+  }
+}
+
+# late leaves
+# A leaf whose registers arrive more than LATE_LEAF_PS after the mean takes its input one level up
+# when that brings it nearer the mean. In run r12's clean rebuild a core link leaf was 0.04 ps over
+# the port skew limit at sign-off.
+if {[info exists ::env(LATE_LEAF_PS)]} {
+  set target [mean_register_arrival clk_core]
+  set late {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[register_sink $iterm]} { lappend pins "[[$iterm getInst] getName]/CLK" }
+    }
+    if {![llength $pins]} continue
+    if {[lsearch [get_full_name [get_property [get_pins [lindex $pins 0]] clocks]] clk_core] < 0} continue
+    set gap [expr {[pin_mean $pins] - $target}]
+    if {$gap > $::env(LATE_LEAF_PS)} { lappend late [list $net $pins $gap] }
+  }
+  foreach entry $late {
+    lassign $entry net pins gap
+    set leaf_buffer [[net_driver $net] getInst]
+    set chain [feed_chain $leaf_buffer 2]
+    if {[llength $chain] < 2} continue
+    [input_net $leaf_buffer] connect [lindex $chain 1]
+    estimate_parasitics -placement
+    set new_gap [expr {[pin_mean $pins] - $target}]
+    if {abs($new_gap) < abs($gap)} {
+      puts [format "clock: %s %.1f ps after the mean, %.1f ps fed one level up" [$net getName] $gap $new_gap]
+    } else {
+      [input_net $leaf_buffer] connect [lindex $chain 0]
+      estimate_parasitics -placement
+      puts [format "clock: %s %.1f ps after the mean, kept (%.1f ps one level up)" [$net getName] $gap $new_gap]
+    }
+  }
+  puts "clock: [llength $late] leaves over $::env(LATE_LEAF_PS) ps after the mean"
 }
 
 if {[info exists ::env(LANE_CLOCK_FILE)]} {

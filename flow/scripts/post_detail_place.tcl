@@ -17,6 +17,18 @@ if {[info exists ::env(CASE_PORTS)]} {
   global_connect
 }
 
+# long wires
+# The ring wrap's wires from the lane 1/2 channel to its registers under lane 0 were left at 123 um
+# with placement parasitics, and routed 246 um through the west strip they read 436 ps of slew at
+# sign-off (first clean rebuild of run r12). Wires over MAX_WIRE_UM get repeaters, which the
+# legalizer puts in the channels between the lanes.
+if {[info exists ::env(MAX_WIRE_UM)]} {
+  estimate_parasitics -placement
+  repair_design -max_wire_length $::env(MAX_WIRE_UM) -slew_margin 10 -cap_margin 10
+  detailed_placement
+  global_connect
+}
+
 # setup repair on the legal placement, so that the placed database already carries it
 # Hold waits for the clock tree, where the flow repairs it against propagated clocks.
 estimate_parasitics -placement

@@ -10,3 +10,5 @@ estimate_parasitics -global_routing
 puts "clock: after global routing"
 report_worst_slack -max
 report_worst_slack -min
+
+puts "slew: [sta::max_slew_violation_count] pins over their limit on the global routes"

@@ -99,6 +99,64 @@ proc drive_port {port net} {
   }
 }
 
+# The flops of each clock gate in one run of the chain
+# Ordered by place alone, the top's chain ran between gated branches whose insertion differs by up
+# to 70 ps, and hold repair gave its shift paths about 1,000 buffers (run r12). The gates' groups
+# follow each other in the serpentine order of their centres, and each group is walked from the
+# flop nearest the last one.
+proc gate_order {band} {
+  set groups [dict create]
+  foreach entry $band {
+    dict lappend groups [[[[lindex $entry 0] findITerm CLK] getNet] getName] $entry
+  }
+  set centres {}
+  set total_y 0.0
+  dict for {net entries} $groups {
+    set sx 0.0
+    set sy 0.0
+    foreach entry $entries {
+      set sx [expr {$sx + [lindex $entry 1]}]
+      set sy [expr {$sy + [lindex $entry 2]}]
+    }
+    set n [llength $entries]
+    lappend centres [list $net [expr {$sx / $n}] [expr {$sy / $n}] $n]
+    set total_y [expr {$total_y + $sy}]
+  }
+  set mean_y [expr {$total_y / [llength $band]}]
+  set lower {}
+  set upper {}
+  foreach centre $centres {
+    if {[lindex $centre 2] < $mean_y} { lappend lower $centre } else { lappend upper $centre }
+  }
+  set sequence [concat [lsort -real -decreasing -index 1 $lower] [lsort -real -increasing -index 1 $upper]]
+  set order {}
+  set x inf
+  set y 0
+  foreach centre $sequence {
+    set left [dict get $groups [lindex $centre 0]]
+    if {$x eq "inf"} {
+      set left [lsort -integer -decreasing -index 1 $left]
+      lassign [lindex $left 0] flop x y
+    }
+    while {[llength $left]} {
+      set best 0
+      set best_distance inf
+      set index 0
+      foreach entry $left {
+        set d [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+        if {$d < $best_distance} { set best $index; set best_distance $d }
+        incr index
+      }
+      set entry [lindex $left $best]
+      lappend order $entry
+      lassign $entry flop x y
+      set left [lreplace $left $best $best]
+    }
+  }
+  puts "scan: [llength $band] flops in [dict size $groups] clock groups"
+  return $order
+}
+
 # scan flops by clock
 set flops_of_clock [dict create]
 foreach inst [$block getInsts] {
@@ -134,10 +192,12 @@ dict for {clock chains} $chains_of_clock {
     set middle [expr {[llength $band] / 2}]
     set outward [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$middle - 1}]]]
     set inward [lsort -integer -increasing -index 1 [lrange $band $middle end]]
+    set order [concat $outward $inward]
+    if {[info exists ::env(SCAN_BY_GATE)]} { set order [gate_order $band] }
     lassign [lindex $chains $chain] scan_in scan_out
 
     set previous [inside_net $scan_in]
-    foreach entry [concat $outward $inward] {
+    foreach entry $order {
       set flop [lindex $entry 0]
       set scan_input [$flop findITerm SI]
       $scan_input disconnect
