@@ -18,3 +18,6 @@ top_r10,livenza_cabac,3d58d87,6_final,31.9,0.0,1.2,0 at global route,1 router vi
 lane_r6,cabac_lane,3d58d87,6_final,15.2,0.0,15.0,0 at global route,0 router violations; sign-off drc passed,2014.5,runs/lane_r6.rst
 top_r11,livenza_cabac,3d58d87,5_2_route (stopped in the second pass),,,,0 at global route,1506 violations in the second pass,,runs/top_r11.rst
 top_r12,livenza_cabac,3d58d87,6_final,44.9,0.0,5.8,0 at global route,0 router violations; sign-off drc passed,1307.3,runs/top_r12.rst
+top_r13_t13,livenza_cabac,3d58d87,5_1_grt,31.7,,5.2,0 at global route,not routed,,runs/top_r13.rst
+top_r13_t14,livenza_cabac,3d58d87,5_1_grt,39.3,,10.1,0 at global route,not routed,,runs/top_r13.rst
+top_r13_t15,livenza_cabac,3d58d87,5_1_grt,29.2,,4.2,0 at global route,not routed,,runs/top_r13.rst
