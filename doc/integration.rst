@@ -153,23 +153,25 @@ The block is built with ``LANES`` = 4. The RTL accepts 3 to 5, and three lanes c
 
 The RTL as built has ports for lanes 0 to 3 only, and no five-lane build has been made.
 
-Later metal-only changes
-------------------------
+Revisions A0 and A1
+-------------------
 
-A0 prepares two changes for the next stepping, A1, which changes metal only, keeps every cell and the clock tree, and leaves the ports and the abstract as they are. Both are pending the customer's approval.
+A0 carries spare cells for the next stepping, A1, which changes metal only: every cell, the clock tree, the pins, the abstract and the port budgets stay as in A0, so the SoC's floorplan, grid and constraints serve both. The Interface chapter, section Revision A1, gives the exact rules.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 24 40 36
 
    * - change
      - behaviour in A1
-     - prepared in A0
+     - on A0
    * - arbiter priority
-     - The arbiter serves an encoding lane whose substream buffer holds 192 or more of its 256 words ahead of round-robin, and serves such lanes round-robin among themselves.
-     - Each lane's ``sbuf_level`` reaches the arbiter, whose request vector is the one signal ``u_stream_out.request``, with spare groups of the core domain beside it.
+     - The arbiter serves a lane with a word whose substream buffer holds 192 or more of its 256 words ahead of round-robin, and serves such lanes round-robin among themselves. ``CTRL`` bit 8 at 1 turns the rule off; it is 0 after a fabric reset, so the rule is on.
+     - Plain round-robin. ``CTRL`` bit 8 has no effect.
    * - sticky stall bit
-     - ``STATUS`` bit 24 is set when a full substream buffer has held any bin channel, and is cleared with the stall counters.
-     - ``STATUS`` bit 24 reads 0. Each lane's registered ``stall_full`` reaches the status path, which has room for the bit, with spare groups of both domains near the register file.
+     - ``STATUS`` bit 24 is set when a full substream buffer has held any lane's encoder, and is cleared with the stall counters or by a core reset.
+     - ``STATUS`` bit 24 reads 0.
 
-The priority rule changes the order of words on ``m_axis`` but not the order within a substream. Firmware written for A1 must accept bit 24 reading 0 on A0.
+The priority rule changes the order of words of different lanes on ``m_axis``, never the order within a substream, so a DMA that keeps the rules of section Stream DMA serves both. Firmware written for A1 must accept bit 24 reading 0 on A0, and may write ``CTRL`` bit 8 on either revision. The rule's effect on rate control is not yet approved; with the bit the rule can be left off in the field.
+
+Each revision is handed off on its own (GDS, netlist, parasitics, Liberty at SS, TT and FF, constraints of both modes), since A1's metal changes its timing views. A1's spare map names the spare cells that each change took.

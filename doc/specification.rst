@@ -378,7 +378,7 @@ A core reset alone ends every substream and leaves the fabric registers and the 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
-Scan is full, with separate chains for each clock domain and one ``scan_en`` for both. Each lane has four chains on its ``scan_in[3:0]`` and ``scan_out[3:0]`` ports, and the top adds one chain for each domain, which gives 4 x ``LANES`` + 2 = 18 chains at four lanes. The RTL declares the scan ports and ties the chain outputs low. The flow swaps the flops for scan flops and stitches the chains. Clock gates are ICG cells behind the ``clock_gate`` wrapper, with their test enable on ``test_mode``, which holds them open in ``shift``. The reset synchronizer flops have an asynchronous reset and are not scanned.
+Scan is full, with separate chains for each clock domain and one ``scan_en`` for both. Each lane has four chains on its ``scan_in[3:0]`` and ``scan_out[3:0]`` ports, and the top adds one chain for each domain, which gives 4 x ``LANES`` + 2 = 18 chains at four lanes. The RTL declares the scan ports and ties the chain outputs low. The flow swaps the flops for scan flops and stitches the chains. Clock gates are ICG cells behind the ``clock_gate`` wrapper, with their test enable on ``test_mode``, which holds them open in ``shift``. The reset synchronizer flops have an asynchronous reset and are not scanned. The lane's chains follow the flops' places. The top's two chains run through the flops of one clock gate after another, since its gated branches arrive up to 70 ps apart and a chain stitched by place alone needed about a thousand hold buffers on its shift paths (runs/top_r13.rst).
 
 Memories
 --------
@@ -567,7 +567,7 @@ Cell mix and spares
 
 SLVT cells are at most 32% of the cells, counted over both levels. The placed levels have 25.1% of 62,566 cells (top_r3, runs/top_r3.rst). The lane alone had 34.5% after synthesis and 26.0% after placement (lane_r2, runs/lane_r2.rst).
 
-Spares are 2 to 3% of the cell area, with spare flops on existing clock leaves and scan chains. Each cell is within 25 um (Euclidean, centre to group centre) of a group in its level. In a 97 x 58 um band, a 3 x 2 grid of groups leaves no point further than the half diagonal of a 32.3 x 29 um cell, 21.7 um, while a 2 x 2 grid leaves 28.3 um. A lane therefore has at least six groups. Groups are chosen greedily over the rows, each with its share of 2.7% of the cell area.
+Spares are 2 to 3% of the cell area, with spare flops on existing clock leaves and scan chains. Each cell is within 25 um (Euclidean, centre to group centre) of a group in its level. In a 97 x 58 um band, a 3 x 2 grid of groups leaves no point further than the half diagonal of a 32.3 x 29 um cell, 21.7 um, while a 2 x 2 grid leaves 28.3 um. A lane therefore has at least six groups. Groups are chosen greedily over the rows, each with its share of 2.7% of the cell area. A spare flop is held off the tree builder and then joins the leaf whose buffer is nearest. A working register that the builder left far from its leaf buffer (more than 25 um at the top) moves to a nearer leaf of the same branch, or gets a leaf buffer beside it, which the spare flops near it then share.
 
 .. list-table::
    :header-rows: 1
