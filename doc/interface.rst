@@ -213,7 +213,7 @@ A word that does not fit the lane's state is dropped and sets the lane's bad-com
 
 Each lane codes one substream at a time. The context-coded bin rate is one a cycle, with up to four bypass bins alongside it when encoding. When decoding, each cycle takes one DCTX, one TERM or one DBYP of one or two bins.
 
-The lane drops ``bin<i>_ready`` while it cannot take a word: while it loads a context set, while it sends one after SAVE, while its substream buffer is full, while the return queue could not hold the answers to the requests in flight, while a START waits for the previous substream to drain, and, when encoding, while it writes out a run of more than 54 outstanding bits. It also drops it from the cycle after it takes a START, SAVE or END (or a word whose opcode it does not know) until that word has been carried out or dropped, and it paces a chain of DCTX requests on one context word to one request in two cycles from the third request on, so that every return keeps the latency given under Return channel. The pacing counts requests, not cycles, so a gap in ``bin<i>_valid`` inside such a chain can leave a request waiting one cycle that the gap made unnecessary.
+The lane drops ``bin<i>_ready`` while it cannot take a word: while it loads a context set, while it sends one after SAVE, while its substream buffer is full, while the return queue could not hold the answers to the requests in flight, while a START waits for the previous substream to drain, and, when encoding, while it writes out a run of more than 54 outstanding bits. It also drops it from the cycle after it takes a START, SAVE or END (or a word whose opcode it does not know) until that word has been carried out or dropped, and it paces a chain of DCTX requests on one context word to one request in two cycles from the third request on, so that every return keeps the latency given under Return channel. The pacing counts requests, not cycles, so a gap in ``bin<i>_valid`` inside such a chain can leave a request waiting one cycle that the gap made unnecessary. It looks at opcodes alone, so it also paces DCTX words that an encoding lane drops: two of them on one context word back to back cost one cycle.
 
 Outside these cases an encoding lane keeps ``bin<i>_ready`` high from the first word after its START until it takes a SAVE or END, so it takes a BIN or TERM word in every cycle in which one is offered, however the words are spaced.
 
@@ -248,7 +248,7 @@ Every decoding request (DCTX, DBYP or TERM on a decoding lane) returns one word 
    * - 0
      - first decoded bin
 
-With ``ret<i>_ready`` high and input data buffered, a request accepted at rising edge n has its return word valid after rising edge n+4. A DCTX whose context word was used by the request just before it waits one cycle, so its return comes after edge n+5, and the next one on the same word after edge n+6. No return takes longer without back-pressure on ``ret<i>_ready`` or an empty substream buffer.
+With ``ret<i>_ready`` high and input data buffered, a request accepted at rising edge n has its return word valid after rising edge n+4. A DCTX whose context word was used by the request just before it waits one cycle, so its return comes after edge n+5, and the next one on the same word after edge n+6. The return queue takes one word a cycle, so a request accepted one edge after such a DCTX also has its return after edge n+5. No return takes longer without back-pressure on ``ret<i>_ready`` or an empty substream buffer.
 
 Snapshot hand-off
 -----------------

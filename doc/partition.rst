@@ -160,7 +160,7 @@ Request pacing. The bin channel paces requests from its own flops, so that a DCT
 - A DCTX that waits in C1 costs the channel one edge one or two requests later, so the first or second request after a run can also be taken one edge late.
 - The return queue is loaded once a cycle, so a request transferred at edge n, one edge after a DCTX that waited, has its return valid after edge n+5, not n+4.
 
-Because the count looks at opcodes only, a SAVE or START between two DCTX on one word does not end the run, which can cost one edge after it. For the same reason, two DCTX words on one context word that an encoding lane drops back to back make ``bin_ready`` fall for one cycle, which the Interface chapter, section Bin channel, does not allow. A request enters B only while the five-entry return queue can hold a return for it and for every request in B, C1 and C2. With ``ret_ready`` held low, a decoding lane therefore takes at most seven requests whose returns have not been taken, five in the return queue and in B, C1 and C2, and two in the bin channel's buffer.
+Because the count looks at opcodes only, a SAVE or START between two DCTX on one word does not end the run, which can cost one edge after it. For the same reason, two DCTX words on one context word that an encoding lane drops back to back make ``bin_ready`` fall for one cycle. A request enters B only while the five-entry return queue can hold a return for it and for every request in B, C1 and C2. With ``ret_ready`` held low, a decoding lane therefore takes at most seven requests whose returns have not been taken, five in the return queue and in B, C1 and C2, and two in the bin channel's buffer.
 
 Context store word. The 512 contexts are kept two to a word. Context c is in bank ``c[8]`` (A for 0, B for 1), word ``c[7:1]``, in bits 27:0 for even c and 59:32 for odd c. Within its 28 bits a context has ``p0`` in bits 9:0, ``p1`` in bits 23:10 and ``shift_idx`` in bits 27:24. The other bits are 0.
 

@@ -233,7 +233,7 @@ Not done yet
 ------------
 
 - Proofs of the two lane mutants still argued equivalent (``in_store`` in the staging push, bank B's mask bit 0).
-- Two departures of the lane from the Interface chapter that reading the RTL against the lane bench found, with the RTL frozen (Lane partition chapter, section Protocols, Request pacing): two DCTX words on one context word that an encoding lane drops back to back make ``bin_ready`` fall for one cycle, which section Bin channel does not allow, and a request taken one edge after a DCTX that waited returns after edge n+5 rather than n+4. A directed run that sends the dropped pair fails the lane bench's own check ("bin_ready fell while encoding with nothing to hold the lane"); it is not among the bench's runs, whose random stimulus almost never makes the case. Either the RTL's pacing or the Interface's wording has to change.
+- Two departures of the lane from the Interface chapter, found by reading the RTL against the lane bench, were settled in the chapter's wording, since the RTL is frozen and neither costs function: two DCTX words on one context word that an encoding lane drops (a master's error) cost one cycle of ``bin_ready``, and a request accepted one edge after a DCTX that waited returns after edge n+5. The lane bench does not yet send the dropped pair. Its check "bin_ready fell while encoding with nothing to hold the lane" fails on a directed run that does (tried on a copy of the bench outside the repository), so the check must learn the rule before such a run joins the bench.
 - Several of the lane bench's checks allow a wider window than the RTL's exact behaviour (the status lag of 0 or 1 edge where the RTL gives 1, error flags within 16 edges where the RTL gives 1, the DCTX gap of 2 or 3 where the RTL gives 2). The exact figures are in the Lane partition chapter; the bench has not been tightened to them.
 - The A1 ECO of the routed database, its sign-off configuration run and its XOR against A0.
 
