@@ -234,6 +234,7 @@ Not done yet
 
 - Proofs of the two lane mutants still argued equivalent (``in_store`` in the staging push, bank B's mask bit 0).
 - Two departures of the lane from the Interface chapter, found by reading the RTL against the lane bench, were settled in the chapter's wording, since the RTL is frozen and neither costs function: two DCTX words on one context word that an encoding lane drops (a master's error) cost one cycle of ``bin_ready``, and a request accepted one edge after a DCTX that waited returns after edge n+5. The lane bench does not yet send the dropped pair. Its check "bin_ready fell while encoding with nothing to hold the lane" fails on a directed run that does (tried on a copy of the bench outside the repository), so the check must learn the rule before such a run joins the bench.
+- The lane bench's pacing check in ``+test=decode`` ("request ... taken 1 edges after the one before it, chain position 3") depends on the random stream: with another order of draws, a dropped word between two DCTX on one context word left the bench's model counting the chain across it while the lane paid the wait one request later, and the check failed. The bench as committed passes on its stream; its model of the pacing across dropped words needs the rule of the Lane partition chapter, section Request pacing.
 - Several of the lane bench's checks allow a wider window than the RTL's exact behaviour (the status lag of 0 or 1 edge where the RTL gives 1, error flags within 16 edges where the RTL gives 1, the DCTX gap of 2 or 3 where the RTL gives 2). The exact figures are in the Lane partition chapter; the bench has not been tightened to them.
 - The A1 ECO of the routed database, its sign-off configuration run and its XOR against A0.
 

@@ -98,68 +98,9 @@ package cabac_lane_stimulus_pkg;
       else outstanding++;
       if (outstanding > outstanding_peak) outstanding_peak = outstanding;
     endfunction
-
-    function void renorm_encoder();
-      while (range < 256) begin
-        if (low < 256) begin
-          put_bit(0);
-        end else if (low >= 512) begin
-          low -= 512;
-          put_bit(1);
-        end else begin
-          low -= 256;
-          defer();
-        end
-        range <<= 1;
-        low <<= 1;
-      end
-    endfunction
-
-    function void encode_decision(int index, bit bin);
-      context_t c;
-      int lps;
-      c = contexts[index];
-      lps = lps_range(range, c);
-      range -= lps;
-      if (bin != most_probable(c)) begin
-        low += range;
-        range = lps;
-      end
-      contexts[index] = update_context(c, bin);
-      renorm_encoder();
-    endfunction
-
-    function void encode_bypass(bit bin);
-      low <<= 1;
-      if (bin) low += range;
-      if (low >= 1024) begin
-        put_bit(1);
-        low -= 1024;
-      end else if (low < 512) begin
-        put_bit(0);
-      end else begin
-        low -= 512;
-        defer();
-      end
-    endfunction
-
-    function void encode_terminate(bit bin);
-      range -= 2;
-      if (bin) low += range;
-      else renorm_encoder();
-    endfunction
-
-    function void encode_flush();
-      range = 2;
-      renorm_encoder();
-      put_bit(bit'((low >> 9) & 1));
-      write_bit(bit'((low >> 8) & 1));
-      write_bit(1'b1);
-      while (fill != 0) write_bit(1'b0);
-    endfunction
   endclass
 
-  class lane_stimulus;
+  class lane_stimulus extends cabac_generator;
     logic [29:0] table_words [CONTEXTS];
     int model_mode;
     lane_encoder model_coder;
@@ -173,7 +114,6 @@ package cabac_lane_stimulus_pkg;
     context_set_t slot_sets [$];
     logic [7:0] slot_tags [$];
     bit loopback;
-    bit failed;
     int fill_pct;
     int flag_expected [4];
 
@@ -187,20 +127,6 @@ package cabac_lane_stimulus_pkg;
     logic [7:0] ring_expect_tags [$];
     context_set_t ring_send_sets [$];
     logic [7:0] ring_send_tags [$];
-
-
-    function bit word_fits(logic [63:0] w);
-      case (w[63:60])
-        OP_START: return model_mode == MODE_IDLE && w[57:56] != 2'd3;
-        OP_BIN: return model_mode == MODE_ENCODE && w[48:46] <= 3'd4;
-        OP_TERM: return model_mode != MODE_IDLE;
-        OP_DCTX: return model_mode == MODE_DECODE;
-        OP_DBYP: return model_mode == MODE_DECODE && (w[48:46] == 3'd1 || w[48:46] == 3'd2);
-        OP_SAVE: return model_mode != MODE_IDLE;
-        OP_END: return model_mode != MODE_IDLE;
-        default: return 1'b0;
-      endcase
-    endfunction
 
     function void expect_stream(byte unsigned bytes [$], bit any);
       lane_out_t item;
@@ -244,16 +170,14 @@ package cabac_lane_stimulus_pkg;
     function void send(logic [63:0] w, int gate = WAIT_NONE, int gate_value = 0);
       lane_word_t item;
       context_set_t set;
-      bit b0;
-      bit b1;
-      int count;
+      logic [15:0] ret;
       int op;
       op = int'(w[63:60]);
       item = '0;
       item.state = 3'(STATE_ANY);
       item.gate = 2'(gate);
       item.gate_value = 32'(gate_value);
-      if (!word_fits(w)) begin
+      if (!word_fits(model_mode, w)) begin
         item.word = w;
         item.dropped = 1'b1;
         if (op == 0 || op > 7 || op == OP_START || op == OP_SAVE || op == OP_END) item.rule = 2'(RULE_SUSPEND);
@@ -296,55 +220,28 @@ package cabac_lane_stimulus_pkg;
           bin_queue.push_back(item);
           return;
         end
-        OP_BIN: begin
-          if (w[59]) model_coder.encode_decision(int'(w[58:50]), w[49]);
-          for (int k = 0; k < int'(w[48:46]); k++) model_coder.encode_bypass(w[45-k]);
-          if (model_coder.saturated) begin
-            flag_expected[FLAG_SATURATION] = 1;
-            item.saturates = 1'b1;
-          end
-          item.rule = model_rule_phase ? 2'(RULE_ARM) : 2'(RULE_KEEP);
-          if (!model_after_start) item.state = 3'(STATE_ENCODING);
-        end
-        OP_TERM: begin
-          if (model_mode == MODE_ENCODE) begin
-            model_coder.encode_terminate(w[49]);
+        OP_BIN, OP_TERM, OP_DCTX, OP_DBYP: begin
+          item.has_ret = model_coder.code_word(w, model_mode == MODE_DECODE, model_requests, ret);
+          if (item.has_ret) begin
+            item.ret = ret;
+            if (w[63:60] == OP_DCTX) begin
+              item.same_word = model_previous_word == int'(w[58:51]);
+              model_chain = item.same_word ? (model_chain < 3 ? model_chain + 1 : 3) : 0;
+              item.chain = 2'(model_chain);
+              model_previous_word = int'(w[58:51]);
+            end else begin
+              model_previous_word = -1;
+            end
+            model_requests++;
+            if (!model_after_start) item.state = 3'(STATE_DECODING);
+          end else begin
             if (model_coder.saturated) begin
               flag_expected[FLAG_SATURATION] = 1;
               item.saturates = 1'b1;
             end
             item.rule = model_rule_phase ? 2'(RULE_ARM) : 2'(RULE_KEEP);
             if (!model_after_start) item.state = 3'(STATE_ENCODING);
-          end else begin
-            b0 = model_coder.decode_terminate();
-            item.has_ret = 1'b1;
-            item.ret = {8'(model_requests), OP_TERM, 2'd1, 1'b0, b0};
-            model_requests++;
-            model_previous_word = -1;
-            if (!model_after_start) item.state = 3'(STATE_DECODING);
           end
-        end
-        OP_DCTX: begin
-          b0 = model_coder.decode_decision(int'(w[58:50]));
-          item.has_ret = 1'b1;
-          item.ret = {8'(model_requests), OP_DCTX, 2'd1, 1'b0, b0};
-          item.same_word = model_previous_word == int'(w[58:51]);
-          model_chain = item.same_word ? (model_chain < 3 ? model_chain + 1 : 3) : 0;
-          item.chain = 2'(model_chain);
-          model_requests++;
-          model_previous_word = int'(w[58:51]);
-          if (!model_after_start) item.state = 3'(STATE_DECODING);
-        end
-        OP_DBYP: begin
-          count = int'(w[48:46]);
-          b0 = model_coder.decode_bypass();
-          b1 = 1'b0;
-          if (count == 2) b1 = model_coder.decode_bypass();
-          item.has_ret = 1'b1;
-          item.ret = {8'(model_requests), OP_DBYP, 2'(count), b1, b0};
-          model_requests++;
-          model_previous_word = -1;
-          if (!model_after_start) item.state = 3'(STATE_DECODING);
         end
         OP_SAVE: begin
           item.rule = 2'(RULE_SUSPEND);
@@ -402,13 +299,7 @@ package cabac_lane_stimulus_pkg;
       mix_dctx = $urandom_range(30, 90);
       mix_pair = $urandom_range(0, 100 - mix_dctx);
       mix_repeat = $urandom_range(0, 50);
-      if (chance(30)) begin
-        context_base = $urandom_range(0, CONTEXTS - 1);
-        context_pool = $urandom_range(1, 8);
-      end else begin
-        context_base = 0;
-        context_pool = CONTEXTS;
-      end
+      random_pool(context_base, context_pool);
     endfunction
 
     function int pick_context();
@@ -417,14 +308,6 @@ package cabac_lane_stimulus_pkg;
 
     function bit pick_value(context_t c);
       return chance(mix_mps) ? most_probable(c) : !most_probable(c);
-    endfunction
-
-    function int random_qp();
-      case ($urandom_range(0, 9))
-        0: return -$urandom_range(1, 128);
-        1: return $urandom_range(64, 127);
-        default: return $urandom_range(0, 63);
-      endcase
     endfunction
 
     // a word that the lane must drop in its present mode
@@ -582,18 +465,10 @@ package cabac_lane_stimulus_pkg;
 
     // bypass bins chosen so that each adds an outstanding bit; every resolve_every words one resolves the run
     function void outstanding_words(int words, int resolve_every);
-      int low;
-      logic [3:0] values;
+      bit resolve;
       for (int n = 0; n < words; n++) begin
-        low = model_coder.low;
-        for (int k = 0; k < 4; k++) begin
-          values[3-k] = low <= 256;
-          if (k == 0 && resolve_every > 0 && n % resolve_every == resolve_every - 1) values[3] = low > 256;
-          low = 2 * low + (values[3-k] ? model_coder.range : 0);
-          if (low >= 1024) low -= 1024;
-          else if (low >= 512) low -= 512;
-        end
-        send(word_bin(1'b0, 0, 1'b0, 4, values));
+        resolve = resolve_every > 0 && n % resolve_every == resolve_every - 1;
+        send(word_bin(1'b0, 0, 1'b0, 4, model_coder.deferring_bins(resolve)));
       end
     endfunction
 
@@ -657,18 +532,9 @@ package cabac_lane_stimulus_pkg;
     // every context in order and then shuffled, so that each one's state shows in the result
     function void all_contexts(int rounds, bit decode);
       int order [CONTEXTS];
-      int j;
-      int t;
       for (int i = 0; i < CONTEXTS; i++) order[i] = i;
       for (int r = 0; r < rounds; r++) begin
-        if (r > 0) begin
-          for (int i = CONTEXTS - 1; i > 0; i--) begin
-            j = $urandom_range(0, i);
-            t = order[i];
-            order[i] = order[j];
-            order[j] = t;
-          end
-        end
+        if (r > 0) shuffle(order);
         for (int i = 0; i < CONTEXTS; i++) begin
           if (decode) send(word_dctx(order[i]));
           else send(word_bin(1'b1, order[i], r == 0 ? most_probable(model_coder.contexts[order[i]]) : 1'($urandom), 0, 4'h0));
@@ -740,20 +606,6 @@ package cabac_lane_stimulus_pkg;
     function new();
       model_coder = new();
       model_mode = MODE_IDLE;
-      failed = 1'b0;
-    endfunction
-
-    function void fail(string message);
-      if (failed) return;
-      failed = 1'b1;
-      $display("BENCH FAIL: %s (time %0t)", message, $time);
-      $finish;
-    endfunction
-
-    function bit chance(int pct);
-      if (pct <= 0) return 1'b0;
-      if (pct >= 100) return 1'b1;
-      return $urandom_range(99) < pct;
     endfunction
   endclass
 

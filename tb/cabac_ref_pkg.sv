@@ -179,6 +179,20 @@ package cabac_ref_pkg;
     return w;
   endfunction
 
+  // whether a lane in this mode takes the word or drops it as a bad command
+  function automatic bit word_fits(int mode, logic [63:0] w);
+    case (w[63:60])
+      OP_START: return mode == MODE_IDLE && w[57:56] != 2'd3;
+      OP_BIN: return mode == MODE_ENCODE && w[48:46] <= 3'd4;
+      OP_TERM: return mode != MODE_IDLE;
+      OP_DCTX: return mode == MODE_DECODE;
+      OP_DBYP: return mode == MODE_DECODE && (w[48:46] == 3'd1 || w[48:46] == 3'd2);
+      OP_SAVE: return mode != MODE_IDLE;
+      OP_END: return mode != MODE_IDLE;
+      default: return 1'b0;
+    endcase
+  endfunction
+
   // random bits in every field that the command leaves unused, which the lane must ignore;
   // initType and QP of a START from the snapshot stay as they are
   function automatic logic [63:0] fill_unused(logic [63:0] w, bit decoding);
@@ -262,6 +276,12 @@ package cabac_ref_pkg;
       end
     endfunction
 
+    // virtual, so that the lane's encoder can hold the count at its limit
+    virtual function void defer();
+      outstanding++;
+      if (outstanding > outstanding_peak) outstanding_peak = outstanding;
+    endfunction
+
     function void renorm_encoder();
       while (range < 256) begin
         if (low < 256) begin
@@ -271,8 +291,7 @@ package cabac_ref_pkg;
           put_bit(1);
         end else begin
           low -= 256;
-          outstanding++;
-          if (outstanding > outstanding_peak) outstanding_peak = outstanding;
+          defer();
         end
         range <<= 1;
         low <<= 1;
@@ -303,8 +322,7 @@ package cabac_ref_pkg;
         put_bit(0);
       end else begin
         low -= 512;
-        outstanding++;
-        if (outstanding > outstanding_peak) outstanding_peak = outstanding;
+        defer();
       end
     endfunction
 
@@ -384,6 +402,59 @@ package cabac_ref_pkg;
       renorm_decoder();
       return 1'b0;
     endfunction
+
+    // a BIN, TERM, DCTX or DBYP word; a decode request gives its return word and 1
+    function bit code_word(logic [63:0] w, bit decoding, int request, output logic [15:0] ret);
+      int count;
+      bit b0;
+      bit b1;
+      ret = '0;
+      case (w[63:60])
+        OP_BIN: begin
+          if (w[59]) encode_decision(int'(w[58:50]), w[49]);
+          for (int k = 0; k < int'(w[48:46]); k++) encode_bypass(w[45-k]);
+          return 1'b0;
+        end
+        OP_TERM: begin
+          if (!decoding) begin
+            encode_terminate(w[49]);
+            return 1'b0;
+          end
+          b0 = decode_terminate();
+          ret = {8'(request), OP_TERM, 2'd1, 1'b0, b0};
+          return 1'b1;
+        end
+        OP_DCTX: begin
+          b0 = decode_decision(int'(w[58:50]));
+          ret = {8'(request), OP_DCTX, 2'd1, 1'b0, b0};
+          return 1'b1;
+        end
+        OP_DBYP: begin
+          count = int'(w[48:46]);
+          b0 = decode_bypass();
+          b1 = 1'b0;
+          if (count == 2) b1 = decode_bypass();
+          ret = {8'(request), OP_DBYP, 2'(count), b1, b0};
+          return 1'b1;
+        end
+        default: return 1'b0;
+      endcase
+    endfunction
+
+    // four bypass values from the present low that each defer a bit, or whose first one ends the run
+    function logic [3:0] deferring_bins(bit resolve);
+      int next_low;
+      logic [3:0] values;
+      next_low = low;
+      for (int k = 0; k < 4; k++) begin
+        values[3-k] = next_low <= 256;
+        if (k == 0 && resolve) values[3] = next_low > 256;
+        next_low = 2 * next_low + (values[3-k] ? range : 0);
+        if (next_low >= 1024) next_low -= 1024;
+        else if (next_low >= 512) next_low -= 512;
+      end
+      return values;
+    endfunction
   endclass
 
   // the block as seen at the bin channels: lanes, table and snapshot ring
@@ -437,29 +508,13 @@ package cabac_ref_pkg;
       return 0;
     endfunction
 
-    function bit word_fits(int lane, logic [63:0] w);
-      case (w[63:60])
-        OP_START: return mode[lane] == MODE_IDLE && w[57:56] != 2'd3;
-        OP_BIN: return mode[lane] == MODE_ENCODE && w[48:46] <= 3'd4;
-        OP_TERM: return mode[lane] != MODE_IDLE;
-        OP_DCTX: return mode[lane] == MODE_DECODE;
-        OP_DBYP: return mode[lane] == MODE_DECODE && (w[48:46] == 3'd1 || w[48:46] == 3'd2);
-        OP_SAVE: return mode[lane] != MODE_IDLE;
-        OP_END: return mode[lane] != MODE_IDLE;
-        default: return 0;
-      endcase
-    endfunction
-
     function int process(int lane, logic [63:0] w, output logic [15:0] ret);
       cabac_coder c;
       int next;
-      int count;
-      bit b0;
-      bit b1;
       context_set_t set;
       c = coder[lane];
       ret = '0;
-      if (!word_fits(lane, w)) begin
+      if (!word_fits(mode[lane], w)) begin
         bad_commands[lane]++;
         return WORD_DROPPED;
       end
@@ -490,35 +545,8 @@ package cabac_ref_pkg;
           end
           return WORD_TAKEN;
         end
-        OP_BIN: begin
-          if (w[59]) c.encode_decision(int'(w[58:50]), w[49]);
-          for (int k = 0; k < int'(w[48:46]); k++) c.encode_bypass(w[45-k]);
-          return WORD_TAKEN;
-        end
-        OP_TERM: begin
-          if (mode[lane] == MODE_ENCODE) begin
-            c.encode_terminate(w[49]);
-            return WORD_TAKEN;
-          end
-          b0 = c.decode_terminate();
-          ret = {8'(request_count[lane]), OP_TERM, 2'd1, 1'b0, b0};
-          request_count[lane]++;
-          read_position = c.position;
-          return WORD_RETURN;
-        end
-        OP_DCTX: begin
-          b0 = c.decode_decision(int'(w[58:50]));
-          ret = {8'(request_count[lane]), OP_DCTX, 2'd1, 1'b0, b0};
-          request_count[lane]++;
-          read_position = c.position;
-          return WORD_RETURN;
-        end
-        OP_DBYP: begin
-          count = int'(w[48:46]);
-          b0 = c.decode_bypass();
-          b1 = 1'b0;
-          if (count == 2) b1 = c.decode_bypass();
-          ret = {8'(request_count[lane]), OP_DBYP, 2'(count), b1, b0};
+        OP_BIN, OP_TERM, OP_DCTX, OP_DBYP: begin
+          if (!c.code_word(w, mode[lane] == MODE_DECODE, request_count[lane], ret)) return WORD_TAKEN;
           request_count[lane]++;
           read_position = c.position;
           return WORD_RETURN;
@@ -573,7 +601,61 @@ package cabac_ref_pkg;
     logic [15:0] gate_id;
   } stream_item_t;
 
-  class cabac_stimulus;
+  // what the block bench and the lane bench generate alike
+
+  class cabac_generator;
+    bit failed;
+
+    function new();
+      failed = 1'b0;
+    endfunction
+
+    // generation goes on to the end of the time step after $finish, so only the first failure is printed
+    function void fail(string message);
+      if (failed) return;
+      failed = 1'b1;
+      $display("BENCH FAIL: %s (time %0t)", message, $time);
+      $finish;
+    endfunction
+
+    function bit chance(int pct);
+      if (pct <= 0) return 1'b0;
+      if (pct >= 100) return 1'b1;
+      return $urandom_range(99) < pct;
+    endfunction
+
+    function int random_qp();
+      case ($urandom_range(0, 9))
+        0: return -$urandom_range(1, 128);
+        1: return $urandom_range(64, 127);
+        default: return $urandom_range(0, 63);
+      endcase
+    endfunction
+
+    // a few neighbouring contexts in 30% of shapes, all of them otherwise
+    function void random_pool(output int base, output int pool);
+      if (chance(30)) begin
+        base = $urandom_range(0, CONTEXTS - 1);
+        pool = $urandom_range(1, 8);
+      end else begin
+        base = 0;
+        pool = CONTEXTS;
+      end
+    endfunction
+
+    function void shuffle(ref int order [CONTEXTS]);
+      int j;
+      int t;
+      for (int i = CONTEXTS - 1; i > 0; i--) begin
+        j = $urandom_range(0, i);
+        t = order[i];
+        order[i] = order[j];
+        order[j] = t;
+      end
+    endfunction
+  endclass
+
+  class cabac_stimulus extends cabac_generator;
     cabac_model model;
     bin_item_t bin_queue [LANES][$];
     byte unsigned expect_bytes [LANES][$];
@@ -600,30 +682,13 @@ package cabac_ref_pkg;
 
     function new();
       model = new();
-      failed = 1'b0;
-    endfunction
-
-    bit failed;
-
-    // generation goes on to the end of the time step after $finish, so only the first failure is printed
-    function void fail(string message);
-      if (failed) return;
-      failed = 1'b1;
-      $display("BENCH FAIL: %s (time %0t)", message, $time);
-      $finish;
-    endfunction
-
-    function bit chance(int pct);
-      if (pct <= 0) return 1'b0;
-      if (pct >= 100) return 1'b1;
-      return $urandom_range(99) < pct;
     endfunction
 
     function void send_word(int l, logic [63:0] w, int gate = GATE_NONE, int gate_id = 0);
       bin_item_t item;
       logic [15:0] ret;
       int outcome;
-      if (chance(gen_fill_pct) && model.word_fits(l, w)) w = fill_unused(w, model.mode[l] == MODE_DECODE);
+      if (chance(gen_fill_pct) && word_fits(model.mode[l], w)) w = fill_unused(w, model.mode[l] == MODE_DECODE);
       item = '0;
       item.word = w;
       item.gate = 2'(gate);
@@ -972,21 +1037,7 @@ package cabac_ref_pkg;
       gen_pct_dctx = $urandom_range(30, 90);
       gen_pct_pair = $urandom_range(0, 100 - gen_pct_dctx);
       gen_pct_repeat = $urandom_range(0, 50);
-      if (chance(30)) begin
-        gen_context_base = $urandom_range(0, CONTEXTS - 1);
-        gen_context_pool = $urandom_range(1, 8);
-      end else begin
-        gen_context_base = 0;
-        gen_context_pool = CONTEXTS;
-      end
-    endfunction
-
-    function int random_qp();
-      case ($urandom_range(0, 9))
-        0: return -$urandom_range(1, 128);
-        1: return $urandom_range(64, 127);
-        default: return $urandom_range(0, 63);
-      endcase
+      random_pool(gen_context_base, gen_context_pool);
     endfunction
 
     function int row_tag(int picture, int row);
@@ -1075,20 +1126,11 @@ package cabac_ref_pkg;
     // bins on every context, in order and then shuffled, so that each context's state shows in the stream
     function void all_contexts(int l, int rounds);
       int order [CONTEXTS];
-      int j;
-      int t;
       cabac_coder c;
       c = model.coder[l];
       for (int i = 0; i < CONTEXTS; i++) order[i] = i;
       for (int r = 0; r < rounds; r++) begin
-        if (r > 0) begin
-          for (int i = CONTEXTS - 1; i > 0; i--) begin
-            j = $urandom_range(0, i);
-            t = order[i];
-            order[i] = order[j];
-            order[j] = t;
-          end
-        end
+        if (r > 0) shuffle(order);
         for (int i = 0; i < CONTEXTS; i++)
           send_word(l, word_bin(1'b1, order[i], r == 0 ? most_probable(c.contexts[order[i]]) : $urandom_range(0, 1), 0, 4'h0));
       end
@@ -1104,19 +1146,11 @@ package cabac_ref_pkg;
     // bypass bins chosen so that each one adds an outstanding bit, which the range of 510 after START
     // allows; with resolve_every > 0, the first bin of every such word resolves the run instead
     function void gen_outstanding(int l, int words, int resolve_every = 0);
-      int low;
-      logic [3:0] values;
+      bit resolve;
       send_word(l, word_start(1'b0, 1'b0, 0, 30, 0));
       for (int n = 0; n < words; n++) begin
-        low = model.coder[l].low;
-        for (int k = 0; k < 4; k++) begin
-          values[3-k] = low <= 256;
-          if (k == 0 && resolve_every > 0 && n % resolve_every == resolve_every - 1) values[3] = low > 256;
-          low = 2 * low + (values[3-k] ? model.coder[l].range : 0);
-          if (low >= 1024) low -= 1024;
-          else if (low >= 512) low -= 512;
-        end
-        send_word(l, word_bin(1'b0, 0, 1'b0, 4, values));
+        resolve = resolve_every > 0 && n % resolve_every == resolve_every - 1;
+        send_word(l, word_bin(1'b0, 0, 1'b0, 4, model.coder[l].deferring_bins(resolve)));
       end
       send_word(l, word_term(1'b1));
       send_word(l, word_end());
