@@ -42,6 +42,7 @@ mutants:
 
 include flow/flow.mk
 include scripts/checks.mk
+include flow/a1.mk
 
 # full rebuild and sign-off of both levels, outside CI
 # Every step runs even when one before it fails, so that one run lists every miss.

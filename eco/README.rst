@@ -55,4 +55,208 @@ The spare map of top run r10 has two ``clk_fabric`` flops, one in the group besi
 Checked and not checked
 -----------------------
 
-On a patched copy, Yosys (read_slang) elaborates the top with every RTL file, Verilator lint with all warnings reports nothing in the RTL, the four-state reset harness passes, and the eleven testbench runs pass with ``CTRL`` bit 8 at 0, so with the rule on. The testbench has no directed check of either rule yet. The ECO itself has not been written or run. A1 has its sign-off limits but no sign-off configuration yet, and its crossing list must name ``u_core_link.stall_snapshot`` with the status snapshot.
+On a patched copy, Yosys (read_slang) elaborates the top with every RTL file, Verilator lint with all warnings reports nothing in the RTL, the four-state reset harness passes, and the eleven testbench runs pass with ``CTRL`` bit 8 at 0, so with the rule on. ``a1_tb.patch`` adds the testbench run ``test=a1``, which passed in the A1 sign-off run below. The ECO, its sign-off configuration (``signoff/livenza_cabac_a1.toml``) and their runs are described below.
+
+ECO script
+----------
+
+Revision A1 is built by ``flow/a1.mk`` from the committed files alone, once the routed A0 top exists (``make top-final``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - target
+     - result
+   * - ``a1-source``
+     - ``build/a1`` with copies of ``rtl/``, ``tb/`` and ``design.json``, patched by ``a1_rtl.patch`` and ``a1_tb.patch``, and a design file that names the copies
+   * - ``a1-synth``
+     - synthesis of the A1 RTL as the flow's variant ``a1``, the reference netlist of sign-off's equivalence check
+   * - ``a1-eco``
+     - the ECO of the routed A0 top by ``flow/scripts/eco_a1.tcl``, written as ``6_1_fill.odb`` of the variant ``a1``
+   * - ``a1-final``
+     - the flow's final report, netlist, parasitics and GDS of A1
+   * - ``signoff-a1``
+     - ``signoff run signoff/livenza_cabac_a1.toml --record``, into ``build/signoff/livenza_cabac_a1``
+   * - ``gds-xor``
+     - the XOR of the A0 and A1 GDS on every layer below M1 (``scripts/gds_xor.py``), reported in ``build/checks/gds_xor/a1.rpt``
+   * - ``handoff-a1``
+     - GDS, netlist, the parasitics that the A1 sign-off extracted for each corner, LEF, Liberty at SS, TT and FF, the constraints of both modes, the spare map and the spares that each change uses (``livenza_cabac_eco_spares.csv``), in ``build/handoff/a1/livenza_cabac``
+
+``A1_A0`` names the A0 results folder, by default the flow's own, and ``A1_VARIANT`` names the flow variant of A1, so the ECO can also be run on a kept copy of a routed A0::
+
+    make a1-eco a1-final gds-xor A1_A0=/path/to/a0 A1_VARIANT=a1_rel
+
+The A0 nets that the cones read are found by their logic function. ``flow/scripts/eco_a1_taps.py`` simulates the A0 netlist, as the script writes it from the database, on random vectors and keeps every net whose values equal a function of named registers and ports. Where several nets qualify (a net and its buffered copies), the cell that reads it takes the nearest one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - cone input
+     - A0 function
+   * - ``apply_control``
+     - ``u_core_link.work_first`` and not ``u_core_link.captured[0]``
+   * - ``captured_switch_n``
+     - not ``u_core_link.captured[35]``, the command bit that carries ``CTRL`` bit 8
+   * - ``core_reset_n``
+     - ``rst_core_n`` while ``test_mode`` is 1, else the second stage of ``u_core_reset``
+   * - ``fabric_reset_n``, ``write_data_8``
+     - the ports ``ahb_hresetn`` and ``ahb_hwdata[8]``
+   * - ``issue_table``
+     - none of ``ctrl_pending``, ``stall_pending`` and ``error_pending`` of ``u_fabric_link`` set
+   * - ``ctrl_write_n``
+     - the inverse of the load enable of ``u_ahb_regs.ctrl_enables[0]``
+   * - ``status_valid_read``
+     - the D input of ``ahb_hrdata[1]`` in a ``STATUS`` read with ``status_copy[0]`` at 1, that is an aligned data phase with a valid snapshot outside reset
+   * - ``status_select``
+     - ``word_address`` equal to 2
+
+The lane outputs (``out_valid``, ``stall_full``, ``sbuf_level[8:6]``), the QN of ``stall_clear``, the enables of the clock gates ``u_snapshot_gate`` and ``u_copy_gate``, and the D inputs of ``command[35]`` and ``ahb_hrdata[24]`` are taken by instance and pin. The loads of each lane's ``out_valid``, through its buffers, are split by structure: the load whose logic reaches the enables of the arbiter's queue clock gates computes the arriving word and keeps the valid, and every other load is in the round robin and takes the request. The script stops when a tap has no net, when a lane has no load of either kind, and when a change needs more than 30 gates.
+
+Each cone cell is first pulled to the mean place of the A0 pins and cone cells that it connects and takes the nearest spare of its type. With placement parasitics, cells of one type then swap spares while the squared shortfall below 150 ps of setup slack at the registers that the cones reach falls, or stays and the cells come nearer their pulls. A spare flop is used only on a leaf of its own clock that drives working registers.
+
+The nets whose pins changed lose their wires and are routed again by incremental global routing and detailed routing. During detailed routing every other net is held as special wiring with the exact shapes of its A0 wires, so the router keeps it as it is. The script stops on an antenna violation, since a repair would need a diode or a second routing pass in the same session, and when a net of two pins or more is left without a wire.
+
+Errors at held wires
+~~~~~~~~~~~~~~~~~~~~
+
+The router's passes count no corner spacing error. On the earlier base run its last pass ended with no violation, and sign-off's routing check then found 21 corner-spacing errors, each between a net routed again and an A0 wire held during routing. The router's checker (``drt::check_drc``) found the same 21 on that database, both with the A0 nets as ordinary wires and with them held as special wiring exactly as during routing, so the held shapes match the A0 wires and the errors come from the router's passes. The first pass also leaves shorts at a few spare pins that lie under A0 wires.
+
+The script therefore checks its own result and routes again what the checker names. After the first pass it writes the database, and ``flow/scripts/eco_drc.tcl`` runs the checker over a window 2 um around the rerouted nets and keeps every marker that names a rerouted net. The checker also reports false markers at the edges of its own tiles. In check 3 of run a1_rel, 91 of the 96 markers that name no rerouted net lie on the edges of its 3.99 um tiles, and the other 5 are end-of-line keep-out markers on single A0 nets, which sign-off did not report. ``flow/scripts/eco_repair.tcl`` then routes again every net named in a marker, with these rules:
+
+- An A0 net named in a marker is routed again too, with guides drawn from its wire, because some of its global routing guides are not connected to its pins (DRT-0218, "Guide is not connected to design"). Clock nets stay held.
+- For a short, the held wires on that layer within 100 nm of it are routed again as well.
+- Every marker other than a short is covered by a blockage on its layer, 4 nm wider than the marker on each side, for that pass only.
+- Only the held wires within 5 um of the guides of the nets being routed are given to the router.
+
+Checks and passes alternate, three passes at most, and each runs in an OpenROAD session of its own, since the router reads the database only at its first pass in a session. The markers of each check are in the reports folder as ``eco_markers_N.txt``, and the added A0 nets are appended to ``eco_rerouted.txt``. An earlier attempt that routed the new wires again with every A0 net near them stopped on those nets' A0 guides (DRT-0218), and with guides drawn from their wires on a guide of ``net16`` on V7 (DRT-0155). The guides drawn here lie only on M2 to M7.
+
+The core switch flop holds ``priority_off`` itself, where ``a1_spare_cones.v`` has its QN as ``priority_off``. Sign-off's equivalence pairs no register that is stored inverted, and its first run on the ECO failed on the six arbiter registers with ``u_core_link.priority_off`` unpaired. The flop therefore reads the captured bit inverted (``captured_switch_n``), and one more inverter gives the rule ``priority_off``, so the arbiter change takes 29 gates.
+
+Results
+~~~~~~~
+
+The figures below come from run a1_rel, the ECO on the routed A0 top of the first clean make signoff's flow, with 4 threads. Its first routing pass, check 0, repair passes 1 and 2 and check 1 ran in one call of ``eco_a1.tcl``, with repair passes that routed only the rerouted nets and blocked every marker. That call stopped after repair pass 2 had written its database, because ``eco_repair.tcl`` was edited while pass 2 was reading it. Check 2, repair pass 3 with the rules above and check 3 were then run by hand on that database, with the same scripts and environment as the loop, so the make target has not yet run the loop through in one call.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - item
+     - figure
+   * - arbiter priority with its switch
+     - 29 gates (6 AOI22x1, 6 OAI22x1, 8 NOR2x1, 8 INVx2, 1 NAND2x1) and a spare flop of each clock
+   * - stall flag
+     - 14 gates (3 AOI22x1, 4 NOR2x1, 4 INVx2, 3 NAND2x1) and one ``clk_fabric`` and two ``clk_core`` spare flops
+   * - worst setup slack of the cones with placement parasitics
+     - -92.4 ps with spares by distance, +85.8 ps after the swaps
+   * - nets routed again
+     - 97 in the first pass (the A0 nets whose pins changed and the new ones), and 11 A0 nets more in repair pass 3, 108 in all (``eco_rerouted.txt``), where the frozen check of sign-off counts 107
+   * - router violations at the end of each pass
+     - 1 after the first pass (a short at ``spare_3_NOR2x1_2``), then 3, 2 and 1
+   * - checker markers at rerouted nets
+     - 13 after the first pass (12 corner spacing, 1 short), then 7, 7 and 5 after repair passes 1, 2 and 3
+   * - run time
+     - first pass 29 minutes, repair passes 29, 9 and 13 minutes, each check 1.5 to 2.3 minutes, 88 minutes in all, then 2.3 minutes for the final report and the GDS
+   * - GDS XOR below M1 (``scripts/gds_xor.py``)
+     - PASS, 17 layers compared with the A0 GDS, none differs (453 s with one thread)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - routing item of sign-off
+     - base run, one pass
+     - run a1_rel, three repair passes
+   * - corner spacing on M2
+     - 9
+     - 1
+   * - corner spacing on M3
+     - 11
+     - 3
+   * - corner spacing on M6
+     - 1
+     - 0
+   * - shorts on M2
+     - 0
+     - 1
+   * - nets routed again
+     - 96
+     - 108 (107 by sign-off)
+
+These lines of ``routing/violations.txt`` are left::
+
+    Corner Spacing/M2: net63 and u_fabric_link/_488_ at 109.865 229.707 um
+    Corner Spacing/M3: net23 and u_fabric_link/_025_ at 108.675 170.970 um
+    Corner Spacing/M3: net2597 and u_ahb_regs/_0424_ at 108.099 216.330 um
+    Corner Spacing/M3: net63 and u_fabric_link/_488_ at 109.863 229.709 um
+    Short/M2: eco_a1_stall_high_none and net3113 at 108.194 197.055 um
+
+The short lies on the pins of ``spare_3_NOR2x1_2`` (``stall_high``), under A0 wires on M2 and M3. Each repair pass moved it to another A0 net over that cell (``net3113``, then ``u_ahb_regs/_0036_``, then ``net3615`` and ``net1607``, then ``net3113`` again), so that spare needs its A0 wires moved further or the cell given to another spare. The corner-spacing errors move as well, and their count fell with each pass.
+
+Sign-off of A1
+~~~~~~~~~~~~~~
+
+``signoff run signoff/livenza_cabac_a1.toml -j 4`` ran in full on the result of run a1_rel, with ``-D`` pointing ``rtl``, ``a0`` and ``a1`` at ``build/a1``, the A0 used and the variant ``a1_rel``, and without ``--record``. It took 60 minutes and ended in SIGNOFF FAIL, with 24 checks passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - check
+     - verdict
+     - figure or cause
+   * - frozen
+     - PASS
+     - no cell added, removed, resized or moved, and placement, base layers, clock tree, pins, outline and ports as in A0, with 107 nets rerouted
+   * - equiv, rtl
+     - PASS
+     - the final netlist equals the A1 synthesis and the A1 RTL
+   * - bench, gatesim, coverage, mutants
+     - PASS
+     - all twelve runs, ``test=a1`` included, on the RTL and both netlists, mutants 30 of 30 and 19 of 20 in control logic
+   * - crossings
+     - PASS
+     - the hold bit of the stall flag (``spare_1_flop_clk_core_0``) as qualified by the status snapshot
+   * - power, ir
+     - PASS
+     - 123.5 mW, 1.20% drop
+   * - lock, design, size, structure, placement, grid, macros, parasitics, corners, constrained, sdc, exceptions, levels, goals
+     - PASS
+     - every item
+   * - routing
+     - FAIL
+     - the 4 corner-spacing errors and the short listed above
+   * - drc
+     - FAIL
+     - the same 4 corner-spacing errors as M2.S.6 (1) and M3.S.6 (3)
+   * - lvs
+     - FAIL
+     - the short between ``eco_a1_stall_high_none`` and ``net3113``
+   * - slack
+     - FAIL
+     - hold at FF -1.7 ps from ``spare_31_flop_clk_core_0`` (``stall_seen``) to ``spare_1_flop_clk_core_0`` (``stall_snapshot``), 1 of 4,928 endpoints. Setup passes at SS with +21.7 ps, at ``u_stream_out.last_grant[0]`` from ``sbuf_level[8]`` of lane 0 through the level rule
+   * - electrical
+     - FAIL
+     - the A0 ring wrap slew (68 pins over at SS, 436.5 ps against 320 ps), and ``ahb_hwdata[8]``, which the ECO reads before its port buffer (``write_data_8`` took the port net as the nearest of its equal nets)
+   * - clocks
+     - FAIL
+     - the A0 tree, as built: port skew 59.9 ps against 55.6 ps at SS (49 of 1,165 port registers, worst ``u_core_link.lane_enable[3]``), and 93.0 ps of clock slew at TT on ``spare_18_flop_clk_core_0``
+   * - record
+     - ERROR
+     - ``runs/signoff.csv`` has no row for ``livenza_cabac_a1``, which only ``make signoff-a1`` writes
+   * - antenna, rebuilt, faults
+     - N/A
+     - the kit has no antenna rules, and no rebuilt view or fault is listed
+
+The ring wrap slew and the clock items are those of A0's own open rows, which a metal-only revision keeps. The routing, DRC and LVS errors, the hold miss between the two stall flops and the unbuffered read of ``ahb_hwdata[8]`` come from the ECO and are open. The tap of ``write_data_8`` must skip a net that has a port, and the choice of spares must count hold at FF as well as setup.
+
+On the saved database of top run r10, the first routed ECO, with spares chosen by distance alone, missed setup by 309.6 ps at ``u_stream_out.last_grant[1]`` in OpenSTA at the slow corner with the flow's parasitics, through ``keep`` placed 80 um north of the arbiter. The grant path, and not the 532 ps estimate above, decides where the rule's gates can go. By type, the east column of top run r10 lacked 2 AOI22x1, 5 NOR2x1 and 4 INVx2 for the two changes, and that of the base run lacks 1 NOR2x1 and 2 INVx2, so the cones also draw on the channel groups, about 45 um west of the east column.
+
+Checked and not checked, A1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The script's own checks were each seen to fail once: the tap helper on a netlist whose ``STATUS`` decode gate was made an OR, the gate count on a copy with a limit of 28, and the wire check on the database of an earlier ECO run that left 15 spare tie nets without wires. The check step was seen to find the 21 errors of the base run on that run's database, the same list as sign-off's. The make targets of ``flow/a1.mk`` were run for ``a1-source``, ``a1-synth``, ``a1-final``, ``a1-views`` and ``handoff-a1`` (the last into a scratch folder, with the parasitics of the sign-off run above), ``gds-xor`` only as its command with one thread, and ``a1-eco`` only as described under Results. ``signoff-a1`` was not run, since ``--record`` writes ``runs/signoff.csv``.
+
+The crossing entry of the stall flag's hold bit names the spare flop that the ECO chose (``spare_1_flop_clk_core_0``), so it must follow the script's report after a rebuild of A0.

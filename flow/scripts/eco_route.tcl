@@ -1,0 +1,166 @@
+proc plain {name} {
+  return [string map {\\ ""} $name]
+}
+
+set ::layer_by_number [dict create]
+foreach layer [[ord::get_db_tech] getLayers] {
+  dict set ::layer_by_number [$layer getNumber] $layer
+}
+
+proc wire_shapes {net wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        lappend shapes [list via $via [$point getX] [$point getY] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      } else {
+        lappend shapes [list box [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  # Patches are no path shapes. The router writes each as a path of its own, a point and then the
+  # rectangle relative to it, so anything else stops the script.
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) != 0x0e} continue
+    if {$index < 3 || ([$wire getOpcode [expr {$index - 3}]] & 0x1f) != 0x00
+        || ([$wire getOpcode [expr {$index - 2}]] & 0x1f) != 0x04
+        || ([$wire getOpcode [expr {$index - 1}]] & 0x1f) != 0x05} {
+      error "eco: patch of net [$net getName] is not written as a point and a rectangle"
+    }
+    set x [$wire getData [expr {$index - 2}]]
+    set y [$wire getData [expr {$index - 1}]]
+    lappend shapes [list box [dict get $::layer_by_number [$wire getData [expr {$index - 3}]]] \
+      [expr {$x + [$wire getData $index]}] [expr {$y + [$wire getData [expr {$index + 1}]]}] \
+      [expr {$x + [$wire getData [expr {$index + 2}]]}] [expr {$y + [$wire getData [expr {$index + 3}]]}]]
+  }
+  return $shapes
+}
+
+# Every net but those routed is held as special wiring for the router, with the exact shapes of its
+# wires, while its own wire and guides are set aside. The router clears the wires of special nets, so
+# the wire is detached until routing ends. With a window, only the shapes that reach into it are held.
+proc hold_nets {regular {window {}}} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [dict exists $regular [$net getName]]} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    }
+    $net clearGuides
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set swire [odb::dbSWire_create $net ROUTED]
+      foreach shape [wire_shapes $net $wire] {
+        if {[llength $window] && ![overlap [lrange $shape end-3 end] $window]} continue
+        if {[lindex $shape 0] eq "via"} {
+          odb::dbSBox_create $swire {*}[lrange $shape 1 3] NONE
+        } else {
+          odb::dbSBox_create $swire {*}[lrange $shape 1 5] NONE
+        }
+      }
+      $wire detach
+    }
+    $net setSpecial
+    lappend held [list $net $guides $wire]
+  }
+  return $held
+}
+
+proc release_nets {held} {
+  foreach entry $held {
+    lassign $entry net guides wire
+    $net destroySWires
+    $net clearSpecial
+    if {$wire ne "NULL"} { $wire attach $net }
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested
+      odb::dbGuide_create $net $layer $via_layer $box $congested
+    }
+  }
+}
+
+proc overlap {first second} {
+  lassign $first a_left a_bottom a_right a_top
+  lassign $second b_left b_bottom b_right b_top
+  return [expr {$a_left <= $b_right && $b_left <= $a_right && $a_bottom <= $b_top && $b_bottom <= $a_top}]
+}
+
+proc route_args {report} {
+  set args [list -output_drc $report -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
+  append_env_var args dbProcessNode -db_process_node 1
+  append_env_var args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  return $args
+}
+
+# The access points mix cells with and without an entry, and the router then stops in its
+# write-back (dbITerm::setAccessPoint). They are cleared before each pass, and the router finds
+# every one again.
+proc clear_access_points {} {
+  set block [ord::get_db_block]
+  set slots 0
+  foreach inst [$block getInsts] {
+    set slots [expr {max($slots, [$inst getPinAccessIdx] + 1)}]
+    $inst setPinAccessIdx -1
+  }
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          for {set slot 0} {$slot < $slots} {incr slot} { $mpin clearPinAccess $slot }
+        }
+      }
+    }
+  }
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+}
+
+# A session routes once, because the router reads the database only at its first pass.
+proc route_pass {regular report {window {}}} {
+  clear_access_points
+  set held [hold_nets $regular $window]
+  puts "eco: [dict size $regular] nets routed, [llength $held] held"
+  detailed_route {*}[route_args $report]
+  release_nets $held
+}
+
+proc router_violations {report} {
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+proc check_wires {} {
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend unrouted [plain [$net getName]] }
+  }
+  if {[llength $unrouted]} { error "eco: [llength $unrouted] nets have no wire: [lrange $unrouted 0 9]" }
+}
+
+proc read_net_list {path} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] { set by_name([plain [$net getName]]) $net }
+  set channel [open $path]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    if {![info exists by_name($name)]} { error "eco: no net $name in the database" }
+    dict set nets [$by_name($name) getName] $by_name($name)
+  }
+  close $channel
+  return $nets
+}
