@@ -66,6 +66,8 @@ Verdicts
 - clocks: port skew 55.59 ps against 55.55 ps at SS on ``u_core_link/lane_enable[3]``, one of 1,165 port registers. The ring wrap registers, fed two levels up the tree, no longer show. Clock slew 93.8 ps against 60 ps at TT on ``spare_18_flop_clk_core_0``, 3 pins over: the spare flop in the lane 0/1 channel hung on the leaf of the ring wrap register ``last_busy``, which the tree builder had put on a leaf 60 um south under lane 0.
 - levels: OPEN. The top's run judged this item at its start, while the lane's run beside it had not yet recorded its verdict. ``make signoff`` now runs the lane's sign-off first.
 
+The top's power reads 9.2 mW, against 123.5 mW in run r12 and 116.4 mW in run r10, whose figures count the lanes. The likely cause, not confirmed, is that of the levels item: the top's run started beside the lane's and had no lane verdict to take the lanes' power from.
+
 The project's scripts: reset, scan shift, IR share (top 1.20%, both levels 1.93%) and the failing cases of every check passed as expected. Three failed:
 
 - flat timing at SS, functional mode: setup -1.5 ps from ``scan_en`` into lane 3's scan enables. The checkout's flat timing still timed ``scan_en`` as live data in the functional mode; commit ecf06bf holds it at 0, as sign-off does. Hold +25.8 ps at SS, +7.6 ps at FF.
