@@ -87,7 +87,7 @@ Revision A1 is built by ``flow/a1.mk`` from the committed files alone, once the 
 
     make a1-eco a1-final gds-xor A1_A0=/path/to/a0 A1_VARIANT=a1_rel
 
-The A0 nets that the cones read are found by their logic function. ``flow/scripts/eco_a1_taps.py`` simulates the A0 netlist, as the script writes it from the database, on random vectors and keeps every net whose values equal a function of named registers and ports. Where several nets qualify (a net and its buffered copies), the cell that reads it takes the nearest one.
+The A0 nets that the cones read are found by their logic function. ``flow/scripts/eco_a1_taps.py`` simulates the A0 netlist, as the script writes it from the database, on random vectors and keeps every net whose values equal a function of named registers and ports. Where several nets qualify (a net and its buffered copies), the cell that reads it takes the nearest one without a port. A net with a port is never taken, because its loads would sit ahead of the port buffer, and the script stops when every qualifying net has one.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +102,7 @@ The A0 nets that the cones read are found by their logic function. ``flow/script
    * - ``core_reset_n``
      - ``rst_core_n`` while ``test_mode`` is 1, else the second stage of ``u_core_reset``
    * - ``fabric_reset_n``, ``write_data_8``
-     - the ports ``ahb_hresetn`` and ``ahb_hwdata[8]``
+     - the ports ``ahb_hresetn`` and ``ahb_hwdata[8]``, read after their port buffers
    * - ``issue_table``
      - none of ``ctrl_pending``, ``stall_pending`` and ``error_pending`` of ``u_fabric_link`` set
    * - ``ctrl_write_n``
@@ -114,14 +114,18 @@ The A0 nets that the cones read are found by their logic function. ``flow/script
 
 The lane outputs (``out_valid``, ``stall_full``, ``sbuf_level[8:6]``), the QN of ``stall_clear``, the enables of the clock gates ``u_snapshot_gate`` and ``u_copy_gate``, and the D inputs of ``command[35]`` and ``ahb_hrdata[24]`` are taken by instance and pin. The loads of each lane's ``out_valid``, through its buffers, are split by structure: the load whose logic reaches the enables of the arbiter's queue clock gates computes the arriving word and keeps the valid, and every other load is in the round robin and takes the request. The script stops when a tap has no net, when a lane has no load of either kind, and when a change needs more than 30 gates.
 
-Each cone cell is first pulled to the mean place of the A0 pins and cone cells that it connects and takes the nearest spare of its type. With placement parasitics, cells of one type then swap spares while the squared shortfall below 150 ps of setup slack at the registers that the cones reach falls, or stays and the cells come nearer their pulls. A spare flop is used only on a leaf of its own clock that drives working registers.
+A spare is used only where the router can reach its pins. The script counts the M2 tracks over each spare cell that carry no other A0 wire within 100 nm of the cell, and leaves out a spare with fewer free tracks than it has signal pins. AOI22x1 and OAI22x1 need two, since their pins lie apart along the tracks, and a flop needs two for D and QN. On the A0 of run a1_rel this leaves out 12 spares, ``spare_3_NOR2x1_2`` among them, whose short no repair pass could clear.
+
+Each cone cell is first pulled to the mean place of the A0 pins and cone cells that it connects and takes the nearest spare of its type. With placement parasitics, cells of one type then swap spares while the cost at the registers that the cones reach falls, or stays and the cells come nearer their pulls. The cost is the sum of squared shortfalls below 150 ps of setup slack, plus those below 20 ps of hold slack at either corner, weighted by 1000, so that hold at FF is met before setup is improved. A spare flop is used only on a leaf of its own clock that drives working registers.
+
+With placement parasitics the hold slack of a path between two spare flops reads about 27 ps worse than with the extracted parasitics of sign-off (-28.7 ps against -1.7 ps for the hold miss of run a1_rel), mostly from the estimated delay of the clock leaf at the capture flop. The 20 ps target therefore leaves room at sign-off.
 
 The nets whose pins changed lose their wires and are routed again by incremental global routing and detailed routing. During detailed routing every other net is held as special wiring with the exact shapes of its A0 wires, so the router keeps it as it is. The script stops on an antenna violation, since a repair would need a diode or a second routing pass in the same session, and when a net of two pins or more is left without a wire.
 
 Errors at held wires
 ~~~~~~~~~~~~~~~~~~~~
 
-The router's passes count no corner spacing error. On the earlier base run its last pass ended with no violation, and sign-off's routing check then found 21 corner-spacing errors, each between a net routed again and an A0 wire held during routing. The router's checker (``drt::check_drc``) found the same 21 on that database, both with the A0 nets as ordinary wires and with them held as special wiring exactly as during routing, so the held shapes match the A0 wires and the errors come from the router's passes. The first pass also leaves shorts at a few spare pins that lie under A0 wires.
+The router's passes count no corner spacing error. On the earlier base run its last pass ended with no violation, and sign-off's routing check then found 21 corner-spacing errors, each between a net routed again and an A0 wire held during routing. The router's checker (``drt::check_drc``) found the same 21 on that database, both with the A0 nets as ordinary wires and with them held as special wiring exactly as during routing, so the held shapes match the A0 wires and the errors come from the router's passes. The first pass also left shorts at spare pins that lie under A0 wires, which the choice of spares above now avoids.
 
 The script therefore checks its own result and routes again what the checker names. After the first pass it writes the database, and ``flow/scripts/eco_drc.tcl`` runs the checker over a window 2 um around the rerouted nets and keeps every marker that names a rerouted net. The checker also reports false markers at the edges of its own tiles. In check 3 of run a1_rel, 91 of the 96 markers that name no rerouted net lie on the edges of its 3.99 um tiles, and the other 5 are end-of-line keep-out markers on single A0 nets, which sign-off did not report. ``flow/scripts/eco_repair.tcl`` then routes again every net named in a marker, with these rules:
 
@@ -250,13 +254,110 @@ Sign-off of A1
      - N/A
      - the kit has no antenna rules, and no rebuilt view or fault is listed
 
-The ring wrap slew and the clock items are those of A0's own open rows, which a metal-only revision keeps. The routing, DRC and LVS errors, the hold miss between the two stall flops and the unbuffered read of ``ahb_hwdata[8]`` come from the ECO and are open. The tap of ``write_data_8`` must skip a net that has a port, and the choice of spares must count hold at FF as well as setup.
+The ring wrap slew and the clock items are those of A0's own open rows, which a metal-only revision keeps. The routing, DRC and LVS errors, the hold miss between the two stall flops and the unbuffered read of ``ahb_hwdata[8]`` come from the ECO and are open. The script now skips a net with a port for a tap and counts hold at FF in the choice of spares, and run a1_fix below is its first run with both.
 
 On the saved database of top run r10, the first routed ECO, with spares chosen by distance alone, missed setup by 309.6 ps at ``u_stream_out.last_grant[1]`` in OpenSTA at the slow corner with the flow's parasitics, through ``keep`` placed 80 um north of the arbiter. The grant path, and not the 532 ps estimate above, decides where the rule's gates can go. By type, the east column of top run r10 lacked 2 AOI22x1, 5 NOR2x1 and 4 INVx2 for the two changes, and that of the base run lacks 1 NOR2x1 and 2 INVx2, so the cones also draw on the channel groups, about 45 um west of the east column.
+
+Run a1_fix
+~~~~~~~~~~
+
+Run a1_fix is the ECO with the three fixes above, the taps without ports, the spares with free M2 tracks and the hold term in the swaps. It was run with ``make a1-eco a1-final gds-xor A1_A0=/var/cache/livenza/a0_rel A1_VARIANT=a1_fix FLOW_THREADS=4 XOR_DIR=build/eco_a1_t15``, on the same A0 as run a1_rel, so the two runs differ only in the scripts. The ECO was planned on the routed A0 of top run r14 (variant ``t15``) as run a1_t15, but that flow run was stopped in detailed routing as a duplicate of the clean rebuild and never wrote ``6_final.odb``, so run a1_t15 has not taken place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - run a1_rel
+     - run a1_fix
+   * - spares left out under A0 wires
+     - none
+     - 12 (4 NOR2x1, 3 NAND2x1, 2 OAI22x1, 2 XOR2x1, ``spare_1_flop_clk_core_0``)
+   * - ``write_data_8`` reads
+     - ``ahb_hwdata[8]`` (port)
+     - ``net98`` (port buffer output)
+   * - worst setup slack of the cones, placement parasitics
+     - +85.8 ps
+     - +115.7 ps
+   * - worst hold slack of the cones, placement parasitics
+     - -28.7 ps (read afterwards on its final database)
+     - +26.2 ps
+   * - ``stall_seen`` and ``stall_snapshot`` flops
+     - ``spare_31_flop_clk_core_0``, ``spare_1_flop_clk_core_0``
+     - ``spare_3_flop_clk_core_0``, ``spare_31_flop_clk_core_0``
+   * - ``stall_high``
+     - ``spare_3_NOR2x1_2``
+     - ``spare_25_NOR2x1_2``
+   * - nets routed in the first pass
+     - 97
+     - 96
+   * - router violations after the first pass
+     - 1 (a short at ``spare_3_NOR2x1_2``)
+     - 0
+   * - checker markers after the first pass
+     - 13 (12 corner spacing, 1 short)
+     - 9 (all corner spacing)
+   * - nets routed again in all (``eco_rerouted.txt``)
+     - 108
+     - 105 (96, then 7, 2 and 0 A0 nets more in repair passes 1, 2 and 3)
+   * - router violations at the end of repair passes 1, 2 and 3
+     - 3, 2 and 1
+     - 5, 0 and 0 (the 5 against the blockages of pass 1 itself)
+   * - checker markers after repair passes 1, 2 and 3
+     - 7, 7 and 5
+     - 3, 1 and 0
+   * - run time of ``eco_a1.tcl``
+     - 88 minutes, in two parts
+     - 50.5 minutes in one call
+   * - worst setup slack in the flow's final report
+     - +21.7 ps
+     - +38.4 ps
+   * - GDS XOR below M1
+     - PASS, 17 layers, none differs (453 s with one thread)
+     - PASS, 17 layers, none differs (117.5 s with 4 threads)
+
+In run a1_fix the spare choice and the timing swaps took 9 minutes, the first routing pass 16, repair pass 1 17 and repair passes 2 and 3 under 1.5 each, and each check 1.3 to 1.7 minutes. The final report and the GDS took 2 minutes more. The loop summary (``eco_repair.txt``) reads::
+
+    check 0: 9 errors at rerouted nets
+    check 1: 3 errors at rerouted nets
+    check 2: 1 errors at rerouted nets
+    check 3: 0 errors at rerouted nets
+
+The short of run a1_rel came from a spare whose pins lay under A0 wires, so no repair pass could clear it. With such spares left out, the first pass of run a1_fix left no router violation, and the nine corner-spacing markers of check 0, none of them a short, were cleared in three repair passes. The tap ``write_data_8`` now reads ``net98``, which the port buffer of ``ahb_hwdata[8]`` drives. The hold term put the hold bit ``stall_snapshot`` on ``spare_31_flop_clk_core_0``, so the crossing entry of ``signoff/livenza_cabac_a1.toml``, which still names ``spare_1_flop_clk_core_0``, must follow before the crossings check can pass on this result.
+
+Sign-off of run a1_fix ran as ``signoff run signoff/livenza_cabac_a1.toml -j 4 --only lock,frozen,equiv,routing,drc,lvs,slack,electrical --out build/signoff/a1_fix``, with ``-D`` pointing ``rtl``, ``a0`` and ``a1`` at ``build/a1``, ``/var/cache/livenza/a0_rel`` and the variant ``a1_fix``, and without ``--record``. It ended in SIGNOFF FAIL, with 7 checks passed and electrical failed, and the other checks were not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - check
+     - verdict
+     - figure or cause
+   * - lock, frozen, equiv
+     - PASS
+     - every item, with no cell added, removed, resized or moved and 105 nets rerouted
+   * - routing
+     - PASS
+     - 5 of 5 items, no short and no corner-spacing error
+   * - lvs
+     - PASS
+     - 7 of 7 items, so the short of run a1_rel is gone
+   * - slack
+     - PASS
+     - 42 of 42 items, worst setup +34.2 ps at SS and worst hold +7.2 ps at FF, so the hold miss between the two stall flops is gone
+   * - electrical
+     - FAIL
+     - only the A0 ring wrap slew (65 pins over at SS, 436.5 ps against 320 ps), and no longer ``ahb_hwdata[8]``
+   * - drc
+     - PASS
+     - 3 of 3 items, no violation, in 1490 s
 
 Checked and not checked, A1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The script's own checks were each seen to fail once: the tap helper on a netlist whose ``STATUS`` decode gate was made an OR, the gate count on a copy with a limit of 28, and the wire check on the database of an earlier ECO run that left 15 spare tie nets without wires. The check step was seen to find the 21 errors of the base run on that run's database, the same list as sign-off's. The make targets of ``flow/a1.mk`` were run for ``a1-source``, ``a1-synth``, ``a1-final``, ``a1-views`` and ``handoff-a1`` (the last into a scratch folder, with the parasitics of the sign-off run above), ``gds-xor`` only as its command with one thread, and ``a1-eco`` only as described under Results. ``signoff-a1`` was not run, since ``--record`` writes ``runs/signoff.csv``.
+The script's own checks were each seen to fail once: the tap helper on a netlist whose ``STATUS`` decode gate was made an OR, the gate count on a copy with a limit of 28, and the wire check on the database of an earlier ECO run that left 15 spare tie nets without wires. The check step was seen to find the 21 errors of the base run on that run's database, the same list as sign-off's. The make targets of ``flow/a1.mk`` were run for ``a1-source``, ``a1-synth``, ``a1-final``, ``a1-views`` and ``handoff-a1`` (the last into a scratch folder, with the parasitics of the sign-off run above), and ``a1-eco``, ``a1-final`` and ``gds-xor`` in one call in run a1_fix. ``a1-synth`` of that variant was run as the flow's synthesis command on the existing ``build/a1``, without rebuilding it. ``signoff-a1`` was not run, since ``--record`` writes ``runs/signoff.csv``.
 
-The crossing entry of the stall flag's hold bit names the spare flop that the ECO chose (``spare_1_flop_clk_core_0``), so it must follow the script's report after a rebuild of A0.
+The count of free M2 tracks was seen to leave out ``spare_3_NOR2x1_2`` on the A0 of run a1_rel, the spare whose short no repair pass of that run could clear. A first form that asked AOI22x1 and OAI22x1 for five free tracks left out 9 AOI22x1 and 8 OAI22x1 and left the cones 9.8 ps short of setup with placement parasitics, so it was dropped. The hold term was tried alone in a session that stopped before routing, and it raised the cones' worst hold slack with placement parasitics from -28.6 ps to +24.7 ps. The stop of the tap rule, when every equal net has a port, has not been seen to fail on a bad input.
+
+The crossing entry of the stall flag's hold bit names the spare flop that the ECO chose, ``spare_1_flop_clk_core_0`` in run a1_rel and ``spare_31_flop_clk_core_0`` in run a1_fix, so it must follow the script's report after every change of A0 or of the scripts. The crossings check was not run on run a1_fix.

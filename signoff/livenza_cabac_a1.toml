@@ -92,10 +92,10 @@ from = ["u_core_link.snapshot"]
 reason = "the status snapshot is held while its request crosses and is copied once the synchronized request is seen"
 
 # The ECO keeps the spare cells' names, so the hold bit of the stall flag goes by the spare flop that
-# eco_a1.tcl reports for stall_snapshot.
+# eco_a1.tcl reports for stall_snapshot (run a1_fix: spare_31).
 [[crossing]]
 scheme = "qualified"
-from = ["spare_1_flop_clk_core_0"]
+from = ["spare_31_flop_clk_core_0"]
 reason = "the hold bit of the stall flag is loaded with the status snapshot and copied to the fabric side with it"
 
 # scan

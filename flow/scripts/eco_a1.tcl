@@ -70,6 +70,16 @@ exec $::env(PYTHON_EXE) [file join [file dirname [info script]] eco_a1_taps.py] 
 set eco_taps [dict create]
 source $tap_file
 
+# A net with a port is read only through its port buffer, so equal nets with a port are dropped.
+dict for {symbol names} $eco_taps {
+  set inside {}
+  foreach name $names {
+    if {![llength [[find_net $name] getBTerms]]} { lappend inside $name }
+  }
+  if {![llength $inside]} { error "eco: every A0 net equal to $symbol has a port" }
+  dict set eco_taps $symbol $inside
+}
+
 # A0 nets found by name
 set fixed [dict create]
 set lanes {}
@@ -256,6 +266,81 @@ foreach inst [$block getInsts] {
     dict lappend spare_flops $root $inst
   } elseif {$kind ne "TIELOx1"} {
     dict lappend spare_gates $kind $inst
+  }
+}
+
+# spares under A0 wires
+# The router reaches a spare's pins from the M2 tracks over the cell. A spare is left out when
+# fewer of those tracks are free of other A0 wires, within 100 nm of the cell, than its signal
+# pins, because the router then shorts a pin to an A0 wire and each repair pass only moves the
+# short to another A0 net. AOI22x1 and OAI22x1 need two, since their pins lie apart along the
+# tracks, and a flop counts D and QN alone.
+set metal2 [[ord::get_db_tech] findLayer M2]
+set track_ys [lsort -integer -unique [[$block findTrackGrid $metal2] getGridY]]
+set reach [expr {round(0.1 * $units)}]
+set spares_at [dict create]
+set free_tracks [dict create]
+set own_nets [dict create]
+foreach inst [concat {*}[dict values $spare_gates] {*}[dict values $spare_flops]] {
+  set box [$inst getBBox]
+  set index [expr {[lsearch -sorted -integer -bisect $track_ys [$box yMin]] + 1}]
+  for {} {$index < [llength $track_ys] && [lindex $track_ys $index] < [$box yMax]} {incr index} {
+    dict lappend spares_at [lindex $track_ys $index] $inst
+    dict set free_tracks [list $inst [lindex $track_ys $index]] 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { dict set own_nets [list $inst [[$iterm getNet] getName]] 1 }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set name [$net getName]
+  foreach shape [wire_shapes $net [$net getWire]] {
+    if {[lindex $shape 0] eq "via"} {
+      set layers [list [[[lindex $shape 1] getBottomLayer] getName] [[[lindex $shape 1] getTopLayer] getName]]
+    } else {
+      set layers [list [[lindex $shape 1] getName]]
+    }
+    if {"M2" ni $layers} continue
+    lassign [lrange $shape end-3 end] left bottom right top
+    set index [expr {[lsearch -sorted -integer -bisect $track_ys [expr {$bottom - 1}]] + 1}]
+    for {} {$index < [llength $track_ys] && [lindex $track_ys $index] <= $top} {incr index} {
+      set y [lindex $track_ys $index]
+      if {![dict exists $spares_at $y]} continue
+      foreach inst [dict get $spares_at $y] {
+        set box [$inst getBBox]
+        if {$right < [$box xMin] - $reach || $left > [$box xMax] + $reach} continue
+        if {[dict exists $own_nets [list $inst $name]]} continue
+        dict set free_tracks [list $inst $y] 0
+      }
+    }
+  }
+}
+set free_count [dict create]
+dict for {key flag} $free_tracks {
+  dict incr free_count [lindex $key 0] $flag
+}
+foreach group {spare_gates spare_flops} {
+  foreach kind [dict keys [set $group]] {
+    set kept {}
+    foreach inst [dict get [set $group] $kind] {
+      if {$group eq "spare_flops"} {
+        set pins 2
+      } else {
+        set pins 0
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getSigType] ni {POWER GROUND}} { incr pins }
+        }
+        if {$pins > 3} { set pins 2 }
+      }
+      set free [expr {[dict exists $free_count $inst] ? [dict get $free_count $inst] : 0}]
+      if {$free < $pins} {
+        puts "eco: [$inst getName] is not used, $free free M2 tracks for $pins pins"
+      } else {
+        lappend kept $inst
+      }
+    }
+    dict set $group $kind $kept
   }
 }
 
@@ -486,9 +571,13 @@ apply_edits
 
 # timing of the cones
 # With placement parasitics, each cone gate tries the spares of its type, used or free, and a swap
-# is kept when it lowers the sum of squared shortfalls below 150 ps of setup slack at the registers
-# that the cones reach, or leaves that sum as it is and brings the cells nearer their pulls. Taps stay as chosen by distance, because a tap on the root of the core reset
-# tree, chosen here for setup, cost 45 ps of hold in the ring wrap once that net was routed again.
+# is kept when it lowers the cost at the registers that the cones reach, or leaves it as it is and
+# brings the cells nearer their pulls. The cost is the sum of squared shortfalls below 150 ps of
+# setup slack, plus those below 20 ps of hold slack weighted by 1000. Hold counts because the
+# fast corner is loaded too, and a one-gate path between two spare flops on different leaves
+# missed hold at FF by 1.7 ps at sign-off when only setup was counted. Taps stay as chosen by
+# distance, because a tap on the root of the core reset tree, chosen here for setup, cost 45 ps of
+# hold in the ring wrap once that net was routed again.
 proc cone_endpoints {insts} {
   set front $insts
   set seen [dict create]
@@ -520,17 +609,23 @@ proc shortfall {} {
   set sum 0.0
   foreach pin $::cone_ends {
     set slack [get_property $pin slack_max]
-    if {$slack eq "" || $slack eq "INF"} continue
-    set short [expr {max(0.0, 150.0 - $slack)}]
-    set sum [expr {$sum + $short * $short}]
+    if {$slack ne "" && $slack ne "INF"} {
+      set short [expr {max(0.0, 150.0 - $slack)}]
+      set sum [expr {$sum + $short * $short}]
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF"} {
+      set short [expr {max(0.0, 20.0 - $slack)}]
+      set sum [expr {$sum + 1000.0 * $short * $short}]
+    }
   }
   return $sum
 }
 
-proc worst_cone_slack {} {
+proc worst_cone_slack {{property slack_max}} {
   set worst ""
   foreach pin $::cone_ends {
-    set slack [get_property $pin slack_max]
+    set slack [get_property $pin $property]
     if {$slack eq "" || $slack eq "INF"} continue
     if {$worst eq "" || $slack < $worst} { set worst $slack }
   }
@@ -560,7 +655,8 @@ proc swap_cells {first second} {
 estimate_parasitics -placement
 set cone_ends [cone_endpoints [dict values $chosen]]
 set cost [shortfall]
-puts [format "eco: %d cone endpoints, worst setup slack %.1f ps with placement parasitics" [llength $cone_ends] [worst_cone_slack]]
+puts [format "eco: %d cone endpoints, worst setup slack %.1f ps and hold slack %.1f ps with placement parasitics" \
+  [llength $cone_ends] [worst_cone_slack] [worst_cone_slack slack_min]]
 for {set pass 1} {$pass <= 8} {incr pass} {
   set changes 0
   foreach gate $gates {
@@ -594,7 +690,8 @@ for {set pass 1} {$pass <= 8} {incr pass} {
       dict set taken [$inst getName] $key
     }
   }
-  puts [format "eco: timing pass %d, %d changes, worst setup slack %.1f ps" $pass $changes [worst_cone_slack]]
+  puts [format "eco: timing pass %d, %d changes, worst setup slack %.1f ps, worst hold slack %.1f ps" \
+    $pass $changes [worst_cone_slack] [worst_cone_slack slack_min]]
   if {$changes == 0} break
 }
 dict for {iterm net} $original {
