@@ -181,14 +181,14 @@ The sign-off checks run beside the flow. At commit 7fdf9bb the mutants check cau
      - Nothing. The schedule counts down to 0 in the first two edges after the release, before ``ports_enable`` lets any word in, and it is read only while the channel is open. A k-induction proof of the bin channel alone with free inputs finds no difference, and finds one for a reset value of 7.
      - none; the sign-off command lists it as a survivor
 
-The flow part of CI first passed at RTL commit 375852d (run ci_r1, runs/ci_r1.rst), and the whole of ``make ci`` passed on a clean clone at commit 38d9929 and again at commit 78a47dc, in 14 minutes. The early sign-off judges constraints and taps only. The full rebuild to GDS and the complete sign-off of both levels run outside CI.
+The flow part of CI first passed at RTL commit 375852d (run ci_r1, runs/ci_r1.rst), and the whole of ``make ci`` passed on a clean clone at commit 38d9929 and again at commit 78a47dc, in 14 minutes, and at commit 5baaf5e in 31 minutes on a machine busy with a sign-off run. The early sign-off judges constraints and taps only. The full rebuild to GDS and the complete sign-off of both levels run outside CI.
 
 Sign-off checks
 ---------------
 
 ``make signoff`` runs the sign-off command on both levels with every check and ``--record``, after the flow, and then the project's own scripts. The lane's run with ``--record`` at commit 2b4632c (on lane run r6) gave SIGNOFF PASS with 27 checks, among them the lane's own testbench and the top-level testbench as an extra bench, gate-level simulation, coverage, mutants (27 of 30 and 19 of 20), equivalence, crossings, slack in both modes at SS, TT and FF (setup +15.2 ps at SS, hold +15.0 ps at FF), port skew, clock slew, electrical rules, IR drop (0.74%), DRC and LVS. Its surviving mutants are listed under Lane testbench.
 
-The top's run at commit 2b4632c on top run r12, without ``--record``, passed slack in both modes at every corner (setup +44.9 ps, hold +5.8 ps), crossings, mutants (30 of 30 and 19 of 20), DRC, equivalence, the bench, gate-level simulation, coverage, power and IR drop (1.08% on VDD, 1.15% on VSS), and LVS and the router's check with nothing left to repair. It failed electrical (69 pins over the slew limit on the ring wrap's data wires) and clocks (the ring wrap registers 103.3 ps from the port registers' mean, and a spare flop's clock slew), and four stale pending rows (DRC, LVS, routing, IR drop), since removed. signoff/pending gives each open item with its figure, cause and attempts, and runs/top_r12.rst the run.
+The second clean ``make signoff`` (runs/signoff_r2.rst), at commit 0889a2a, signed off the lane again (SIGNOFF PASS) and recorded the top's run: 27 checks passed, among them slack in both modes at every corner (setup +37.6 ps, hold +3.2 ps), electrical, clocks, levels, crossings, mutants (30 of 30 and 19 of 20), DRC, LVS, equivalence, the bench, gate-level simulation, coverage, power (123.4 mW with the four lanes) and IR drop. Routing failed on one M3 spacing violation beside a VSS via stack of the core grid, which signoff/pending gives with its cause and attempts.
 
 The two checks of the lane's mutants that these survivors led to (a run of 65,534 outstanding bits on lane 2, and ``STALL_COUNT0`` after a long drained run) are in ``+test=registers``.
 
@@ -236,6 +236,7 @@ Not done yet
 - Two departures of the lane from the Interface chapter, found by reading the RTL against the lane bench, were settled in the chapter's wording, since the RTL is frozen and neither costs function: two DCTX words on one context word that an encoding lane drops (a master's error) cost one cycle of ``bin_ready``, and a request accepted one edge after a DCTX that waited returns after edge n+5. The lane bench does not yet send the dropped pair. Its check "bin_ready fell while encoding with nothing to hold the lane" fails on a directed run that does (tried on a copy of the bench outside the repository), so the check must learn the rule before such a run joins the bench.
 - The lane bench's pacing check in ``+test=decode`` ("request ... taken 1 edges after the one before it, chain position 3") depends on the random stream: with another order of draws, a dropped word between two DCTX on one context word left the bench's model counting the chain across it while the lane paid the wait one request later, and the check failed. The bench as committed passes on its stream; its model of the pacing across dropped words needs the rule of the Lane partition chapter, section Request pacing.
 - Several of the lane bench's checks allow a wider window than the RTL's exact behaviour (the status lag of 0 or 1 edge where the RTL gives 1, error flags within 16 edges where the RTL gives 1, the DCTX gap of 2 or 3 where the RTL gives 2). The exact figures are in the Lane partition chapter; the bench has not been tightened to them.
-- The A1 ECO of the routed database, its sign-off configuration run and its XOR against A0.
+- The top's last router violation (signoff/pending), and a routing ECO stage that reroutes only the named nets.
+- Revision A1 in ``make signoff``: the ECO on the second clean run's A0, its full sign-off with ``--record``, and its hand-off. On the first clean run's A0 the ECO passed frozen, equivalence, routing, DRC, LVS, slack and the XOR (eco/README.rst).
 
 The model has no notion of cycles, so latency, stalls, hazards and resets are checked by the testbench's assertions alone.

@@ -21,3 +21,4 @@ top_r12,livenza_cabac,3d58d87,6_final,44.9,0.0,5.8,0 at global route,0 router vi
 top_r13_t13,livenza_cabac,3d58d87,5_1_grt,31.7,,5.2,0 at global route,not routed,,runs/top_r13.rst
 top_r13_t14,livenza_cabac,3d58d87,5_1_grt,39.3,,10.1,0 at global route,not routed,,runs/top_r13.rst
 top_r13_t15,livenza_cabac,3d58d87,5_1_grt,29.2,,4.2,0 at global route,not routed,,runs/top_r13.rst
+top_r14,livenza_cabac,3d58d87,6_final,37.6,0.0,3.2,0 at global route,1 router violation (M3 spacing at a VSS via stack) after the routing ECO stage; sign-off drc passed,1272.7,runs/signoff_r2.rst

@@ -14,16 +14,16 @@ cabac_lane,wire_length_um,96615
 livenza_cabac,bench_dec_bins_per_lane_cycle,1.21
 livenza_cabac,bench_enc_bins_per_lane_cycle,1.734
 livenza_cabac,bench_enc_gbins_per_s,6.244
-livenza_cabac,cell_area_um2,1268.23
+livenza_cabac,cell_area_um2,1272.69
 livenza_cabac,core_area_um2,31660.8
 livenza_cabac,die_area_um2,32481.9
 livenza_cabac,excepted_endpoints,2510
 livenza_cabac,exceptions,15
-livenza_cabac,hold_slack_ns,0.001237
+livenza_cabac,hold_slack_ns,0.003153
 livenza_cabac,max_delays_ns,13.611
 livenza_cabac,period_ns,1.111
-livenza_cabac,power_mw,116.378
-livenza_cabac,setup_slack_ns,0.031886
+livenza_cabac,power_mw,123.403
+livenza_cabac,setup_slack_ns,0.037567
 livenza_cabac,synth_cells,6675
-livenza_cabac,timed_endpoints,10103
-livenza_cabac,wire_length_um,172742
+livenza_cabac,timed_endpoints,10049
+livenza_cabac,wire_length_um,150749

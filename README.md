@@ -8,38 +8,39 @@ The picture is the top level's GDS with the four lanes merged (run top_r12, whos
 
 ## Targets and results
 
-The figures come from the first clean `make signoff` (runs/signoff_r1.rst): a clean clone with an empty build folder, started at commit 5c1e5a2, into whose checkout the top-only commits 5e3508b and 2b4632c were pulled while its lane was being built, so that its top ran with the scripts of 2b4632c. It took 231 minutes. Its lane is identical to lane run r6 and gave SIGNOFF PASS with `--record`; its top gave SIGNOFF FAIL. Figures marked r12 come from top run r12 at 5e3508b (runs/top_r12.rst). The RTL is frozen at commit 3d58d87. A second clean `make signoff` from commit 0889a2a, with the fixes of runs/top_r13.rst, is described under Status.
+The figures come from the second clean `make signoff` (runs/signoff_r2.rst): a clean clone of commit 0889a2a with an empty build folder and home, in one run of about 4 hours 40 minutes, nothing changed in its checkout while it ran. Its lane (identical to lane run r6) gave SIGNOFF PASS with `--record`; its top (top run r14) gave SIGNOFF FAIL with `--record` on one router violation alone, and passed every other check. runs/signoff.csv holds the recorded figures. The RTL is frozen at commit 3d58d87.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup | 900 MHz (1,111 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | sign-off with extracted parasitics: lane +15.2 ps, top +31.7 ps; flat timing of both levels +41.5 ps (r12; the clean run's checkout still timed `scan_en` as live data in the functional mode and read -1.5 ps there) | signoff_r1, top_r12 |
-| hold | met at SS and FF, 8 ps uncertainty | sign-off: lane +15.0 ps, top +8.8 ps; flat timing +25.8 ps (SS) and +7.6 ps (FF), inside the lanes +35.9 and +15.0 ps | signoff_r1 |
-| lane clock insertion | lanes' registers within 15 ps of the top's mean arrival | +3.9, -10.6, -7.2 and +6.0 ps at SS in flat timing | signoff_r1 |
+| setup | 900 MHz (1,111 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | sign-off with extracted parasitics: lane +15.2 ps, top +37.6 ps; flat timing of both levels +41.5 ps | signoff_r2 |
+| hold | met at SS and FF, 8 ps uncertainty | sign-off: lane +15.0 ps, top +3.2 ps; flat timing +26.0 ps (SS) and +3.2 ps (FF), inside the lanes +35.9 and +15.0 ps | signoff_r2 |
+| lane clock insertion | lanes' registers within 15 ps of the top's mean arrival | at FF -5.1, -15.1, +0.7 and -5.4 ps in flat timing: lane 1 misses by 0.1 ps, so the flat timing script fails; at SS within 13.6 ps | signoff_r2 |
 | encode rate | 1.4 bins per lane-cycle | 1.734 | bench run workload |
 | encode rate, four lanes | 5.0 Gbins/s | 6.24 Gbins/s | bench run workload |
 | decode rate | 1.1 bins per lane-cycle | 1.21 | bench run decode_rate |
 | cells | 59,875 at synthesis (corrected from the plan's 48,000, see the specification) | 59,875 at first synthesis (lane 13,322, top 6,587) | first_synthesis |
-| utilization | 54% including spares | 57.4% over both levels, routed, a miss | signoff_r1 |
-| die | 2:1, long side west, 32,000 to 33,600 um2 | 127.44 x 254.88 um (32,482 um2) | signoff_r1 |
-| SLVT | at most 32% of cells | 19.6% over both levels, routed | signoff_r1 |
-| spares | 2 to 3% of cell area, every cell within 25 um of a group, spare flops on existing leaves and chains | lane 2.30%, top 2.39% routed, every cell within 23.4 um, all 13 of the top's spare flops on leaves shared with working flops | signoff_r1 |
-| keep-out | 25 x 25 um at the south-east corner, no cells, no routing below M6 | blocked, no cell and no wire below M6 | signoff_r1 |
-| signal layers | M1 to M7 | lane M2 to M6, top M2 to M7 | signoff_r1 |
-| IR drop | 2.5% per rail over both levels (lane 1.0%, top 1.5%) | lane 0.74%, top 1.20%, 1.93% over both | signoff_r1 |
-| mutants | 26 of 30, and 14 of 20 in control logic | lane 27 of 30 and 19 of 20; top 30 of 30 and 19 of 20 | signoff_r1 |
-| coverage | 90% of lines and branches | lane 99.3% and 99.5%, top 99.3% and 99.3% by its own bench | signoff_r1 |
-| sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 26 checks | signoff_r1 |
-| sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass. Open: electrical (60 pins of the ring wrap's data wires over the slew limit, worst 436.5 ps against 320 ps), clocks (port skew 55.59 ps against 55.55 ps on one register, a spare flop's clock slew 93.8 ps against 60 ps at TT), levels (judged before the lane's verdict existed). DRC, LVS, routing and IR drop pass, and failed only on pending rows with nothing under them, since removed. | signoff_r1 |
+| utilization | 54% including spares | 57.2% over both levels, routed, a miss: the lanes alone stand at 72.2% of their bands | signoff_r2 |
+| die | 2:1, long side west, 32,000 to 33,600 um2 | 127.44 x 254.88 um (32,482 um2) | signoff_r2 |
+| 19.9% over both levels, routed | at most 32% of cells | 19.9% over both levels, routed | signoff_r2 |
+| spares | 2 to 3% of cell area, every cell within 25 um of a group, spare flops on existing leaves and chains | lane 2.30%, top 2.51% routed, every cell within 23.3 um of a group, all 13 of the top's spare flops on leaves shared with working flops | signoff_r2 |
+| keep-out | 25 x 25 um at the south-east corner, no cells, no routing below M6 | blocked, no cell and no wire below M6 | signoff_r2 |
+| signal layers | M1 to M7 | lane M2 to M6, top M2 to M7 | signoff_r2 |
+| IR drop | 2.5% per rail over both levels (lane 1.0%, top 1.5%) | lane 0.74%, top 1.14%, 1.87% over both | signoff_r2 |
+| power | (no limit) | lane 28.55 mW, top with its four lanes 123.4 mW, from the workload's activity | signoff_r2 |
+| mutants | 26 of 30, and 14 of 20 in control logic | lane 27 of 30 and 19 of 20; top 30 of 30 and 19 of 20 | signoff_r2 |
+| coverage | 90% of lines and branches | lane 99.3% and 99.5%, top 99.3% and 99.3% by its own bench | signoff_r2 |
+| sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 26 checks | signoff_r2 |
+| sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass (electrical, clocks, slack, levels, DRC, LVS, IR drop among them); routing fails on one M3 spacing violation between `net1844` and a VSS via stack of the core grid in the east column | signoff_r2 |
 
-The top's power in that run reads 9.2 mW, against 116.4 mW in run r10 and 123.5 mW in run r12, which count the lanes. The likely cause, not confirmed, is the same as for the levels check: the top's run started beside the lane's, before the lane's verdict existed, and so had no lane power to count.
+The first clean run (runs/signoff_r1.rst, top-only commits pulled in while it ran) had left the ring wrap's data slew, a spare flop's clock slew, port skew 0.04 ps over, the levels check and utilization open. Commit 7ad3756 answered them at their causes (runs/top_r13.rst).
 
 ## Status
 
-Closed: the specification (doc/), the reference model and its vectors, the RTL of both levels (frozen at 3d58d87), the top-level testbench with all eleven runs passing, the lane's own testbench, the constraints of both levels in both modes, both levels through scan insertion, clock tree, routing and GDS (the top with the four lanes merged), the lane's sign-off (SIGNOFF PASS), and the project's own scripts: four-state reset simulation, scan shift simulation of all 18 chains, flat timing, the target checks and the GDS XOR of the layers below M1, each seen to fail on a bad input.
+Closed: the specification (doc/), the reference model and its vectors, the RTL of both levels (frozen at 3d58d87), the top-level testbench with all eleven runs passing, the lane's own testbench, the constraints of both levels in both modes, both levels through scan insertion, clock tree, routing and GDS (the top with the four lanes merged), the lane's sign-off (SIGNOFF PASS), every sign-off check of the top but routing, and the project's own scripts: four-state reset simulation, scan shift simulation of all 18 chains, flat timing, the target checks and the GDS XOR of the layers below M1, each seen to fail on a bad input.
 
-Open at the top, with their causes found in the clean run's database (runs/signoff_r1.rst, runs/top_r13.rst): the ring wrap's data slew (a repeater drove 246 um of wire through the west strip), one spare flop's and one ring wrap register's clock slew (a leaf 62 um away), port skew 0.04 ps over on one register, and utilization (1,461 hold buffers, most of them on the even table SRAM's inputs, whose clock came 50 ps late, and on scan paths stitched across gated branches). Commit 7ad3756 answers each in the flow: repeaters on wires over 100 um, a leaf buffer for far registers, memory clock buffers fed from the level nearest the mean, scan chains through one clock gate's flops at a time. At global route this gave 588 hold buffers in place of 1,461 (top run r13). The second clean `make signoff`, from commit 0889a2a, is the run that judges them (runs/signoff_r2.rst).
+Open at the top: one M3 spacing violation beside a VSS via stack of the core grid (signoff/pending). The detailed router left it after 15 passes, and the flow's routing ECO stage, which reruns the whole router, did not remove it in three rounds (81 minutes). The stage must hold the other nets as the A1 ECO does, and the pin access beside the grid's via stacks needs a look. Of the project's scripts, flat timing fails by 0.1 ps (lane 1 clocked 15.1 ps before the top's mean at FF, against 15 ps), and the target check fails on utilization, 57.2% against the plan's 54%, most of it in the lanes.
 
-Revision A1: the rules are in the Interface chapter (section Revision A1), the RTL and testbench patches and the spare cone mapping in eco/, and the ECO stage with its make targets in flow/a1.mk and flow/scripts/eco_*. On the first clean run's A0 the A1 sign-off passes frozen, equivalence, the bench with its A1 run, mutants and the XOR below M1, and fails on routing (4 corner-spacing errors and a short at a spare under A0 wires), hold at FF (-1.7 ps between two spare flops) and one tap read before its port buffer (eco/README.rst). `make signoff` does not yet build A1, and A1 is not handed off. Release 1.0 is not named.
+Revision A1: the rules are in the Interface chapter (section Revision A1), the RTL and testbench patches and the spare cone mapping in eco/, and the ECO stage with its make targets in flow/a1.mk and flow/scripts/eco_*. On the first clean run's A0 (run a1_fix) the A1 sign-off passes frozen, equivalence, routing, DRC, LVS and slack (+34.2 ps setup, +7.2 ps hold), the XOR below M1 is clean, and electrical fails only on that A0's ring wrap slew, which the second clean run's A0 no longer has; earlier runs of the same stage passed the bench with its A1 run, mutants and coverage (eco/README.rst). `make signoff` does not yet build A1, the ECO has not run on the second clean run's A0, A1 is not handed off, and release 1.0 is not named.
 
 The cell count is 25% over the plan's 48,000, because ASAP7 cells are smaller than the plan assumed (0.118 against 0.15 um2 a cell) while the area is as planned. Three lanes would come nearer that count but cannot reach 5.0 Gbins/s, so four lanes stand (specification, section Number of lanes).
 
