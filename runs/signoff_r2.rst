@@ -86,4 +86,4 @@ They started at 16:25 after the sign-off runs. Four-state reset simulation of bo
      - +15.0 ps
      - -5.1, -15.1, +0.7, -5.4 ps
 
-Flat timing fails at FF, by 0.1 ps, on lane 1's clock offset (limit 15 ps), and passes every slack. The IR share (``scripts/ir_share.py`` on the two sign-off reports) passes: lane 0.74%, top 1.14%, both levels 1.87%. The target check on the routed top, run on this run's databases with the same script, fails on utilization alone, 57.2% over both levels against 54%, and passes the rest (SLVT 19.9% of 76,763 cells, spares 2.51% of the top's cell area with every cell within 23.3 um of a group, 13 spare flops on leaves shared with working flops, keep-out clear). The run's own target check and the GDS XOR's failing case were still running when this was written; the log is in the run's folder (release_run2.log).
+Flat timing fails at FF, by 0.1 ps, on lane 1's clock offset (limit 15 ps), and passes every slack. The IR share (``scripts/ir_share.py`` on the two sign-off reports) passes: lane 0.74%, top 1.14%, both levels 1.87%. The target check on the routed top, run on this run's databases with the same script, fails on utilization alone, 57.2% over both levels against 54%, and passes the rest (SLVT 19.9% of 76,763 cells, spares 2.51% of the top's cell area with every cell within 23.3 um of a group, 13 spare flops on leaves shared with working flops, keep-out clear). The run's own target check gave the same figures (utilization 57.2%, a miss; the lane clean), the failing cases of the target and IR checks failed as they should, and the GDS XOR failed on its copy with one cell moved. ``make signoff`` ended with exit status 1 after 296 minutes, at 16:43.

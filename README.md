@@ -8,7 +8,7 @@ The picture is the top level's GDS with the four lanes merged (run top_r12, whos
 
 ## Targets and results
 
-The figures come from the second clean `make signoff` (runs/signoff_r2.rst): a clean clone of commit 0889a2a with an empty build folder and home, in one run of about 4 hours 40 minutes, nothing changed in its checkout while it ran. Its lane (identical to lane run r6) gave SIGNOFF PASS with `--record`; its top (top run r14) gave SIGNOFF FAIL with `--record` on one router violation alone, and passed every other check. runs/signoff.csv holds the recorded figures. The RTL is frozen at commit 3d58d87.
+The figures come from the second clean `make signoff` (runs/signoff_r2.rst): a clean clone of commit 0889a2a with an empty build folder and home, in one run of 296 minutes, nothing changed in its checkout while it ran. Its lane (identical to lane run r6) gave SIGNOFF PASS with `--record`; its top (top run r14) gave SIGNOFF FAIL with `--record` on one router violation alone, and passed every other check. runs/signoff.csv holds the recorded figures. The RTL is frozen at commit 3d58d87.
 
 | target | specification | measured | run |
 |---|---|---|---|
