@@ -46,7 +46,7 @@ include flow/a1.mk
 
 # full rebuild and sign-off of both levels, outside CI
 # Every step runs even when one before it fails, so that one run lists every miss.
-.PHONY: signoff signoff-flow signoff-runs signoff-checks signoff-lane signoff-top
+.PHONY: signoff signoff-flow signoff-runs signoff-checks signoff-checks-a1 signoff-lane signoff-top
 SIGNOFF_RUN_JOBS ?= 10
 
 signoff:
@@ -61,12 +61,15 @@ signoff:
 signoff-flow:
 	$(MAKE) --no-print-directory lane-abstract
 	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory a1-synth
+	$(MAKE) --no-print-directory a1-final
 
 # the lane first: the top's levels item reads the lane's recorded verdict on the same GDS, and at the
 # start of a run beside it found none
 signoff-runs:
 	$(MAKE) --no-print-directory signoff-lane
 	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory signoff-a1
 
 signoff-lane:
 	signoff run signoff/cabac_lane.toml -j $(SIGNOFF_RUN_JOBS) --record --out build/signoff/cabac_lane
@@ -76,4 +79,14 @@ signoff-top:
 
 signoff-checks: SCAN_LANE_ODB = $(LANE_RESULTS)/6_final.odb
 signoff-checks: SCAN_TOP_ODB = $(TOP_RESULTS)/6_final.odb
-signoff-checks: reset-x reset-x-fails scan-shift scan-shift-fails flat-timing flat-timing-fails check-targets check-targets-fails gds-xor-fails
+signoff-checks: reset-x reset-x-fails scan-shift scan-shift-fails flat-timing flat-timing-fails check-targets check-targets-fails \
+                gds-xor gds-xor-fails signoff-checks-a1
+
+# the same scripts on revision A1, each in a folder of its own
+signoff-checks-a1:
+	$(MAKE) --no-print-directory -k reset-x-top TOP_SOURCES="$(A1_TOP_SOURCES)" RESET_X_DIR=$(CHECKS_DIR)/reset_x_a1 \
+	  scan-shift-top SCAN_TOP_ODB=$(A1_RESULTS)/6_final.odb SCAN_TOP_DIR=$(CHECKS_DIR)/scan_top_a1 \
+	  SCAN_LANE_ODB=$(LANE_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory -k flat-timing FLAT_DIR=$(CHECKS_DIR)/flat_timing_a1 \
+	  FLAT_TOP_NETLIST=$(A1_SIGNOFF)/layout/final.v FLAT_TOP_SPEF_DIR=$(A1_SIGNOFF)/parasitics
+	$(MAKE) --no-print-directory -k check-targets TARGET_TOP_ODB=$(A1_RESULTS)/6_final.odb IR_TOP_REPORT=$(A1_SIGNOFF)/report.json

@@ -78,10 +78,22 @@ top-cts: lane-abstract
 top-grt: lane-abstract
 	$(ORFS_TOP) grt
 
+# Detailed routing, then the routing ECO stage on its database (flow/scripts/route_eco.tcl), which
+# runs again whenever detailed routing writes a newer database than the stage's report.
+TOP_ROUTE_ECO = $(FLOW_WORK)/reports/asap7/livenza_cabac/base/5_route_eco.rpt
+define top_route_eco
+	$(ORFS_TOP) $(TOP_RESULTS)/5_2_route.odb
+	if [ ! -f $(TOP_ROUTE_ECO) ] || [ $(TOP_RESULTS)/5_2_route.odb -nt $(TOP_ROUTE_ECO) ]; then \
+	  $(ORFS_TOP) run RUN_SCRIPT=flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco; fi
+	test -f $(TOP_ROUTE_ECO)
+endef
+
 top-route: lane-abstract
+	$(call top_route_eco)
 	$(ORFS_TOP) route
 
 top-final: lane-abstract $(TOP_KLAYOUT_TECH)
+	$(call top_route_eco)
 	$(ORFS_TOP) finish
 
 # The GDS merge adds the lane GDS's cells to the top's cells of the same name, and pdngen names a via
@@ -171,6 +183,7 @@ $(TOP_RESULTS)/livenza_cabac.lef: $(TOP_RESULTS)/6_final.odb
 	$(ORFS_TOP) run RUN_SCRIPT=flow/scripts/views.tcl ABSTRACT_STAGE=6_final CORNERS=typical RUN_LOG_NAME_STEM=views_typical
 
 $(TOP_RESULTS)/6_final.odb: lane-abstract $(TOP_KLAYOUT_TECH)
+	$(call top_route_eco)
 	$(ORFS_TOP) finish
 
 HANDOFF = build/handoff

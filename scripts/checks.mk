@@ -28,11 +28,13 @@ endef
 
 reset-x: reset-x-top reset-x-lane
 
+RESET_X_DIR = $(CHECKS_DIR)/reset_x
+
 reset-x-top:
-	$(call reset_x,top,$(TOP_SOURCES),$(CHECKS_DIR)/reset_x)
+	$(call reset_x,top,$(TOP_SOURCES),$(RESET_X_DIR))
 
 reset-x-lane:
-	$(call reset_x,lane,$(LANE_SOURCES),$(CHECKS_DIR)/reset_x)
+	$(call reset_x,lane,$(LANE_SOURCES),$(RESET_X_DIR))
 
 # Both harnesses must fail on a copy of the return queue whose ret_valid flop has lost its reset.
 RESET_BAD = $(CHECKS_DIR)/reset_x_bad
@@ -66,8 +68,10 @@ scan-shift-lane:
 
 # The top shifts its own two chains and the sixteen lane chains through the lane netlist of
 # scan-shift-lane, which must come from the lane database whose views the top was placed with.
+SCAN_TOP_DIR = $(CHECKS_DIR)/scan_top
+
 scan-shift-top: scan-shift-lane
-	SCAN_LANE_DIR=$(CHECKS_DIR)/scan_lane scripts/scan_shift.sh top $(SCAN_TOP_ODB) $(CHECKS_DIR)/scan_top
+	SCAN_LANE_DIR=$(CHECKS_DIR)/scan_lane scripts/scan_shift.sh top $(SCAN_TOP_ODB) $(SCAN_TOP_DIR)
 
 # The check must fail on the lane with two scan inputs of chain 0 swapped, and with the scan enable
 # of one flop of chain 3 left open.

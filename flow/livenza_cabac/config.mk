@@ -87,7 +87,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/scripts/post_global_route.tcl
-export POST_DETAIL_ROUTE_TCL = flow/scripts/route_eco.tcl
+# flow/scripts/route_eco.tcl reroutes the nets that detailed routing leaves in an error, as a stage
+# of its own (flow/flow.mk), and holds these nets
+export ROUTE_ECO_SUPPLIES = VDD VSS
 # Runs r9 and r10 were down to one violation by the tenth pass and kept it for every pass after,
 # so detailed routing stops at the fifteenth.
 export DETAILED_ROUTE_END_ITERATION = 15

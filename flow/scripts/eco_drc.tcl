@@ -87,3 +87,12 @@ dict for {place entry} $found {
   puts "eco: [string map {" " _} $rule] on [lindex $place 0] at [lrange $place 1 2] between [join $nets { and }]"
 }
 close $channel
+
+# antenna rules over the whole die, when the caller asks for them
+if {[info exists ::env(ECO_ANTENNAS)]} {
+  set antenna_nets [check_antennas -report_file $::env(ECO_ANTENNAS).log]
+  set channel [open $::env(ECO_ANTENNAS) w]
+  puts $channel $antenna_nets
+  close $channel
+  puts "eco: $antenna_nets nets break the antenna rules"
+}

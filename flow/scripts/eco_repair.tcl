@@ -10,9 +10,9 @@ set touched [read_net_list $::env(ECO_NETS)]
 # Every net named in an error is routed again, and for a short also the held wires on that layer
 # within 100 nm of it, because a spare's pin under an A0 wire could not be reached past it. An A0
 # net takes guides drawn from its wire, since some of its own global routing guides reach none of
-# its pins (DRT-0218). Clock nets stay held. The router's passes count no corner spacing error, so
-# every error but a short is also covered by a blockage 4 nm wider than the error on each side,
-# for this pass only.
+# its pins (DRT-0218). Clock and supply nets stay held. The router's passes count no corner
+# spacing error, so every error but a short, and every error at a held net, is also covered by a
+# blockage 4 nm wider than the error on each side, for this pass only.
 set bottom_level [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
 set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 
@@ -39,6 +39,28 @@ proc guides_from_wire {net} {
 }
 
 set reach [expr {round(0.1 * $units)}]
+set supply_bloat [expr {round(0.04 * $units)}]
+
+# a special net's wires and vias on a layer within the reach of a box, each as its bounding box
+proc supply_shapes {net layer_name box} {
+  global reach
+  lassign $box x_low y_low x_high y_high
+  set found {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+        if {[[$via getBottomLayer] getName] ne $layer_name && [[$via getTopLayer] getName] ne $layer_name} continue
+      } elseif {[[$sbox getTechLayer] getName] ne $layer_name} continue
+      set shape [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      if {[overlap $shape [list [expr {$x_low - $reach}] [expr {$y_low - $reach}] [expr {$x_high + $reach}] [expr {$y_high + $reach}]]]} {
+        lappend found $shape
+      }
+    }
+  }
+  return $found
+}
 set bloat [expr {round(0.004 * $units)}]
 set channel [open $::env(ECO_MARKERS)]
 set errors [split [string trim [read $channel]] "\n"]
@@ -89,24 +111,36 @@ foreach error $errors {
     if {[dict exists $beside $short_index]} { lappend named {*}[lsort -unique [dict get $beside $short_index]] }
     incr short_index
   }
-  set held_clock 0
+  set held 0
+  set supplies {}
   foreach net $named {
-    if {[clock_net $net] && ![dict exists $touched [$net getName]]} {
-      set held_clock 1
+    if {[$net isSpecial]} { lappend supplies $net }
+    if {[$net isSpecial] || ([clock_net $net] && ![dict exists $touched [$net getName]])} {
+      set held 1
       continue
     }
     dict set repair [$net getName] $net
     if {![dict exists $touched [$net getName]]} { dict set neighbours [$net getName] $net }
   }
-  if {$held_clock || $rule ne "Short"} {
+  if {$held || $rule ne "Short"} {
     set box [lmap value [list $x_low $y_low $x_high $y_high] sign {-1 -1 1 1} {expr {round($value * $units) + $sign * $bloat}}]
     lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$box]
+  }
+  # A supply's shapes on that layer next to the error are blocked whole, and wider by more than the
+  # layer's spacing, since a blockage of the error alone moved the wire one track along a via stack's
+  # pad (run r14's last error, on M3 under a core grid strap).
+  foreach net $supplies {
+    foreach box [supply_shapes $net $layer_name [lmap value [list $x_low $y_low $x_high $y_high] {expr {round($value * $units)}}]] {
+      lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+        [expr {[lindex $box 0] - $supply_bloat}] [expr {[lindex $box 1] - $supply_bloat}] \
+        [expr {[lindex $box 2] + $supply_bloat}] [expr {[lindex $box 3] + $supply_bloat}]]
+    }
   }
 }
 dict for {name net} $neighbours {
   guides_from_wire $net
 }
-puts "eco: [dict size $repair] nets routed again, [dict size $neighbours] of them A0 nets, [llength $blockages] errors blocked"
+puts "eco: [dict size $repair] nets routed again, [dict size $neighbours] of them A0 nets, [llength $blockages] blockages"
 
 # the A0 nets join the rerouted list for the next check
 if {[dict size $neighbours]} {
