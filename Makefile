@@ -43,18 +43,31 @@ mutants:
 include flow/flow.mk
 include scripts/checks.mk
 include flow/a1.mk
+include flow/handoff.mk
 
 # full rebuild and sign-off of both levels, outside CI
 # Every step runs even when one before it fails, so that one run lists every miss.
-.PHONY: signoff signoff-flow signoff-runs signoff-checks signoff-checks-a1 signoff-lane signoff-top
+.PHONY: signoff signoff-flow signoff-runs signoff-checks signoff-checks-a0 signoff-checks-a1 signoff-lane signoff-top
 SIGNOFF_RUN_JOBS ?= 10
 
+# The lane's sign-off and A1's synthesis run beside the top's flow, and the top's sign-off and A0's
+# scripts beside the A1 ECO. The lane is signed off before the top, whose levels item reads its verdict.
 signoff:
-	@mkdir -p build
+	@mkdir -p build/logs
 	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory signoff-flow || status=1; \
-	$(MAKE) --no-print-directory -k signoff-runs || status=1; \
-	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
+	$(MAKE) --no-print-directory lane-abstract || status=1; \
+	$(MAKE) --no-print-directory signoff-lane SIGNOFF_RUN_JOBS=6 > build/logs/signoff_lane.log 2>&1 & lane_pid=$$!; \
+	$(MAKE) --no-print-directory a1-synth > build/logs/a1_synth.log 2>&1 & synth_pid=$$!; \
+	$(MAKE) --no-print-directory top-final || status=1; \
+	wait $$lane_pid || status=1; wait $$synth_pid || status=1; \
+	cat build/logs/signoff_lane.log build/logs/a1_synth.log; \
+	{ $(MAKE) --no-print-directory signoff-top; top_status=$$?; \
+	  $(MAKE) --no-print-directory -k signoff-checks-a0; test $$top_status -eq 0 -a $$? -eq 0; } > build/logs/signoff_a0.log 2>&1 & a0_pid=$$!; \
+	$(MAKE) --no-print-directory a1-final || status=1; \
+	wait $$a0_pid || status=1; \
+	cat build/logs/signoff_a0.log; \
+	$(MAKE) --no-print-directory signoff-a1 || status=1; \
+	$(MAKE) --no-print-directory -k signoff-checks-a1 || status=1; \
 	echo "make signoff: exit $$status after $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	exit $$status
 
@@ -64,8 +77,6 @@ signoff-flow:
 	$(MAKE) --no-print-directory a1-synth
 	$(MAKE) --no-print-directory a1-final
 
-# the lane first: the top's levels item reads the lane's recorded verdict on the same GDS, and at the
-# start of a run beside it found none
 signoff-runs:
 	$(MAKE) --no-print-directory signoff-lane
 	$(MAKE) --no-print-directory signoff-top
@@ -77,13 +88,15 @@ signoff-lane:
 signoff-top:
 	signoff run signoff/livenza_cabac.toml -j $(SIGNOFF_RUN_JOBS) --record --out build/signoff/livenza_cabac
 
-signoff-checks: SCAN_LANE_ODB = $(LANE_RESULTS)/6_final.odb
-signoff-checks: SCAN_TOP_ODB = $(TOP_RESULTS)/6_final.odb
-signoff-checks: reset-x reset-x-fails scan-shift scan-shift-fails flat-timing flat-timing-fails check-targets check-targets-fails \
-                gds-xor gds-xor-fails signoff-checks-a1
+signoff-checks: signoff-checks-a0 signoff-checks-a1
 
-# the same scripts on revision A1, each in a folder of its own
-signoff-checks-a1:
+signoff-checks-a0: SCAN_LANE_ODB = $(LANE_RESULTS)/6_final.odb
+signoff-checks-a0: SCAN_TOP_ODB = $(TOP_RESULTS)/6_final.odb
+signoff-checks-a0: reset-x reset-x-fails scan-shift scan-shift-fails flat-timing flat-timing-fails check-targets check-targets-fails \
+                   gds-xor-fails
+
+# the same scripts on revision A1, each in a folder of its own, and the XOR of the two revisions
+signoff-checks-a1: gds-xor
 	$(MAKE) --no-print-directory -k reset-x-top TOP_SOURCES="$(A1_TOP_SOURCES)" RESET_X_DIR=$(CHECKS_DIR)/reset_x_a1 \
 	  scan-shift-top SCAN_TOP_ODB=$(A1_RESULTS)/6_final.odb SCAN_TOP_DIR=$(CHECKS_DIR)/scan_top_a1 \
 	  SCAN_LANE_ODB=$(LANE_RESULTS)/6_final.odb

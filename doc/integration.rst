@@ -175,3 +175,12 @@ A0 carries spare cells for the next stepping, A1, which changes metal only: ever
 The priority rule changes the order of words of different lanes on ``m_axis``, never the order within a substream, so a DMA that keeps the rules of section Stream DMA serves both. Firmware written for A1 must accept bit 24 reading 0 on A0, and may write ``CTRL`` bit 8 on either revision. The rule's effect on rate control is not yet approved; with the bit the rule can be left off in the field.
 
 Each revision is handed off on its own (GDS, netlist, parasitics, Liberty at SS, TT and FF, constraints of both modes), since A1's metal changes its timing views. A1's spare map names the spare cells that each change took.
+
+Hand-off views
+--------------
+
+``make handoff`` writes, for each level and for A1's top, the GDS, the netlist, the LEF abstract, Liberty at SS, TT and FF, the parasitics that sign-off extracted at each corner, and a spare map. The constraints are written once for each mode (``func``, ``shift``) and corner (SS, TT, FF), as ``<design>_<mode>_<corner>.sdc``, from a timing session of the signed-off layout at that corner. The project's own SDC measures the mean clock arrival at the registers with a helper of the sign-off installation; the handed-off files hold only SDC commands and numbers.
+
+Each port delay still counts from one register's clock pin, named with ``-reference_pin``: the register nearest the mean arrival at that corner, which may differ between corners. The integrator's timer must therefore propagate the clocks through the handed-off netlist and parasitics (``set_propagated_clock``), as the files do. A second session checks each file against the project's SDC on the same layout: the same setup and hold endpoints, and every endpoint's slack within 0.1 ps. The check fails on a copy that lacks one output delay.
+
+Three settings of the block's own timing are not SDC and must be set in the integrator's session: on-chip variation analysis, the recovery and removal checks, and the clock gate's falling arc: in the kit's sequential libraries its condition disables the default arc, so a gate held open passes no rising edge. The sign-off and the project's flat timing read those libraries with the condition removed, and an integrator's timer must do the same, or the gated registers go untimed. ``set_driving_cell`` names ``BUFx4_ASAP7_75t_R`` without a library, and must find one cell of that name among the loaded libraries. The SPEFs leave ``/`` unescaped under the divider ``|``, so a reader that takes hierarchical names from the netlist needs the separators escaped.

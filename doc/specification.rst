@@ -551,7 +551,9 @@ The 60 ps at the west edge holds the port buffer and its wire in the west strip,
 Lane clock insertion
 ~~~~~~~~~~~~~~~~~~~~
 
-The port budgets of each level count from its mean clock arrival. A lane whose registers are clocked later or earlier than the top's moves all its port paths by the difference. The insertion to a lane's registers is therefore kept within 15 ps of the top's mean arrival. This leaves 60 - 15 = 45 ps at the west edge against the 25 to 38 ps needed. The rule is to be checked in flat timing, which has not been run.
+The port budgets of each level count from its mean clock arrival. A lane whose registers are clocked later or earlier than the top's moves all its port paths by the difference. The insertion to a lane's registers is therefore kept within 15 ps of the top's mean arrival, at SS and at FF. This leaves 60 - 15 = 45 ps at the west edge against the 25 to 38 ps needed. Flat timing of both levels with the extracted parasitics checks the rule at both corners.
+
+The flow reaches it in three steps, each against the lane's own mean arrival from its views. After the tree, buffers go in front of each lane's clock pin (placement parasitics); after global routing the last of them takes the size that brings the slow corner nearest. After detailed routing, with extracted parasitics at each corner, each lane's buffers (and the tree buffer above them where it drives them alone) take the threshold flavor, LVT, RVT or SLVT, whose worse corner lies nearest the mean. The flavors share one footprint, so no wire moves. The estimate reads lanes early against flat timing, by about 11 ps at SS and 4 ps at FF in clean sign-off run 2, most likely because the views are written with an ideal clock edge at the lane's pin, while the buffer in front of it gives a slower one.
 
 Static IR drop
 ~~~~~~~~~~~~~~

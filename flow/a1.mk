@@ -6,7 +6,9 @@ A1_RESULTS = $(FLOW_WORK)/results/asap7/livenza_cabac/$(A1_VARIANT)
 A1_SOURCE = build/a1
 A1_SIGNOFF = build/signoff/livenza_cabac_a1
 A1_HANDOFF = $(HANDOFF)/a1
-ORFS_A1 = $(ORFS_TOP) FLOW_VARIANT=$(A1_VARIANT)
+# The ECO runs beside the top's sign-off in make signoff, on 4 threads, and repeats exactly only at one count.
+A1_THREADS ?= 4
+ORFS_A1 = $(ORFS_TOP) FLOW_VARIANT=$(A1_VARIANT) NUM_CORES=$(A1_THREADS)
 A1_TOP_SOURCES = $(addprefix $(A1_SOURCE)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 A1_VERILOG = $(addprefix $(A1_SOURCE)/,$(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/lane/*.v)) $(sort $(wildcard rtl/lib/*.v)))
 # Any change to these scripts runs the ECO again, about 90 minutes with 4 threads.
@@ -48,8 +50,10 @@ $(A1_RESULTS)/6_final.gds: $(A1_RESULTS)/6_1_fill.odb $(TOP_KLAYOUT_TECH)
 	$(ORFS_A1) do-6_final.sdc do-6_report do-gds
 
 signoff-a1: a1-synth a1-final
-	signoff run signoff/livenza_cabac_a1.toml -j $(SIGNOFF_RUN_JOBS) --record --out $(A1_SIGNOFF) \
-	  -D rtl=$(A1_SOURCE) -D a0=$(A1_A0) -D a1=$(A1_RESULTS)
+	stall_snapshot=$$(awk -F, '$$2 == "stall_snapshot" { print $$3 }' $(A1_RESULTS)/eco_spares.csv); \
+	  test -n "$$stall_snapshot" || { echo "signoff-a1: no stall_snapshot in $(A1_RESULTS)/eco_spares.csv"; exit 1; }; \
+	  signoff run signoff/livenza_cabac_a1.toml -j $(SIGNOFF_RUN_JOBS) --record --out $(A1_SIGNOFF) \
+	  -D rtl=$(A1_SOURCE) -D a0=$(A1_A0) -D a1=$(A1_RESULTS) -D stall_snapshot=$$stall_snapshot
 
 # no change below M1 between the two revisions
 gds-xor: a1-final
@@ -69,3 +73,4 @@ handoff-a1: HANDOFF := $(A1_HANDOFF)
 handoff-a1: a1-views
 	$(call handoff_level,livenza_cabac,$(A1_RESULTS),$(A1_SIGNOFF))
 	cp $(A1_RESULTS)/eco_spares.csv $(A1_HANDOFF)/livenza_cabac/livenza_cabac_eco_spares.csv
+	$(MAKE) --no-print-directory handoff-sdc-a1

@@ -173,7 +173,7 @@ check-placement-fails: ci-lane-place
 	done
 
 # hand-off: views of the routed top, and every view of both levels in one folder each
-.PHONY: top-views handoff
+.PHONY: top-views handoff handoff-a0
 
 top-views: $(TOP_RESULTS)/livenza_cabac.lef
 
@@ -196,11 +196,14 @@ define handoff_level
 	cp $(2)/$(1).lef $(HANDOFF)/$(1)/$(1).lef
 	for corner in slow typical fast; do cp $(2)/$(1)_$$corner.lib $(HANDOFF)/$(1)/; done
 	for corner in SS TT FF; do cp $(3)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; done
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
 	CHECK_ODB=$(2)/6_final.odb SPARE_MAP=$(HANDOFF)/$(1)/$(1)_spares.csv $(OPENROAD) -exit -no_init flow/scripts/spare_map.tcl
 endef
 
-# The parasitics are those that sign-off extracted for each corner, so the levels' sign-off runs come first.
-handoff: lane-abstract top-views
+# The parasitics are those that sign-off extracted for each corner, so the levels' sign-off runs come
+# first. The constraints of both modes are written out resolved for each corner (flow/handoff.mk).
+handoff: handoff-a0 handoff-a1
+
+handoff-a0: lane-abstract top-views
 	$(call handoff_level,cabac_lane,$(LANE_RESULTS),build/signoff/cabac_lane)
 	$(call handoff_level,livenza_cabac,$(TOP_RESULTS),build/signoff/livenza_cabac)
+	$(MAKE) --no-print-directory handoff-sdc handoff-sdc-fails

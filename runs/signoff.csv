@@ -26,4 +26,4 @@ livenza_cabac,power_mw,123.403
 livenza_cabac,setup_slack_ns,0.037567
 livenza_cabac,synth_cells,6675
 livenza_cabac,timed_endpoints,10049
-livenza_cabac,wire_length_um,150749
+livenza_cabac,wire_length_um,150752

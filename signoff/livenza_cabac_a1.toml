@@ -10,6 +10,8 @@ rtl = "build/a1"
 lane = "build/orfs/results/asap7/cabac_lane/base"
 a0 = "build/orfs/results/asap7/livenza_cabac/base"
 a1 = "build/orfs/results/asap7/livenza_cabac/a1"
+# the spare flop that the ECO took for the stall flag's hold bit, from its spare map (eco_spares.csv)
+stall_snapshot = "spare_1_flop_clk_core_0"
 
 # synthesis of the patched RTL, and the ECO of the routed A0 top
 [files]
@@ -92,10 +94,10 @@ from = ["u_core_link.snapshot"]
 reason = "the status snapshot is held while its request crosses and is copied once the synchronized request is seen"
 
 # The ECO keeps the spare cells' names, so the hold bit of the stall flag goes by the spare flop that
-# eco_a1.tcl reports for stall_snapshot (run a1_fix: spare_31).
+# eco_a1.tcl reports for stall_snapshot, which follows the A0 database.
 [[crossing]]
 scheme = "qualified"
-from = ["spare_31_flop_clk_core_0"]
+from = ["$stall_snapshot"]
 reason = "the hold bit of the stall flag is loaded with the status snapshot and copied to the fabric side with it"
 
 # scan

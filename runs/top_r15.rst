@@ -1,0 +1,70 @@
+Top run r15
+===========
+
+The routing ECO stage and the lanes' clock trim, run on the routed top of clean sign-off run 2 (top run r14, runs/signoff_r2.rst) with the flow of commit 2143db7. The run copied that clone's results into a variant of its own and took the new stage and the flow's last steps from there, with 8 threads::
+
+    make -f $FLOW_HOME/Makefile WORK_HOME=build/orfs DESIGN_CONFIG=flow/livenza_cabac/config.mk \
+      FLOW_VARIANT=r2eco NUM_CORES=8 run RUN_SCRIPT=flow/scripts/route_eco.tcl
+    make -f $FLOW_HOME/Makefile ... FLOW_VARIANT=r2eco NUM_CORES=8 finish
+
+In ``make signoff`` the same stage runs between detailed routing and fill (flow/flow.mk), so a clean run at 8 threads takes the same course.
+
+The router's last error
+-----------------------
+
+The detailed router and the old routing ECO stage (three whole-die reroutes, 81 minutes) left one error::
+
+    violation type: Metal Spacing
+        srcs: net:VSS net:net1844
+        bbox = (103.3920, 206.7890) - (103.4100, 206.8030) on Layer M3
+
+``net1844`` is the scan enable of 42 flops. One of them, ``g_stall[1].u_counter/count[30]``, is mirrored in its row, so its SE pin (M1, x 102.70 to 103.74 um) lies along the row's top edge, under the VSS rail at y 206.82 um. The core grid's VSS strap on M7 (x 103.23 to 103.78 um) drops a via stack to that rail, and the stack's M3 pad spans x 103.25 to 103.76 um at y 206.80 to 206.84 um. The router reached the pin by a via from M2 at x 103.40 um, inside the pad's span, and the M3 enclosure of that via ended 14 nm below the pad. The router's pin access took that point as legal, and its checker does not; the error stays through every pass.
+
+The new stage
+-------------
+
+``flow/scripts/route_eco.tcl`` reads the router's report, keeps the supply nets held, and routes the named signal nets again in a session of their own with every other net held as special wiring (``eco_repair.tcl``, as the A1 ECO does), then looks for errors in windows around them with the router's checker (``eco_drc.tcl``) and counts antenna errors over the die.
+
+- Pass 1 with a blockage of the error alone, 4 nm wider: the via moved one track west, to x 103.28 um, still under the pad, and the same error came back.
+- So an error at a supply now also blocks that supply's shapes on the layer next to the error, 40 nm wider on each side. With it, pass 1 routed the pin from the west end and left one corner spacing error on M4 between ``net1844`` and ``stall_count[63]``.
+- Pass 2 routed both nets again. In a first trial the blockage of pass 1 was gone in pass 2 and ``net1844`` went back under the pad; each pass now blocks the errors of every pass before it. Pass 2 then left no error and no antenna error.
+
+The stage took 3.5 minutes, against 81 for the old one, and changed the wires of ``net1844`` and ``stall_count[63]`` alone. The routing check of sign-off passes with no error (run r2eco_routing, and the full run below).
+
+The lanes' clock trim
+---------------------
+
+Clean run 2 had lane 1 clocked 15.1 ps before the top's mean at FF in flat timing, against 15 ps. The tree and global-routing hooks balance against the slow corner only. After the reroute the stage now times the routed top at each corner in a session of its own with extracted parasitics (``flow/scripts/lane_clock_trim.tcl``), and lets each lane's delay buffers, and the tree buffer above them where it drives them alone, take the LVT, RVT or SLVT flavor of the same cell. The flavors differ only in their implant layers, so no wire moves. Each lane takes the choice whose worse corner lies nearest the top's mean when it gains at least 1 ps.
+
+A first trial timed the extracted parasitics straight from the extractor, and read the top's mean at SS as 304.5 ps against 469.1 ps from a SPEF of the same extraction; it chose SLVT everywhere. The sessions now write the SPEF and read it back, as the flow's final report does.
+
+.. list-table:: estimate of each lane's registers against the top's mean (the flow's estimate, from the lane's views)
+   :header-rows: 1
+
+   * - lane
+     - before, SS / FF
+     - choice
+     - after, SS / FF
+   * - 0
+     - -12.7 / -8.7 ps
+     - first delay buffer RVT
+     - -3.3 / -4.7 ps
+   * - 1
+     - -24.5 / -19.3 ps
+     - its delay buffer RVT
+     - -13.8 / -15.8 ps
+   * - 2
+     - +3.0 / -2.8 ps
+     - unchanged
+     - +3.0 / -2.8 ps
+   * - 3
+     - -14.2 / -9.2 ps
+     - first delay buffer RVT
+     - -4.8 / -5.2 ps
+
+The estimate reads the lanes early against flat timing: in clean run 2 by 11.3 ps at SS and 3.7 ps at FF on every lane. The likely cause is that the lane's views are written with an ideal clock edge at its pin, while a BUFx2 drives it in the top. The trim works on the estimate, so its effect is judged by flat timing below.
+
+Sign-off and flat timing
+------------------------
+
+(filled in below from the runs of this record)
