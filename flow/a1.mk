@@ -13,7 +13,7 @@ A1_TOP_SOURCES = $(addprefix $(A1_SOURCE)/,$(shell $(PYTHON) -c "import json; pr
 A1_VERILOG = $(addprefix $(A1_SOURCE)/,$(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/lane/*.v)) $(sort $(wildcard rtl/lib/*.v)))
 # Any change to these scripts runs the ECO again, about 90 minutes with 4 threads.
 A1_ECO_SCRIPTS = flow/scripts/eco_a1.tcl flow/scripts/eco_a1_taps.py flow/scripts/eco_route.tcl \
-                 flow/scripts/eco_drc.tcl flow/scripts/eco_repair.tcl
+                 flow/scripts/eco_drc.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_passes.tcl
 
 .PHONY: a1-source a1-synth a1-eco a1-final signoff-a1 gds-xor a1-views handoff-a1
 

@@ -770,21 +770,14 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 set ::env(ECO_ODB) $::env(RESULTS_DIR)/6_1_fill.odb
 set ::env(ECO_NETS) $::env(RESULTS_DIR)/eco_rerouted.txt
 set script_dir [file dirname [info script]]
+source [file join $script_dir eco_passes.tcl]
 set summary [open $::env(REPORTS_DIR)/eco_repair.txt w]
-set repair_passes 3
-for {set pass 0} {1} {incr pass} {
-  set ::env(ECO_MARKERS) $::env(REPORTS_DIR)/eco_markers_$pass.txt
-  exec {*}$::env(OPENROAD_CMD) -no_splash [file join $script_dir eco_drc.tcl] >@ stdout 2>@ stderr
-  set channel [open $::env(ECO_MARKERS)]
-  set markers [llength [split [string trim [read $channel]] "\n"]]
-  close $channel
-  if {[file size $::env(ECO_MARKERS)] == 0} { set markers 0 }
-  puts $summary "check $pass: $markers errors at rerouted nets"
-  puts "eco: check $pass finds $markers errors at rerouted nets"
-  if {$markers == 0 || $pass == $repair_passes} break
-  set ::env(ECO_REPORT) $::env(REPORTS_DIR)/eco_repair_[expr {$pass + 1}]_drc.rpt
-  exec {*}$::env(OPENROAD_CMD) -no_splash [file join $script_dir eco_repair.tcl] >@ stdout 2>@ stderr
-}
+set ::env(ECO_MARKERS) $::env(REPORTS_DIR)/eco_markers_0.txt
+exec {*}$::env(OPENROAD_CMD) -no_splash [file join $script_dir eco_drc.tcl] >@ stdout 2>@ stderr
+set markers [eco_marker_count $::env(ECO_MARKERS)]
+puts $summary "check 0: $markers errors at rerouted nets"
+puts "eco: check 0 finds $markers errors at rerouted nets"
+set markers [eco_repair_passes $::env(ECO_MARKERS) $::env(REPORTS_DIR)/eco 5 $summary]
 close $summary
-if {$markers} { puts "eco: $markers errors at rerouted nets are left after $repair_passes repair passes" }
+if {$markers} { puts "eco: $markers errors at rerouted nets are left after 5 repair passes" }
 puts "eco: [expr {[clock seconds] - $eco_start}] s"

@@ -1,17 +1,17 @@
 # routing ECO of the routed top, a stage of its own between detailed routing and fill
 # The detailed router's last report names the violations it left. Each signal net named there is
-# routed again with every other net held as it is (eco_repair.tcl), and the router's checker then
-# looks at the windows around the rerouted nets (eco_drc.tcl). A supply net is never rerouted: an
-# error at one is covered by a blockage for the pass, so that the signal net routes away from it.
-# Each step runs in an OpenROAD session of its own, because the router reads the database once a
-# session. Then lane_clock_trim.tcl sets the threshold flavor of each lane's clock buffers. The
+# routed again with every other net held as it is, and the router's checker then looks at the windows
+# around the rerouted nets (eco_passes.tcl). A supply net is never rerouted: an error at one is
+# covered by a blockage, so that the signal net routes away from it. Then lane_clock_trim.tcl sets
+# the threshold flavor of each lane's clock buffers. The
 # stage works on a copy and replaces 5_2_route.odb only when every step has ended.
 set stage_start [clock seconds]
 set script_dir [file dirname [info script]]
 set routed $::env(RESULTS_DIR)/5_2_route.odb
 set work $::env(RESULTS_DIR)/5_2_route_eco.odb
 set summary_path $::env(REPORTS_DIR)/5_route_eco.rpt
-set passes 3
+set passes 5
+source [file join $script_dir eco_passes.tcl]
 
 proc plain {name} {
   return [string map {\\ ""} $name]
@@ -87,41 +87,7 @@ if {![dict size $places]} {
   close $channel
 
   set ::env(ECO_NETS) $nets_path
-  set ::env(ECO_MARKERS) $markers_path
-  set markers [dict size $places]
-  # Each pass blocks the errors of every pass before it as well, since a net routed again went back to
-  # an error that the pass before had blocked.
-  set seen [dict create]
-  for {set pass 1} {$pass <= $passes} {incr pass} {
-    set channel [open $::env(ECO_MARKERS)]
-    foreach line [split [string trim [read $channel]] "\n"] {
-      if {$line ne ""} { dict set seen [lindex $line 0] $line }
-    }
-    close $channel
-    set ::env(ECO_MARKERS) $::env(REPORTS_DIR)/5_route_eco_blocked_$pass.txt
-    set channel [open $::env(ECO_MARKERS) w]
-    dict for {place line} $seen { puts $channel $line }
-    close $channel
-    set ::env(ECO_REPORT) $::env(REPORTS_DIR)/5_route_eco_$pass.rpt
-    exec {*}$::env(OPENROAD_CMD) -no_splash [file join $script_dir eco_repair.tcl] >@ stdout 2>@ stderr
-    set ::env(ECO_MARKERS) $::env(REPORTS_DIR)/5_route_eco_markers_$pass.txt
-    set ::env(ECO_ANTENNAS) $::env(REPORTS_DIR)/5_route_eco_antennas_$pass.txt
-    exec {*}$::env(OPENROAD_CMD) -no_splash [file join $script_dir eco_drc.tcl] >@ stdout 2>@ stderr
-    set channel [open $::env(ECO_MARKERS)]
-    set text [string trim [read $channel]]
-    close $channel
-    set markers [expr {$text eq "" ? 0 : [llength [split $text "\n"]]}]
-    set channel [open $::env(ECO_ANTENNAS)]
-    set antennas [string trim [read $channel]]
-    close $channel
-    if {![string is integer -strict $antennas]} { error "route eco: no antenna count in $::env(ECO_ANTENNAS)" }
-    puts $summary "pass $pass: $markers errors at rerouted nets in the checker's windows, $antennas nets over the antenna rules"
-    puts "route eco: pass $pass leaves $markers errors at rerouted nets"
-    if {$markers == 0} break
-  }
-  if {$markers} {
-    puts $summary "left: $markers errors after $passes passes, listed in [file tail $::env(ECO_MARKERS)]"
-  }
+  set markers [eco_repair_passes $markers_path $::env(REPORTS_DIR)/5_route_eco $passes $summary]
   puts $summary "rerouted nets: [join [split [string trim [read [open $nets_path]]] "\n"]]"
   # The rerouted copy goes on unless it has more errors than the router left.
   if {$markers > [dict size $places]} {

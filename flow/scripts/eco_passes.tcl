@@ -1,0 +1,49 @@
+# repair passes after an ECO's routing, shared by route_eco.tcl and eco_a1.tcl
+# Each pass routes the nets named in the last check again with every other net held (eco_repair.tcl),
+# then checks the windows around the rerouted nets (eco_drc.tcl), each in an OpenROAD session of its
+# own, because the router reads the database once a session. A pass blocks the errors of every pass
+# before it as well, since a net routed again went back to an error that the pass before had blocked.
+# ECO_ODB and ECO_NETS are set by the caller; markers names the first check's errors, in eco_drc.tcl's
+# form. The last check's count is returned, and each pass's line goes to the summary channel.
+proc eco_marker_count {path} {
+  set channel [open $path]
+  set text [string trim [read $channel]]
+  close $channel
+  return [expr {$text eq "" ? 0 : [llength [split $text "\n"]]}]
+}
+
+proc eco_repair_passes {markers prefix passes summary} {
+  set script_dir $::eco_script_dir
+  set seen [dict create]
+  set count [eco_marker_count $markers]
+  for {set pass 1} {$pass <= $passes && $count > 0} {incr pass} {
+    set channel [open $markers]
+    foreach line [split [string trim [read $channel]] "\n"] {
+      if {$line ne ""} { dict set seen [lindex $line 0] $line }
+    }
+    close $channel
+    set ::env(ECO_MARKERS) ${prefix}_blocked_$pass.txt
+    set channel [open $::env(ECO_MARKERS) w]
+    dict for {place line} $seen { puts $channel $line }
+    close $channel
+    set ::env(ECO_REPORT) ${prefix}_repair_$pass.rpt
+    exec {*}$::env(OPENROAD_CMD) -no_splash [file join $script_dir eco_repair.tcl] >@ stdout 2>@ stderr
+
+    set markers ${prefix}_markers_$pass.txt
+    set ::env(ECO_MARKERS) $markers
+    set ::env(ECO_ANTENNAS) ${prefix}_antennas_$pass.txt
+    exec {*}$::env(OPENROAD_CMD) -no_splash [file join $script_dir eco_drc.tcl] >@ stdout 2>@ stderr
+    set count [eco_marker_count $markers]
+    set channel [open $::env(ECO_ANTENNAS)]
+    set antennas [string trim [read $channel]]
+    close $channel
+    if {![string is integer -strict $antennas]} { error "eco: no antenna count in $::env(ECO_ANTENNAS)" }
+    puts $summary "pass $pass: $count errors at rerouted nets in the checker's windows, $antennas nets over the antenna rules"
+    puts "eco: pass $pass leaves $count errors at rerouted nets, $antennas nets over the antenna rules"
+  }
+  if {$count} {
+    puts $summary "left: $count errors after $passes passes, listed in [file tail $markers]"
+  }
+  return $count
+}
+set ::eco_script_dir [file dirname [info script]]
