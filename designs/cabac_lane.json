@@ -46,6 +46,7 @@
       "+test=encode",
       "+test=decode",
       "+test=hazards",
+      "+test=dropped",
       "+test=ring",
       "+test=full",
       "+test=reset",

@@ -157,7 +157,7 @@ A START that reaches the head in IDLE or DRAINING waits there, with ``bin_ready`
 Request pacing. The bin channel paces requests from its own flops, so that a DCTX that waits a cycle in C1 does not delay the requests behind it past the latency of the Interface chapter, section Return channel. It counts the edges until the last request that it has taken enters C2. A request adds one edge to the count when it is a DCTX and the request taken before it was a DCTX on the same context word (bits 58:51). Words that are not requests are passed over in this comparison. At an edge that transfers a word, ``bin_ready`` stays high only if the count is at most one, and at other edges only if it is at most three. With a word offered in every cycle, ``ret_ready`` high and the input buffered, the lane behaves as follows:
 
 - A run of DCTX on one context word is taken on consecutive edges for its first three requests and on every second edge from the fourth on.
-- A DCTX that waits in C1 costs the channel one edge one or two requests later, so the first or second request after a run can also be taken one edge late.
+- With the returns taken, the request after one taken at a count of two or more is taken two edges later, and every other request at the next edge. A DCTX that waits in C1 after a dropped request costs no edge, since the dropped word's own cycle covers it. The lane bench checks this spacing exactly (``+test=decode``, ``+test=hazards``, ``+test=dropped``).
 - The return queue is loaded once a cycle, so a request transferred at edge n, one edge after a DCTX that waited, has its return valid after edge n+5, not n+4.
 
 Because the count looks at opcodes only, a SAVE or START between two DCTX on one word does not end the run, which can cost one edge after it. For the same reason, two DCTX words on one context word that an encoding lane drops back to back make ``bin_ready`` fall for one cycle. A request enters B only while the five-entry return queue can hold a return for it and for every request in B, C1 and C2. With ``ret_ready`` held low, a decoding lane therefore takes at most seven requests whose returns have not been taken, five in the return queue and in B, C1 and C2, and two in the bin channel's buffer.

@@ -92,7 +92,9 @@ Each of these checks was seen to fail on the design under the first text before 
 Lane testbench
 ~~~~~~~~~~~~~~
 
-``cabac_lane_tb`` in ``tb/cabac_lane_tb.sv`` drives the lane alone from the Lane partition chapter and is the bench of the lane's sign-off configuration. It plays the top's parts: the initialization engine, the ring neighbours (or a loopback through two register stages), the stream DMA, which sends bursts only while ``stream_room`` is set, the arbiter's ``out_ready`` (random, held, or one pulse every 24 cycles), ``error_clear``, ``lane_enable`` and the reset. Every output is checked in every cycle in which the documents define it, ``sbuf_full``, ``sbuf_level``, ``stall_full``, ``status`` and the ring ports among them. ``scan_out`` alone is left unchecked, because it is the end of a scan chain in the netlist. The reference lane and the stimulus are a class in ``tb/cabac_lane_stimulus_pkg.sv``, built on the coder of ``tb/cabac_ref_pkg.sv``. Its nine runs take about 1 s of simulation. The top-level testbench stays an extra bench of the lane configuration.
+``cabac_lane_tb`` in ``tb/cabac_lane_tb.sv`` drives the lane alone from the Lane partition chapter and is the bench of the lane's sign-off configuration. It plays the top's parts: the initialization engine, the ring neighbours (or a loopback through two register stages), the stream DMA, which sends bursts only while ``stream_room`` is set, the arbiter's ``out_ready`` (random, held, or one pulse every 24 cycles), ``error_clear``, ``lane_enable`` and the reset. Every output is checked in every cycle in which the documents define it, ``sbuf_full``, ``sbuf_level``, ``stall_full``, ``status`` and the ring ports among them. ``scan_out`` alone is left unchecked, because it is the end of a scan chain in the netlist. The reference lane and the stimulus are a class in ``tb/cabac_lane_stimulus_pkg.sv``, built on the coder of ``tb/cabac_ref_pkg.sv``. Its ten runs take about 1 s of simulation. The top-level testbench stays an extra bench of the lane configuration.
+
+The lane bench holds the bin channel to the request count of the Lane partition chapter, section Request pacing. It counts as the lane does, by opcode, so a dropped request ends a run of DCTX and a word that is not a request is passed over. After every transfer that leaves the count at 2 or more, ``bin_ready`` must be low, and while encoding it may fall at no other time. With words offered back to back and the returns timed, the request after one taken at a count of 2 must come exactly two edges later, and every other request at the next edge. The status level must equal ``sbuf_level`` one edge earlier. A dropped request with ``bin_ready`` still high behind it must set the bad-command flag at the next edge, a dropped word that is not a request must set it one edge before ``bin_ready`` rises again, and a stray stream word must set its flag at the edge after its transfer. No flag may be set at the edge of its cause. ``+test=dropped`` sends dropped DCTX pairs and triples between BIN words while encoding, and dropped requests and other words inside runs of DCTX on one context word while decoding. Each of these checks failed on a copy of the lane with one small change (the status level without its register, a flag one edge late or one edge early, a pacing threshold moved, the opcode comparison passing over BIN) and passed on the lane itself (run lanebench_h2, ten runs); the mutants check still catches 27 of 30 and 19 of 20 in control logic (run lanebench_hm).
 
 With this bench the lane's mutants check caught 27 of 30 over all modules and 19 of 20 in control logic (run lanebench_4, at the testbench of commit 039e7bd), and coverage reached 99.3% of lines and 99.5% of branches. The bench alone gives the same mutant figures, and 99.3% of branches. It fails on a copy of the lane with ``sbuf_full`` tied to 0 (``+test=full``) and on one whose ``out_valid`` has no reset (``+test=reset``).
 
@@ -233,10 +235,9 @@ Not done yet
 ------------
 
 - Proofs of the two lane mutants still argued equivalent (``in_store`` in the staging push, bank B's mask bit 0).
-- Two departures of the lane from the Interface chapter, found by reading the RTL against the lane bench, were settled in the chapter's wording, since the RTL is frozen and neither costs function: two DCTX words on one context word that an encoding lane drops (a master's error) cost one cycle of ``bin_ready``, and a request accepted one edge after a DCTX that waited returns after edge n+5. The lane bench does not yet send the dropped pair. Its check "bin_ready fell while encoding with nothing to hold the lane" fails on a directed run that does (tried on a copy of the bench outside the repository), so the check must learn the rule before such a run joins the bench.
-- The lane bench's pacing check in ``+test=decode`` ("request ... taken 1 edges after the one before it, chain position 3") depends on the random stream: with another order of draws, a dropped word between two DCTX on one context word left the bench's model counting the chain across it while the lane paid the wait one request later, and the check failed. The bench as committed passes on its stream; its model of the pacing across dropped words needs the rule of the Lane partition chapter, section Request pacing.
-- Several of the lane bench's checks allow a wider window than the RTL's exact behaviour (the status lag of 0 or 1 edge where the RTL gives 1, error flags within 16 edges where the RTL gives 1, the DCTX gap of 2 or 3 where the RTL gives 2). The exact figures are in the Lane partition chapter; the bench has not been tightened to them.
-- The top's last router violation (signoff/pending), and a routing ECO stage that reroutes only the named nets.
+- The lane bench times the bad-command flag exactly only for a dropped word that finds ``bin_ready`` high behind it. Behind a held or paced request the flag is only bounded, by the edge after ``bin_ready`` is next high. The saturation flag is bounded at 40 edges, because the bin that causes it cannot be seen at the ports, and the tag flag is not timed.
+- The lane bench checks status bits 3 and 13 against ``ring_in_busy`` and ``stream_room`` one edge earlier, which catches a late bit but not one that shows a cycle early.
+- One clean ``make signoff`` with the routing ECO stage and the lanes' clock trim in the flow. Both ran on the second clean run's routed top (runs/top_r15.rst), not inside one clean run.
 - Revision A1 in ``make signoff``: the ECO on the second clean run's A0, its full sign-off with ``--record``, and its hand-off. On the first clean run's A0 the ECO passed frozen, equivalence, routing, DRC, LVS, slack and the XOR (eco/README.rst).
 
 The model has no notion of cycles, so latency, stalls, hazards and resets are checked by the testbench's assertions alone.

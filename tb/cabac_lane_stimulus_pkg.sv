@@ -32,7 +32,7 @@ package cabac_lane_stimulus_pkg;
     logic has_ret;
     logic [15:0] ret;
     logic same_word;
-    logic [1:0] chain;
+    logic paced;
     logic timed;
     logic [1:0] rule;
     logic [2:0] state;
@@ -66,6 +66,11 @@ package cabac_lane_stimulus_pkg;
     logic last;
     logic stray;
   } lane_input_t;
+
+  // BIN, TERM, DCTX and DBYP, whether the lane carries them out or drops them
+  function automatic bit is_request(logic [63:0] w);
+    return w[63:60] >= OP_BIN && w[63:60] <= OP_DBYP;
+  endfunction
 
   // store word of a context set, as the init, ring and bank ports carry it
   function automatic logic [63:0] store_word(context_set_t set, int address);
@@ -106,7 +111,8 @@ package cabac_lane_stimulus_pkg;
     lane_encoder model_coder;
     int model_requests;
     int model_previous_word;
-    int model_chain;
+    bit pace_dctx;
+    int pace_word;
     bit model_after_start;
     bit model_rule_phase;
     bit model_timed_phase;
@@ -167,6 +173,17 @@ package cabac_lane_stimulus_pkg;
       end
     endfunction
 
+    // the bin channel compares each request with the request before it by opcode alone, so a dropped
+    // request ends a run of DCTX and a word that is not a request is passed over
+    function bit pace(logic [63:0] w);
+      bit paced;
+      if (!is_request(w)) return 1'b0;
+      paced = w[63:60] == OP_DCTX && pace_dctx && pace_word == int'(w[58:51]);
+      pace_dctx = w[63:60] == OP_DCTX;
+      pace_word = int'(w[58:51]);
+      return paced;
+    endfunction
+
     function void send(logic [63:0] w, int gate = WAIT_NONE, int gate_value = 0);
       lane_word_t item;
       context_set_t set;
@@ -180,6 +197,7 @@ package cabac_lane_stimulus_pkg;
       if (!word_fits(model_mode, w)) begin
         item.word = w;
         item.dropped = 1'b1;
+        item.paced = pace(w);
         if (op == 0 || op > 7 || op == OP_START || op == OP_SAVE || op == OP_END) item.rule = 2'(RULE_SUSPEND);
         flag_expected[FLAG_BAD] = 1;
         bin_queue.push_back(item);
@@ -187,6 +205,7 @@ package cabac_lane_stimulus_pkg;
       end
       if (chance(fill_pct)) w = fill_unused(w, model_mode == MODE_DECODE);
       item.word = w;
+      item.paced = pace(w);
       case (op)
         OP_START: begin
           item.rule = 2'(RULE_SUSPEND);
@@ -226,8 +245,6 @@ package cabac_lane_stimulus_pkg;
             item.ret = ret;
             if (w[63:60] == OP_DCTX) begin
               item.same_word = model_previous_word == int'(w[58:51]);
-              model_chain = item.same_word ? (model_chain < 3 ? model_chain + 1 : 3) : 0;
-              item.chain = 2'(model_chain);
               model_previous_word = int'(w[58:51]);
             end else begin
               model_previous_word = -1;
@@ -542,7 +559,8 @@ package cabac_lane_stimulus_pkg;
       end
     endfunction
 
-    // decode words for a fixed list of requests, coded first by a reference encoder
+    // decode words for a fixed list of requests, coded first by a reference encoder. -1 is a bypass pair, and
+    // the words below it are dropped: a BIN (-2), a DBYP of three bins (-3), an unknown opcode (-4) and a START (-5)
     function void decode_list(int init_type, int qp, int indexes [$]);
       cabac_coder coder;
       context_set_t set;
@@ -550,10 +568,10 @@ package cabac_lane_stimulus_pkg;
       set = table_set(table_words, init_type, qp);
       coder.encode_start(set);
       foreach (indexes[i]) begin
-        if (indexes[i] < 0) begin
+        if (indexes[i] == -1) begin
           coder.encode_bypass(1'($urandom));
           coder.encode_bypass(1'($urandom));
-        end else begin
+        end else if (indexes[i] >= 0) begin
           coder.encode_decision(indexes[i], pick_value(coder.contexts[indexes[i]]));
         end
       end
@@ -563,8 +581,14 @@ package cabac_lane_stimulus_pkg;
       model_input = coder.bytes;
       send(word_start(1'b1, 1'b0, init_type, qp, 0));
       foreach (indexes[i]) begin
-        if (indexes[i] < 0) send(word_dbyp(2), (i == 0 && model_timed_phase) ? WAIT_INPUT : WAIT_NONE);
-        else send(word_dctx(indexes[i]), (i == 0 && model_timed_phase) ? WAIT_INPUT : WAIT_NONE);
+        case (indexes[i])
+          -1: send(word_dbyp(2), (i == 0 && model_timed_phase) ? WAIT_INPUT : WAIT_NONE);
+          -2: send(word_bin(1'b1, $urandom_range(0, 511), 1'($urandom), 0, 4'h0));
+          -3: send(word_dbyp(3));
+          -4: send({4'($urandom_range(8, 15)), 60'({$urandom, $urandom})});
+          -5: send(word_start(1'b0, 1'b0, 0, 20, 0));
+          default: send(word_dctx(indexes[i]), (i == 0 && model_timed_phase) ? WAIT_INPUT : WAIT_NONE);
+        endcase
       end
       send(word_term(1'b0));
       send(word_end());
@@ -606,6 +630,7 @@ package cabac_lane_stimulus_pkg;
     function new();
       model_coder = new();
       model_mode = MODE_IDLE;
+      pace_dctx = 1'b0;
     endfunction
   endclass
 

@@ -169,7 +169,11 @@ module cabac_lane_tb;
   longint last_progress;
   int rule_armed;
   int flag_allowed [4];
+  longint flag_from [4];
   longint flag_due [4];
+  bit bad_pending;
+  bit bad_plain;
+  longint bad_ready_edge;
   longint clear_edge [4];
   longint clear_plan_edge;
   longint bad_edge;
@@ -177,6 +181,12 @@ module cabac_lane_tb;
 
   int ret_previous_edge;
   longint timed_previous_edge;
+  int timed_previous_count;
+
+  int pace_count;
+  bit pace_fresh;
+  bit pace_fresh_paced;
+  bit pace_low;
 
   int dma_burst_left;
   bit dma_room_cleared;
@@ -265,10 +275,17 @@ module cabac_lane_tb;
     for (int k = 0; k < 4; k++) begin
       stim.flag_expected[k] = 0;
       flag_allowed[k] = 0;
+      flag_from[k] = 0;
       flag_due[k] = 0;
       clear_edge[k] = 0;
     end
     clear_plan_edge = 0;
+    bad_pending = 1'b0;
+    pace_count = 0;
+    pace_fresh = 1'b0;
+    pace_fresh_paced = 1'b0;
+    pace_low = 1'b0;
+    stim.pace_dctx = 1'b0;
     bin_valid_next = 1'b0;
     in_valid_next = 1'b0;
     in_last_next = 1'b0;
@@ -311,10 +328,11 @@ module cabac_lane_tb;
 
     if (since_release >= 1 && since_release <= 3 && bin_ready) fail($sformatf("bin_ready is high %0d edges after the reset ended", since_release));
     if (since_release == 4 && !bin_ready) fail("bin_ready is not high four edges after the reset ended");
+    if (pace_low && bin_ready) fail($sformatf("bin_ready is high after a transfer that left the request count at %0d", pace_count));
 
     // status word
     if (status[31:28] != 4'd0 || status[15:14] != 2'd0) fail($sformatf("reserved status bits are set: %h", status));
-    if (status[12:4] != sbuf_level && int'(status[12:4]) != prev_level) fail($sformatf("status level %0d differs from sbuf_level %0d and %0d", status[12:4], prev_level, sbuf_level));
+    if (int'(status[12:4]) != prev_level) fail($sformatf("status level %0d is not sbuf_level of the edge before, %0d", status[12:4], prev_level));
     if (state > STATE_DRAINING) fail($sformatf("status state %0d is not defined", state));
     if (init_req && prev_init_req && state != STATE_LOADING) fail($sformatf("init_req is high in state %0d", state));
     if (ring_out_valid && prev_ring_out_valid && state != STATE_SAVING) fail($sformatf("ring_out_valid is high in state %0d", state));
@@ -327,16 +345,24 @@ module cabac_lane_tb;
 
     // input stream
     if (stream_room && sbuf_level > 9'd232) fail($sformatf("stream_room is high at level %0d", sbuf_level));
-    if (stream_room && prev_room && !status[13]) fail("stream_room is high while the status shows no open input");
+    if (prev_room && !status[13]) fail("status bit 13 shows no open input one edge after stream_room");
     if (stream_room && dma_open == 0 && cycle > last_in_last_edge + 1) fail("stream_room is high with no decoding input open");
     if (stream_room && cycle <= last_in_last_edge + 4 && cycle >= last_in_last_edge + 2) fail("stream_room is high within three cycles after the last input word");
     in_ready_low = in_ready ? 0 : in_ready_low + 1;
     if (in_ready_low > 3 && since_release > 6 && cycle > last_in_edge + 6) fail("in_ready is low with the staging register idle");
 
     // error flags
+    if (bad_pending && bin_ready) begin
+      if (bad_plain) fail("the bad-command flag was not set one edge before bin_ready rose behind the dropped word");
+      else if (!status[24]) flag_due[FLAG_BAD] = cycle;
+      bad_ready_edge = cycle;
+      bad_pending = 1'b0;
+    end
+    if (status[24]) bad_pending = 1'b0;
     for (int k = 0; k < 4; k++) begin
       if (status[24+k] && !prev_status[24+k]) begin
         if (flag_allowed[k] == 0) fail($sformatf("error flag %0d was set with no cause", k));
+        else if (cycle < flag_from[k]) fail($sformatf("error flag %0d was set at the edge of its cause", k));
         if (k == FLAG_BAD && flag_rise_edge == 0) flag_rise_edge = cycle;
       end
       if (status[24+k]) flag_due[k] = 0;
@@ -345,7 +371,7 @@ module cabac_lane_tb;
     end
 
     // ring
-    if (status[3] && !ring_in_busy && !prev_busy) fail("the slot is full and ring_in_busy is low");
+    if (status[3] && !prev_busy) fail("the status shows a full slot one edge after ring_in_busy was low");
     if (busy_due != 0 && ring_in_busy) busy_due = 0;
     if (busy_due != 0 && cycle >= busy_due) fail("ring_in_busy did not rise after the head word");
     if (prev_busy && !ring_in_busy) begin
@@ -428,32 +454,45 @@ module cabac_lane_tb;
     int earliest;
     int state;
     bit present;
+    bit accept;
+    int count_now;
     state = int'(status[2:0]);
 
+    // request count of the bin channel, one edge behind the transfers that it counts
+    accept = bin_valid && bin_ready;
+    if (pace_fresh) count_now = (pace_count < 1 ? 1 : pace_count) + int'(pace_fresh_paced);
+    else count_now = pace_count > 0 ? pace_count - 1 : 0;
+    item = '0;
+
     // bin channel
-    if (bin_valid && bin_ready) begin
+    if (accept) begin
       item = stim.bin_queue.pop_front();
       count_words++;
       last_progress = cycle;
       if (item.state != 3'(STATE_ANY) && state != int'(item.state))
         fail($sformatf("word %h taken in state %0d, expected %0d", item.word, state, item.state));
       if (item.dropped) begin
+        if (flag_allowed[FLAG_BAD] == 0) flag_from[FLAG_BAD] = cycle + 2;
         flag_allowed[FLAG_BAD] = 1;
-        if (flag_due[FLAG_BAD] == 0) flag_due[FLAG_BAD] = cycle + 16;
+        if (!bad_pending && flag_due[FLAG_BAD] == 0) begin
+          bad_pending = 1'b1;
+          bad_plain = !is_request(item.word);
+        end
       end
       if (item.armed) begin
         bad_edge = cycle;
+        bad_ready_edge = 0;
         flag_rise_edge = 0;
         if (clear_offset > 0) clear_plan_edge = cycle + clear_offset;
       end
-      // with the words offered back to back, a chain of DCTX on one word is taken one in two cycles after its
-      // third request; a wait in C1 costs a slot of the bin channel one or two requests later, so the rest is bounded
+      // with words offered back to back, a request taken at a count of 2 closes the channel for one edge
       if (item.timed && bin_gap_pct == 0 && timed_previous_edge > 0) begin
         gap = int'(cycle - timed_previous_edge);
-        if (item.chain == 2'd3 ? (gap < 2 || gap > 3) : gap > 2)
-          fail($sformatf("request %h taken %0d edges after the one before it, chain position %0d", item.word, gap, item.chain));
+        if (gap != (timed_previous_count >= 2 ? 2 : 1))
+          fail($sformatf("request %h taken %0d edges after the one before it, at a count of %0d", item.word, gap, timed_previous_count));
       end
       timed_previous_edge = item.timed ? cycle : 0;
+      timed_previous_count = count_now;
       if (item.has_ret) begin
         ret_item = '0;
         ret_item.ret = item.ret;
@@ -475,9 +514,13 @@ module cabac_lane_tb;
       if (item.rule == 2'(RULE_ARM)) rule_armed = 1;
       if (item.rule == 2'(RULE_SUSPEND)) rule_armed = 0;
       bin_valid_next = 1'b0;
-    end else if (rule_armed != 0 && !bin_ready) begin
+    end else if (rule_armed != 0 && !bin_ready && !pace_low) begin
       fail("bin_ready fell while encoding with nothing to hold the lane");
     end
+    pace_low = accept ? count_now >= 2 : count_now >= 4;
+    pace_count = count_now;
+    pace_fresh = accept && is_request(item.word);
+    pace_fresh_paced = accept && item.paced;
     if (!bin_valid_next) begin
       bin_data_next = {$urandom, $urandom};
       if (stim.bin_queue.size() > 0) begin
@@ -573,9 +616,10 @@ module cabac_lane_tb;
       last_in_edge = cycle;
       last_progress = cycle;
       if (in_stray_next) begin
+        if (flag_allowed[FLAG_STRAY] == 0) flag_from[FLAG_STRAY] = cycle + 2;
         flag_allowed[FLAG_STRAY] = 1;
         stim.flag_expected[FLAG_STRAY] = 1;
-        if (flag_due[FLAG_STRAY] == 0) flag_due[FLAG_STRAY] = cycle + 16;
+        if (flag_due[FLAG_STRAY] == 0 && !status[27]) flag_due[FLAG_STRAY] = cycle + 1;
         void'(stim.stray_queue.pop_front());
       end else begin
         item = stim.dma_queue.pop_front();
@@ -881,7 +925,8 @@ module cabac_lane_tb;
       if (offset == 0) begin
         if (!status[24] || flag_rise_edge == 0) fail("a bad command did not set its flag");
         delay = int'(flag_rise_edge - bad_edge);
-        if (delay < 1 || delay > 12) fail($sformatf("the bad-command flag showed %0d edges after the word", delay));
+        if (bad_ready_edge == 0 || flag_rise_edge != bad_ready_edge + 1)
+          fail($sformatf("the bad-command flag showed %0d edges after the word and %0d after bin_ready rose", delay, flag_rise_edge - bad_ready_edge));
       end
       clear_flags(4'b0001);
     end
@@ -963,6 +1008,76 @@ module cabac_lane_tb;
     end
   endtask
 
+
+  task automatic run_dropped();
+    int first;
+    int a;
+    int b;
+    int sequence_in [$];
+
+    // dropped DCTX words between BIN words while encoding: two on one context word cost bin_ready one cycle
+    // and three cost two, a pair on two words or split by a BIN (-1) costs nothing, and an unknown opcode
+    // between them (-2) is passed over
+    out_ready_pct = 100;
+    stim.model_rule_phase = 1'b1;
+    for (int s = 0; s < 4; s++) begin
+      stim.random_mix();
+      bin_gap_pct = s < 2 ? 0 : 30;
+      first = stim.bin_queue.size();
+      stim.send(word_start(1'b0, 1'b0, s % 3, stim.random_qp(), 0));
+      for (int k = 0; k < 30; k++) begin
+        stim.encode_words($urandom_range(1, 5));
+        a = $urandom_range(0, 511);
+        case (k % 6)
+          0: sequence_in = {a, a};
+          1: sequence_in = {a, a ^ 1};
+          2: sequence_in = {a, a, a};
+          3: sequence_in = {a, (a + 2) % 512};
+          4: sequence_in = {a, -1, a};
+          default: sequence_in = {a, -2, a};
+        endcase
+        foreach (sequence_in[i]) begin
+          case (sequence_in[i])
+            -1: stim.send(word_bin(1'b0, 0, 1'b0, 1, 4'($urandom)));
+            -2: stim.send({4'h0, 60'({$urandom, $urandom})});
+            default: stim.send(word_dctx(sequence_in[i]));
+          endcase
+        end
+      end
+      stim.encode_close(first);
+      wait_quiet();
+      clear_flags(4'b0001);
+    end
+    default_knobs();
+
+    // words dropped inside runs of DCTX on one context word while decoding, with the returns timed.
+    // -1 is a bypass pair, -2 and -3 are dropped requests, -4 and -5 dropped words that are not requests
+    ret_ready_pct = 100;
+    stim.model_timed_phase = 1'b1;
+    for (int s = 0; s < 4; s++) begin
+      stim.random_mix();
+      bin_gap_pct = s < 3 ? 0 : 30;
+      sequence_in.delete();
+      for (int k = 0; k < 24; k++) begin
+        a = 2 * $urandom_range(0, 255);
+        b = (a + 2 * $urandom_range(1, 255)) % 512;
+        case (k % 8)
+          0: sequence_in = {sequence_in, a, a, a, -2, a, a, a, a};
+          1: sequence_in = {sequence_in, a, a, -3, a + 1, a, a, a};
+          2: sequence_in = {sequence_in, a, -2, a, a, a, -1};
+          3: sequence_in = {sequence_in, a, a, a, -4, a, a, a, a};
+          4: sequence_in = {sequence_in, a, a, -5, a, a, b};
+          5: sequence_in = {sequence_in, a, -2, -3, a, -1, a};
+          6: sequence_in = {sequence_in, a, a, a, a, a, -1, b, b};
+          default: sequence_in = {sequence_in, b, a, -4, a + 1, -2, a, a, a};
+        endcase
+      end
+      stim.decode_list(s % 3, stim.random_qp(), sequence_in);
+      wait_quiet();
+      clear_flags(4'b0001);
+    end
+    default_knobs();
+  endtask
 
   task automatic run_ring();
     int first;
@@ -1356,6 +1471,7 @@ module cabac_lane_tb;
     sweep = 1'b0;
     clear_plan_edge = 0;
     bad_edge = 0;
+    bad_ready_edge = 0;
     flag_rise_edge = 0;
     release_count = 0;
     enable_checks = 1'b0;
@@ -1396,6 +1512,7 @@ module cabac_lane_tb;
       "encode": run_encode();
       "decode": run_decode();
       "hazards": run_hazards();
+      "dropped": run_dropped();
       "ring": run_ring();
       "full": run_full();
       "reset": run_reset();
