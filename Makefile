@@ -96,10 +96,17 @@ signoff-checks-a0: reset-x reset-x-fails scan-shift scan-shift-fails flat-timing
                    gds-xor-fails
 
 # the same scripts on revision A1, each in a folder of its own, and the XOR of the two revisions
-signoff-checks-a1: gds-xor
+.PHONY: checks-a1-reset-scan checks-a1-flat checks-a1-targets
+signoff-checks-a1: gds-xor checks-a1-reset-scan checks-a1-flat checks-a1-targets
+
+checks-a1-reset-scan:
 	$(MAKE) --no-print-directory -k reset-x-top TOP_SOURCES="$(A1_TOP_SOURCES)" RESET_X_DIR=$(CHECKS_DIR)/reset_x_a1 \
 	  scan-shift-top SCAN_TOP_ODB=$(A1_RESULTS)/6_final.odb SCAN_TOP_DIR=$(CHECKS_DIR)/scan_top_a1 \
 	  SCAN_LANE_ODB=$(LANE_RESULTS)/6_final.odb
+
+checks-a1-flat:
 	$(MAKE) --no-print-directory -k flat-timing FLAT_DIR=$(CHECKS_DIR)/flat_timing_a1 \
 	  FLAT_TOP_NETLIST=$(A1_SIGNOFF)/layout/final.v FLAT_TOP_SPEF_DIR=$(A1_SIGNOFF)/parasitics
+
+checks-a1-targets:
 	$(MAKE) --no-print-directory -k check-targets TARGET_TOP_ODB=$(A1_RESULTS)/6_final.odb IR_TOP_REPORT=$(A1_SIGNOFF)/report.json

@@ -238,6 +238,6 @@ Not done yet
 - The lane bench times the bad-command flag exactly only for a dropped word that finds ``bin_ready`` high behind it. Behind a held or paced request the flag is only bounded, by the edge after ``bin_ready`` is next high. The saturation flag is bounded at 40 edges, because the bin that causes it cannot be seen at the ports, and the tag flag is not timed.
 - The lane bench checks status bits 3 and 13 against ``ring_in_busy`` and ``stream_room`` one edge earlier, which catches a late bit but not one that shows a cycle early.
 - One clean ``make signoff`` with the routing ECO stage and the lanes' clock trim in the flow. Both ran on the second clean run's routed top (runs/top_r15.rst), not inside one clean run.
-- Revision A1 in ``make signoff``: the ECO on the second clean run's A0, its full sign-off with ``--record``, and its hand-off. On the first clean run's A0 the ECO passed frozen, equivalence, routing, DRC, LVS, slack and the XOR (eco/README.rst).
+- Revision A1's timing: on top run r15's A0 the ECO (run a1_r3, eco/README.rst) passes 27 sign-off checks and the XOR, and misses setup by 62.5 ps, the slew limit on 8 pins and port skew by 0.7 ps (signoff/pending). ``make signoff`` now builds and signs off A1 and runs the project's scripts on it; it has not yet run in one clean run.
 
 The model has no notion of cycles, so latency, stalls, hazards and resets are checked by the testbench's assertions alone.

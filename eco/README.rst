@@ -353,6 +353,52 @@ Sign-off of run a1_fix ran as ``signoff run signoff/livenza_cabac_a1.toml -j 4 -
      - PASS
      - 3 of 3 items, no violation, in 1490 s
 
+Run a1_r3
+~~~~~~~~~
+
+Run a1_r3 is the ECO of commit 049eb1a on the signed-off A0 of top run r15 (runs/top_r15.rst), with 4 threads: ``make a1-final A1_A0=build/orfs/results/asap7/livenza_cabac/r2eco A1_VARIANT=a1_r3``, with that variant's synthesis copied from a run of ``a1-synth`` on the same A1 source. Its repair passes are those of ``eco_passes.tcl``: up to five, each blocking the errors of every pass before it. A first run on the same A0 with the earlier loop of three passes (variant ``a1_r2``) ended with 4 corner-spacing errors (19, 11, 5 and 4 after checks 0 to 3), and was dropped.
+
+- Change 1 uses 29 gates and change 2 uses 14. On this A0 the M2 track count left out 24 spares, most of them in the east column beside the arbiter; the stall flag's hold bit took ``spare_1_flop_clk_core_0``.
+- The swap loop reached +18.3 ps of setup and +21.3 ps of hold on the cones with placement parasitics, after six passes.
+- The first routing pass routed 98 nets; 133 nets were routed again in all. Checks: 19, 11, 7, 2, 1 and 0 errors at rerouted nets, with no antenna error. ``eco_a1.tcl`` took 100 minutes (6,018 s), the repair passes 12 to 16 minutes each, since each routes again every net named in any earlier check.
+- The flow's final report reads -62.5 ps of setup at SS.
+- The GDS XOR of A0 against A1 passes: 17 layers below M1 compared, none differs (142 s).
+
+Sign-off ran as ``make signoff-a1`` does, ``signoff run signoff/livenza_cabac_a1.toml -j 10 --record`` with ``-D`` pointing ``rtl``, ``a0`` and ``a1`` at ``build/a1``, the A0 of run r15 and the variant ``a1_r3``, and ``stall_snapshot`` at ``spare_1_flop_clk_core_0``, from the spare map. Its result:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - check
+     - verdict
+     - figure or cause
+   * - frozen, equiv, rtl, crossings
+     - PASS
+     - no cell added, removed, resized or moved; the netlist equals the A1 synthesis and the A1 RTL; the stall flag's hold bit qualified by the status snapshot
+   * - routing, drc, lvs
+     - PASS
+     - no router or DRC violation, and the layout traced to the netlist
+   * - bench, gatesim, coverage, mutants
+     - PASS
+     - every run, ``test=a1`` included, on the RTL and both netlists; mutants 100% and 95% in control logic; 99.5% of lines and 99.1% of branches
+   * - power, ir, levels, goals and the rest
+     - PASS
+     - 123.4 mW, 1.14% drop, the lane's PASS
+   * - slack
+     - FAIL
+     - setup -62.5 ps at SS, lane 3's ``sbuf_level[8]`` to ``u_stream_out.last_grant[0]``, 6 of 5,598 endpoints; hold +3.1 ps at FF
+   * - electrical
+     - FAIL
+     - 8 pins over the slew limit at SS on the level rule's cone, worst ``spare_24_OAI22x1_4/A2`` 424.5 ps against 320 ps
+   * - clocks
+     - FAIL
+     - port skew at FF 56.3 ps against 55.6 ps (``u_ring_wrap.stage1_data[60]``, 11 of 1,165 port registers); A0 had 55.4 ps
+
+``SIGNOFF FAIL livenza_cabac_a1``: 27 checks passed; slack, clocks and electrical failed, and signoff/pending now lists the three with their causes, so that the next run reads OPEN until they are fixed.
+
+The level rule's cone runs from each lane's ``sbuf_level`` through gates up to 60 um apart: ``over_3`` and ``urgent_3`` in the channel group ``spare_25`` at the middle of the west half, ``high`` and ``keep`` at ``spare_5`` in the east column and ``request_2`` at ``spare_19`` near the west strip. The weak AOI22x1 and OAI22x1 drive those wires with slews of 380 to 420 ps, and the routed wires came out about 80 ps slower than the swap loop's placement parasitics, as in run a1_fix (+115.7 ps there, +38.4 ps routed). The spares left out for their M2 tracks are what pushed the cone west. The next steps are to time the swap loop on global-routing parasitics and to let spare buffers drive the cone's long wires; both are listed in signoff/pending.
+
 Checked and not checked, A1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -360,4 +406,4 @@ The script's own checks were each seen to fail once: the tap helper on a netlist
 
 The count of free M2 tracks was seen to leave out ``spare_3_NOR2x1_2`` on the A0 of run a1_rel, the spare whose short no repair pass of that run could clear. A first form that asked AOI22x1 and OAI22x1 for five free tracks left out 9 AOI22x1 and 8 OAI22x1 and left the cones 9.8 ps short of setup with placement parasitics, so it was dropped. The hold term was tried alone in a session that stopped before routing, and it raised the cones' worst hold slack with placement parasitics from -28.6 ps to +24.7 ps. The stop of the tap rule, when every equal net has a port, has not been seen to fail on a bad input.
 
-The crossing entry of the stall flag's hold bit names the spare flop that the ECO chose, ``spare_1_flop_clk_core_0`` in run a1_rel and ``spare_31_flop_clk_core_0`` in run a1_fix, so it must follow the script's report after every change of A0 or of the scripts. The crossings check was not run on run a1_fix.
+The crossing entry of the stall flag's hold bit names the spare flop that the ECO chose, ``spare_1_flop_clk_core_0`` in runs a1_rel and a1_r3 and ``spare_31_flop_clk_core_0`` in run a1_fix. The entry therefore takes the name from the variable ``stall_snapshot``, which ``make signoff-a1`` reads from the ECO's spare map (``eco_spares.csv``). On run a1_fix the crossings check passed with the variable set to ``spare_31_flop_clk_core_0`` and failed with ``spare_1_flop_clk_core_0`` (the crossing unlisted, and the entry matching none), so the variable reaches the check.

@@ -41,7 +41,8 @@ $(A1_RESULTS)/1_2_yosys.v: $(A1_SOURCE)/design.json | lane-abstract
 # the ECO on the routed A0 database, then the flow's final report and GDS
 a1-eco: $(A1_RESULTS)/6_1_fill.odb
 
-$(A1_RESULTS)/6_1_fill.odb: $(A1_ECO_SCRIPTS) | $(A1_A0)/6_final.odb
+# The ECO maps the cones of the A1 synthesis, so it runs again when that changes.
+$(A1_RESULTS)/6_1_fill.odb: $(A1_ECO_SCRIPTS) $(A1_RESULTS)/1_2_yosys.v | $(A1_A0)/6_final.odb
 	$(ORFS_A1) run RUN_SCRIPT=flow/scripts/eco_a1.tcl RUN_LOG_NAME_STEM=eco_a1 ECO_A0=$(A1_A0)
 
 a1-final: $(A1_RESULTS)/6_final.gds

@@ -17,7 +17,7 @@ TOP_CI_RESULTS = $(FLOW_WORK)/results/asap7/livenza_cabac/ci
 TOP_KLAYOUT_TECH = $(FLOW_WORK)/klayout/livenza_cabac.lyt
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-abstract lane-picture lane-routed-picture
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-picture
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-picture top-routed-picture
 .PHONY: ci-flow ci-lane-place ci-early early-lane early-top
 .PHONY: check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-fails check-placement-fails
 
@@ -108,6 +108,9 @@ $(TOP_KLAYOUT_TECH): $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 # the window of run r10's M4 markers at lane 0, drawn over the top's GDS
 top-drc-picture:
 	$(KLAYOUT_PYTHON) flow/scripts/drc_picture.py $(TOP_RESULTS)/6_final.gds build/signoff/livenza_cabac/drc/violations.txt runs/top_drc_lane0.png
+
+top-routed-picture:
+	$(KLAYOUT_PYTHON) flow/scripts/gds_picture.py $(TOP_RESULTS)/6_final.gds $(LAYER_COLOURS) runs/livenza_cabac_routed.png 500
 
 top-picture:
 	$(OPENROAD) -exit -no_init -python flow/scripts/layout_picture.py $(TOP_RESULTS)/3_place.odb runs/livenza_cabac_placed.png 3

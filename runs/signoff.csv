@@ -27,3 +27,19 @@ livenza_cabac,setup_slack_ns,0.037567
 livenza_cabac,synth_cells,6675
 livenza_cabac,timed_endpoints,10049
 livenza_cabac,wire_length_um,150752
+livenza_cabac_a1,bench_dec_bins_per_lane_cycle,1.21
+livenza_cabac_a1,bench_enc_bins_per_lane_cycle,1.734
+livenza_cabac_a1,bench_enc_gbins_per_s,6.244
+livenza_cabac_a1,cell_area_um2,1272.69
+livenza_cabac_a1,core_area_um2,31660.8
+livenza_cabac_a1,die_area_um2,32481.9
+livenza_cabac_a1,excepted_endpoints,2516
+livenza_cabac_a1,exceptions,15
+livenza_cabac_a1,hold_slack_ns,0.003143
+livenza_cabac_a1,max_delays_ns,13.611
+livenza_cabac_a1,period_ns,1.111
+livenza_cabac_a1,power_mw,123.407
+livenza_cabac_a1,setup_slack_ns,-0.062536
+livenza_cabac_a1,synth_cells,6571
+livenza_cabac_a1,timed_endpoints,10059
+livenza_cabac_a1,wire_length_um,154253

@@ -1,13 +1,14 @@
 Top run r15
 ===========
 
-The routing ECO stage and the lanes' clock trim, run on the routed top of clean sign-off run 2 (top run r14, runs/signoff_r2.rst) with the flow of commit 2143db7. The run copied that clone's results into a variant of its own and took the new stage and the flow's last steps from there, with 8 threads::
+The routing ECO stage and the lanes' clock trim, run on the routed top of clean sign-off run 2 (top run r14, runs/signoff_r2.rst) with the flow of commit 2143db7. The run copied that clone's results into variants of its own. The reroute ran with 8 threads in variant ``r2eco``; the trim was first tried alone on a copy of its result (variant ``trimtest``, with an empty router report and 2 threads), and that copy's database then went back into ``r2eco`` for the flow's last steps, with 8 threads::
 
     make -f $FLOW_HOME/Makefile WORK_HOME=build/orfs DESIGN_CONFIG=flow/livenza_cabac/config.mk \
       FLOW_VARIANT=r2eco NUM_CORES=8 run RUN_SCRIPT=flow/scripts/route_eco.tcl
+    make -f $FLOW_HOME/Makefile ... FLOW_VARIANT=trimtest NUM_CORES=2 run RUN_SCRIPT=flow/scripts/route_eco.tcl
     make -f $FLOW_HOME/Makefile ... FLOW_VARIANT=r2eco NUM_CORES=8 finish
 
-In ``make signoff`` the same stage runs between detailed routing and fill (flow/flow.mk), so a clean run at 8 threads takes the same course.
+In ``make signoff`` the reroute and the trim run as one stage between detailed routing and fill (flow/flow.mk). Commit 049eb1a later moved the repair passes into ``eco_passes.tcl``, shared with the A1 ECO, and allowed up to five; this run needed two, so a clean run at 8 threads should take the same course, which only the next clean run will show.
 
 The router's last error
 -----------------------
@@ -67,4 +68,39 @@ The estimate reads the lanes early against flat timing: in clean run 2 by 11.3 p
 Sign-off and flat timing
 ------------------------
 
-(filled in below from the runs of this record)
+``signoff run signoff/livenza_cabac.toml -j 7 --record -D top=build/orfs/results/asap7/livenza_cabac/r2eco``, with the lane's sign-off (SIGNOFF PASS, 28 checks) rerun first in the same build folder:
+
+- A first full run failed routing only on the pending row, under which nothing failed any more, and levels, which read an old partial lane run left in the build folder (``lane_r6``, PARTIAL). The row was removed and the old runs moved out of the build folder.
+- The second run: ``SIGNOFF PASS livenza_cabac: 29 passed``, with ``--record``. Setup +37.6 ps at SS, hold +3.2 ps at FF (inside the top, between two ring wrap registers), routing with no error, DRC 0, LVS, clocks (port skew 55.4 ps against 55.6 ps), electrical, IR drop 1.14%, power 123.4 mW, mutants 100%, levels with the lane's PASS. The figures equal clean run 2's but for 3 um of wire.
+
+The project's scripts on this database (``make -k signoff-checks-a0 TOP_RESULTS=build/orfs/results/asap7/livenza_cabac/r2eco``): four-state reset, scan shift of the 18 chains, flat timing, the target checks and the failing case of the GDS XOR pass, each with its failing case, except utilization (57.2%, signoff/pending).
+
+.. list-table:: flat timing, lanes' registers against the top's mean
+   :header-rows: 1
+
+   * - corner
+     - lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+     - clean run 2, worst
+   * - SS
+     - +7.3 ps
+     - -0.5 ps
+     - +13.6 ps
+     - +6.4 ps
+     - +13.6 ps (lane 2)
+   * - FF
+     - -1.3 ps
+     - -11.4 ps
+     - +0.7 ps
+     - -1.5 ps
+     - -15.1 ps (lane 1)
+
+Flat timing passes every session: setup +41.5 ps, hold +26.0 ps at SS and +3.2 ps at FF, hold inside the lanes +35.5 and +15.0 ps. Lane 2 at SS, +13.6 ps, is now the nearest to the limit; the trim left it, since its estimate stood at +3.0 ps.
+
+Open
+----
+
+- The estimate's bias against flat timing (about 11 ps at SS) remains; views written with the lane's real clock edge, or a trim step that reads flat timing, would aim better.
+- The reroute and trim ran here on a copied database, not inside one ``make signoff``.
