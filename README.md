@@ -37,12 +37,12 @@ The first clean run (runs/signoff_r1.rst, top-only commits pulled in while it ra
 
 ## Status
 
-Closed: the specification (doc/), the reference model and its vectors, the RTL of both levels (frozen at 3d58d87), the top-level testbench with all eleven runs passing, the lane's own testbench, the constraints of both levels in both modes, both levels through scan insertion, clock tree, routing and GDS (the top with the four lanes merged), the lane's sign-off and the top's (both SIGNOFF PASS), and the project's own scripts on both: four-state reset simulation, scan shift simulation of all 18 chains, flat timing, the target checks and the GDS XOR of the layers below M1, each seen to fail on a bad input. The flow now reroutes the nets in the detailed router's last errors with every other net held, and trims the lanes' clock buffers at both corners, as a stage of its own (runs/top_r15.rst).
+Closed: the specification (doc/), the reference model and its vectors, the RTL of both levels (frozen at 3d58d87), the top-level testbench with all eleven runs passing, the lane's own testbench, the constraints of both levels in both modes, both levels through scan insertion, clock tree, routing and GDS (the top with the four lanes merged), the lane's sign-off and the top's A0 (both SIGNOFF PASS), and the project's own scripts on A0: four-state reset simulation, scan shift simulation of all 18 chains, flat timing, the target checks and the GDS XOR of the layers below M1, each seen to fail on a bad input. The flow now reroutes the nets in the detailed router's last errors with every other net held, and trims the lanes' clock buffers at both corners, as a stage of its own (runs/top_r15.rst).
 
 Open:
 - utilization, 57.2% over both levels against the plan's 54% with 3 points allowed (signoff/pending); the lanes stand at 72.2% of their bands.
 - one clean `make signoff` with the flow of commits 2143db7 and 049eb1a, which would be the release run of release 1.0: the A0 and A1 figures above come from stages run on clean run 2's routed top, not from one clean run.
-- revision A1 (eco/README.rst, run a1_r3): the level rule's cone misses setup by 62.5 ps and the slew limit on 8 pins, because the spares beside the arbiter lack free M2 tracks on this A0 and the cone spread across the die; the ring wrap's port skew, 0.15 ps inside the limit in A0, is 0.7 ps over in A1. All three stand in signoff/pending. A1 adds 29 and 14 gates, keeps every cell, and its GDS equals A0's below M1.
+- revision A1 (eco/README.rst, run a1_r3): the level rule's cone misses setup by 62.5 ps and the slew limit on 8 pins, because the spares beside the arbiter lack free M2 tracks on this A0 and the cone spread across the die; the ring wrap's port skew, 0.15 ps inside the limit in A0, is 0.7 ps over in A1. All three stand in signoff/pending, and flat timing of A1 misses setup by 72.2 ps on the same cone. A1 adds 29 and 14 gates, keeps every cell, and its GDS equals A0's below M1.
 
 The cell count is 25% over the plan's 48,000, because ASAP7 cells are smaller than the plan assumed (0.118 against 0.15 um2 a cell) while the area is as planned. Three lanes would come nearer that count but cannot reach 5.0 Gbins/s, so four lanes stand (specification, section Number of lanes).
 
