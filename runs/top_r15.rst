@@ -1,7 +1,7 @@
 Top run r15
 ===========
 
-The routing ECO stage and the lanes' clock trim, run on the routed top of clean sign-off run 2 (top run r14, runs/signoff_r2.rst) with the flow of commit 2143db7. The run copied that clone's results into variants of its own. The reroute ran with 8 threads in variant ``r2eco``; the trim was first tried alone on a copy of its result (variant ``trimtest``, with an empty router report and 2 threads), and that copy's database then went back into ``r2eco`` for the flow's last steps, with 8 threads::
+The routing ECO stage and the lanes' clock trim, run on the routed top of clean sign-off run 2 (top run r14, runs/signoff_r2.rst) with the flow of commit 8e16e49. The run copied that clone's results into variants of its own. The reroute ran with 8 threads in variant ``r2eco``; the trim was first tried alone on a copy of its result (variant ``trimtest``, with an empty router report and 2 threads), and that copy's database then went back into ``r2eco`` for the flow's last steps, with 8 threads::
 
     make -f $FLOW_HOME/Makefile WORK_HOME=build/orfs DESIGN_CONFIG=flow/livenza_cabac/config.mk \
       FLOW_VARIANT=r2eco NUM_CORES=8 run RUN_SCRIPT=flow/scripts/route_eco.tcl

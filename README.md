@@ -8,7 +8,7 @@ The picture is the top level's GDS with the four lanes merged (top run r15, the 
 
 ## Targets and results
 
-The lane's figures come from the second clean `make signoff` (runs/signoff_r2.rst): a clean clone of commit 0889a2a with an empty build folder and home, in one run of 296 minutes, whose lane (identical to lane run r6) gave SIGNOFF PASS with `--record`. That run's top failed on one router violation alone. The top's figures come from top run r15 (runs/top_r15.rst): the routing ECO stage and the lanes' clock trim of commit 2143db7, run on that clean run's routed top, which then gave SIGNOFF PASS with `--record` and passed the project's scripts but for utilization. Revision A1's figures come from run a1_r3 (eco/README.rst), the A1 ECO of commit 049eb1a on that A0. runs/signoff.csv holds the recorded figures. The RTL is frozen at commit 3d58d87. No clean `make signoff` has yet run with these flow commits, so release 1.0 is not named.
+The lane's figures come from the second clean `make signoff` (runs/signoff_r2.rst): a clean clone of commit 0889a2a with an empty build folder and home, in one run of 296 minutes, whose lane (identical to lane run r6) gave SIGNOFF PASS with `--record`. That run's top failed on one router violation alone. The top's figures come from top run r15 (runs/top_r15.rst): the routing ECO stage and the lanes' clock trim of commit 8e16e49, run on that clean run's routed top, which then gave SIGNOFF PASS with `--record` and passed the project's scripts but for utilization. Revision A1's figures come from run a1_r3 (eco/README.rst), the A1 ECO of commit 049eb1a on that A0. runs/signoff.csv holds the recorded figures. The RTL is frozen at commit 3d58d87. No clean `make signoff` has yet run with these flow commits, so release 1.0 is not named.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -41,7 +41,7 @@ Closed: the specification (doc/), the reference model and its vectors, the RTL o
 
 Open:
 - utilization, 57.2% over both levels against the plan's 54% with 3 points allowed (signoff/pending); the lanes stand at 72.2% of their bands.
-- one clean `make signoff` with the flow of commits 2143db7 and 049eb1a, which would be the release run of release 1.0: the A0 and A1 figures above come from stages run on clean run 2's routed top, not from one clean run.
+- one clean `make signoff` with the flow of commits 8e16e49 and 049eb1a, which would be the release run of release 1.0: the A0 and A1 figures above come from stages run on clean run 2's routed top, not from one clean run.
 - revision A1 (eco/README.rst, run a1_r3): the level rule's cone misses setup by 62.5 ps and the slew limit on 8 pins, because the spares beside the arbiter lack free M2 tracks on this A0 and the cone spread across the die; the ring wrap's port skew, 0.15 ps inside the limit in A0, is 0.7 ps over in A1. All three stand in signoff/pending, and flat timing of A1 misses setup by 72.2 ps on the same cone. A1 adds 29 and 14 gates, keeps every cell, and its GDS equals A0's below M1.
 
 The cell count is 25% over the plan's 48,000, because ASAP7 cells are smaller than the plan assumed (0.118 against 0.15 um2 a cell) while the area is as planned. Three lanes would come nearer that count but cannot reach 5.0 Gbins/s, so four lanes stand (specification, section Number of lanes).
