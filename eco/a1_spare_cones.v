@@ -13,7 +13,7 @@ module a1_request (
   wire [3:0] urgent;
   wire       low_none;
   wire       high_none;
-  wire       keep_n;
+  wire [1:0] keep_n;
   genvar     lane;
 
   generate
@@ -21,13 +21,16 @@ module a1_request (
       AOI22x1_ASAP7_75t_L u_over (.A1(level8[lane]), .A2(level8[lane]), .B1(level7[lane]), .B2(level6[lane]), .Y(over_n[lane]));
       INVx2_ASAP7_75t_L u_valid (.A(valid[lane]), .Y(valid_n[lane]));
       NOR2x1_ASAP7_75t_L u_urgent (.A(valid_n[lane]), .B(over_n[lane]), .Y(urgent[lane]));
-      OAI22x1_ASAP7_75t_L u_request (.A1(valid_n[lane]), .A2(over_n[lane]), .B1(valid_n[lane]), .B2(keep_n), .Y(request[lane]));
+      OAI22x1_ASAP7_75t_L u_request (.A1(valid_n[lane]), .A2(over_n[lane]), .B1(valid_n[lane]), .B2(keep_n[lane / 2]), .Y(request[lane]));
     end
   endgenerate
 
   NOR2x1_ASAP7_75t_L u_low (.A(urgent[0]), .B(urgent[1]), .Y(low_none));
   AOI22x1_ASAP7_75t_L u_high (.A1(urgent[2]), .A2(urgent[2]), .B1(urgent[3]), .B2(urgent[3]), .Y(high_none));
-  OAI22x1_ASAP7_75t_L u_keep (.A1(low_none), .A2(priority_off), .B1(high_none), .B2(priority_off), .Y(keep_n));
+  // two equal gates, each driving the requests of two lanes, since one OAI22x1 driving all four
+  // requests across the east column broke the slew limit
+  OAI22x1_ASAP7_75t_L u_keep_a (.A1(low_none), .A2(priority_off), .B1(high_none), .B2(priority_off), .Y(keep_n[0]));
+  OAI22x1_ASAP7_75t_L u_keep_b (.A1(low_none), .A2(priority_off), .B1(high_none), .B2(priority_off), .Y(keep_n[1]));
 
 endmodule
 
@@ -181,7 +184,9 @@ module a1_stall_hold (
 
   wire enable_n;
 
-  INVx2_ASAP7_75t_L u_enable (.A(enable), .Y(enable_n));
+  // a NAND2x1 with both inputs joined serves as the inverter, since the east column has spare
+  // NAND2x1 cells to spare and too few spare INVx2 cells for the lanes' cones and these
+  NAND2x1_ASAP7_75t_L u_enable (.A(enable), .B(enable), .Y(enable_n));
   AOI22x1_ASAP7_75t_L u_d (.A1(enable), .A2(source_qn), .B1(enable_n), .B2(qn), .Y(d));
 
 endmodule
@@ -213,7 +218,7 @@ module a1_stall_read (
   NAND2x1_ASAP7_75t_L u_select (.A(status_valid_read), .B(status_select), .Y(select_n));
   NOR2x1_ASAP7_75t_L u_term (.A(select_n), .B(copy_qn), .Y(term));
   NOR2x1_ASAP7_75t_L u_sum (.A(value), .B(term), .Y(sum_n));
-  INVx2_ASAP7_75t_L u_result (.A(sum_n), .Y(result));
+  NAND2x1_ASAP7_75t_L u_result (.A(sum_n), .B(sum_n), .Y(result));
 
 endmodule
 

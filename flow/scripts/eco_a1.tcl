@@ -178,11 +178,12 @@ foreach lane {0 1 2 3} {
   lappend gates [list 1 over_$lane AOI22x1 [list A1 level8_$lane A2 level8_$lane B1 level7_$lane B2 level6_$lane Y over_n_$lane]]
   lappend gates [list 1 valid_$lane INVx2 [list A valid_$lane Y valid_n_$lane]]
   lappend gates [list 1 urgent_$lane NOR2x1 [list A valid_n_$lane B over_n_$lane Y urgent_$lane]]
-  lappend gates [list 1 request_$lane OAI22x1 [list A1 valid_n_$lane A2 over_n_$lane B1 valid_n_$lane B2 keep_n Y request_$lane]]
+  lappend gates [list 1 request_$lane OAI22x1 [list A1 valid_n_$lane A2 over_n_$lane B1 valid_n_$lane B2 keep_n_[expr {$lane / 2}] Y request_$lane]]
 }
 lappend gates {1 low NOR2x1 {A urgent_0 B urgent_1 Y low_none}}
 lappend gates {1 high AOI22x1 {A1 urgent_2 A2 urgent_2 B1 urgent_3 B2 urgent_3 Y high_none}}
-lappend gates {1 keep OAI22x1 {A1 low_none A2 priority_off B1 high_none B2 priority_off Y keep_n}}
+lappend gates {1 keep_0 OAI22x1 {A1 low_none A2 priority_off B1 high_none B2 priority_off Y keep_n_0}}
+lappend gates {1 keep_1 OAI22x1 {A1 low_none A2 priority_off B1 high_none B2 priority_off Y keep_n_1}}
 lappend gates {1 switch_held NAND2x1 {A switch_fabric_qn B ctrl_write_n Y switch_held}}
 lappend gates {1 switch_next OAI22x1 {A1 write_data_8 A2 ctrl_write_n B1 switch_held B2 switch_held Y switch_next_n}}
 lappend gates {1 switch_reset INVx2 {A fabric_reset_n Y fabric_reset}}
@@ -202,14 +203,14 @@ lappend gates {2 stall_any NAND2x1 {A stall_low_none B stall_high_none Y stall_a
 lappend gates {2 stall_none INVx2 {A stall_any Y stall_none}}
 lappend gates {2 stall_drop NAND2x1 {A core_reset_n B clear_qn Y stall_drop}}
 lappend gates {2 stall_seen_d AOI22x1 {A1 stall_drop A2 stall_drop B1 stall_seen_qn B2 stall_none Y stall_seen_d}}
-lappend gates {2 snapshot_enable INVx2 {A take_snapshot Y take_snapshot_n}}
+lappend gates {2 snapshot_enable NAND2x1 {A take_snapshot B take_snapshot Y take_snapshot_n}}
 lappend gates {2 snapshot_d AOI22x1 {A1 take_snapshot A2 stall_seen_qn B1 take_snapshot_n B2 stall_snapshot_qn Y stall_snapshot_d}}
-lappend gates {2 copy_enable INVx2 {A capture Y capture_n}}
+lappend gates {2 copy_enable NAND2x1 {A capture B capture Y capture_n}}
 lappend gates {2 copy_d AOI22x1 {A1 capture A2 stall_snapshot_qn B1 capture_n B2 stall_copy_qn Y stall_copy_d}}
 lappend gates {2 read_select NAND2x1 {A status_valid_read B status_select Y read_select_n}}
 lappend gates {2 read_term NOR2x1 {A read_select_n B stall_copy_qn Y read_term}}
 lappend gates {2 read_sum NOR2x1 {A read_value_24 B read_term Y read_sum_n}}
-lappend gates {2 read_result INVx2 {A read_sum_n Y read_result_24}}
+lappend gates {2 read_result NAND2x1 {A read_sum_n B read_sum_n Y read_result_24}}
 
 # SDFHx1 has only QN, so each flop's QN net is the inverse of its register
 set flops {
@@ -344,6 +345,32 @@ foreach group {spare_gates spare_flops} {
   }
 }
 
+# spares of the lanes' cones
+# The level rule's cone joins the lanes' level and valid pins, on the lanes' east edges, to the
+# arbiter in the east column, and the stall flag's first gates join the lanes' stall pins to the
+# status logic there, so these gates take spares east of the lanes alone. A spare in a channel
+# between lanes is reached only along that channel, or over a lane on M7 alone, and the placement
+# parasitics of the timing trials below do not see that detour: in run a1_r3 the net from a channel
+# spare to the next channel read 12.7 fF with placement parasitics and 29.2 fF routed, and the cone
+# missed setup by 62.5 ps where the trials had read +18.3 ps. The inverters of the status snapshot,
+# its copy and the read result join them, as NAND2x1 cells with joined inputs (eco/a1_spare_cones.v),
+# since the east column has too few spare INVx2 cells: with those taken, the swap loop of run a1_r5's
+# trials left one of them in the west strip, where its input and its load read 371 and 363 ps of slew
+# with global-routing parasitics, and under 150 ps with placement parasitics.
+set lanes_east 0
+foreach inst $lanes {
+  set lanes_east [expr {max($lanes_east, [[$inst getBBox] xMax])}]
+}
+set east_only [dict create]
+foreach gate $gates {
+  if {[regexp {^(over|valid|urgent|request|keep)_\d$|^(low|high|priority|snapshot_enable|copy_enable|read_result)$|^stall_(low|high|any|none)$} [lindex $gate 1]]} {
+    dict set east_only gate:[lindex $gate 1] 1
+  }
+}
+proc allowed {key inst} {
+  expr {![dict exists $::east_only $key] || [[$inst getBBox] xMin] >= $::lanes_east}
+}
+
 # cell places
 # Each cone cell is pulled to the mean of the A0 pins and cone cells that it connects, and then
 # takes the nearest free spare of its type.
@@ -421,6 +448,7 @@ foreach gate $gates {
   set kind [lindex $gate 2]
   if {![dict exists $spare_gates $kind]} { error "eco: no spare $kind in the A0 database" }
   foreach inst [dict get $spare_gates $kind] {
+    if {![allowed gate:[lindex $gate 1] $inst]} continue
     lappend pairs [list [distance [dict get $places gate:[lindex $gate 1]] [centre $inst]] gate:[lindex $gate 1] $inst]
   }
 }
@@ -431,13 +459,17 @@ foreach flop $flops {
     lappend pairs [list [distance [dict get $places flop:[lindex $flop 1]] [centre $inst]] flop:[lindex $flop 1] $inst]
   }
 }
+# These gates choose first, so that the other cells do not take the east spares they need.
 set chosen [dict create]
 set taken [dict create]
-foreach pair [lsort -integer -index 0 $pairs] {
-  lassign $pair gap key inst
-  if {[dict exists $chosen $key] || [dict exists $taken [$inst getName]]} continue
-  dict set chosen $key $inst
-  dict set taken [$inst getName] $key
+foreach first {1 0} {
+  foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair gap key inst
+    if {[dict exists $east_only $key] != $first} continue
+    if {[dict exists $chosen $key] || [dict exists $taken [$inst getName]]} continue
+    dict set chosen $key $inst
+    dict set taken [$inst getName] $key
+  }
 }
 foreach cell $cells {
   if {![dict exists $chosen [lindex $cell 0]]} { error "eco: no free spare left for [lindex $cell 0]" }
@@ -464,6 +496,7 @@ while {$improved} {
       set after [pull_cost $first $inst]
       if {[dict exists $taken [$inst getName]]} {
         set second [dict get $taken [$inst getName]]
+        if {![allowed $second $mine]} continue
         set before [expr {$before + [pull_cost $second $inst]}]
         set after [expr {$after + [pull_cost $second $mine]}]
         if {$after < $before - 1e-6} {
@@ -622,6 +655,45 @@ proc shortfall {} {
   return $sum
 }
 
+# Slew counts as well, since the sign-off limit of 320 ps is a hard one and the setup and hold terms
+# do not see a long net on a weak gate whose paths have slack to spare: in run a1_r4's trial, an
+# inverter in the west strip drove the status snapshot's select across the die at 336 ps with
+# global-routing parasitics. Each pin of the cones' nets adds the square of its slew above 240 ps,
+# weighted by 100, with margin for the routed wires, which read slower than the placement parasitics.
+proc slew_nets {insts} {
+  set nets {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set tie 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} { set tie 1 }
+      }
+      if {!$tie} { dict set nets [$net getName] 1 }
+    }
+  }
+  return [lmap name [dict keys $nets] { sta::find_net $name }]
+}
+
+proc slew_excess {} {
+  set sum 0.0
+  foreach pin [get_pins -of_objects $::cone_nets] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > 240.0} { set sum [expr {$sum + 100.0 * ($slew - 240.0) * ($slew - 240.0)}] }
+  }
+  return $sum
+}
+
+proc worst_cone_slew {} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $::cone_nets] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
 proc worst_cone_slack {{property slack_max}} {
   set worst ""
   foreach pin $::cone_ends {
@@ -654,26 +726,28 @@ proc swap_cells {first second} {
 
 estimate_parasitics -placement
 set cone_ends [cone_endpoints [dict values $chosen]]
-set cost [shortfall]
-puts [format "eco: %d cone endpoints, worst setup slack %.1f ps and hold slack %.1f ps with placement parasitics" \
-  [llength $cone_ends] [worst_cone_slack] [worst_cone_slack slack_min]]
+set cone_nets [slew_nets [dict values $chosen]]
+set cost [expr {[shortfall] + [slew_excess]}]
+puts [format "eco: %d cone endpoints, worst setup slack %.1f ps, hold slack %.1f ps and slew %.1f ps with placement parasitics" \
+  [llength $cone_ends] [worst_cone_slack] [worst_cone_slack slack_min] [worst_cone_slew]]
 for {set pass 1} {$pass <= 8} {incr pass} {
   set changes 0
   foreach gate $gates {
     set key gate:[lindex $gate 1]
     foreach inst [dict get $spare_gates [lindex $gate 2]] {
       set mine [dict get $chosen $key]
-      if {$inst eq $mine} continue
+      if {$inst eq $mine || ![allowed $key $inst]} continue
       set other ""
       set pull_before [pull_cost $key $mine]
       set pull_after [pull_cost $key $inst]
       if {[dict exists $taken [$inst getName]]} {
         set other [dict get $taken [$inst getName]]
+        if {![allowed $other $mine]} continue
         set pull_before [expr {$pull_before + [pull_cost $other $inst]}]
         set pull_after [expr {$pull_after + [pull_cost $other $mine]}]
       }
       swap_cells $mine $inst
-      set trial [shortfall]
+      set trial [expr {[shortfall] + [slew_excess]}]
       if {$trial > $cost + 1e-3 || ($trial > $cost - 1e-3 && $pull_after >= $pull_before - 1e-3)} {
         swap_cells $mine $inst
         continue
@@ -690,8 +764,8 @@ for {set pass 1} {$pass <= 8} {incr pass} {
       dict set taken [$inst getName] $key
     }
   }
-  puts [format "eco: timing pass %d, %d changes, worst setup slack %.1f ps, worst hold slack %.1f ps" \
-    $pass $changes [worst_cone_slack] [worst_cone_slack slack_min]]
+  puts [format "eco: timing pass %d, %d changes, worst setup slack %.1f ps, worst hold slack %.1f ps, worst slew %.1f ps" \
+    $pass $changes [worst_cone_slack] [worst_cone_slack slack_min] [worst_cone_slew]]
   if {$changes == 0} break
 }
 dict for {iterm net} $original {
