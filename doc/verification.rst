@@ -224,10 +224,10 @@ The project's own scripts
      - fails on constraints with an 800 ps period and on a missing lane SPEF. On top run r10 with lane run r5 it failed the lane clock balance (lanes 0 and 3 at 19.9 and 25.8 ps from the top's mean at SS). On top run r12 with lane run r6 it first failed setup by 0.8 ps in the functional mode on ``scan_en``, which it timed as a live input while sign-off holds it at 0 in that mode. Held at 0 as there, every session passes: setup +41.5 ps, hold +5.8 ps at SS and +6.3 ps at FF, hold inside the lanes +35.9 and +15.0 ps, and the lanes -0.2 to +9.7 ps from the top's mean.
    * - GDS XOR, ``scripts/gds_xor.py``
      - Two GDS files flattened and compared on every layer below M1, by the layer names of the platform's layer properties, with each layer's shape counts in the report and a layer absent from both listed as absent.
-     - passes on the top's GDS against itself and against rewritten copies, and fails on a copy with one inverter moved by one site (``make gds-xor-fails``) and on unreadable inputs. Not yet run on A1, which has no database.
+     - passes on the top's GDS against itself and against rewritten copies, and fails on a copy with one inverter moved by one site (``make gds-xor-fails``) and on unreadable inputs. On A1 (run a1_r3 in eco/README.rst) it passes: 17 layers compared, none differs.
    * - A1 cone proofs, ``eco/a1_spare_cones.tcl``
      - Each A1 change mapped onto spare cell types, proved equal to its reference function by Yosys, with its cells counted against the 30-gate limit.
-     - passes (28 and 14 gates), and stops on a cone with one input moved
+     - passes (29 and 14 gates; the ECO adds one inverter to the first), and stops on a cone with one input moved
 
 A script of the project is first seen to fail on a bad input before its result is used. A script that cannot run, or a report section that it cannot read, is a failure.
 

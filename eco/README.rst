@@ -36,9 +36,9 @@ Size
      - spare flops
      - cell types
    * - arbiter priority, rule
-     - 19
+     - 20
      -
-     - 5 AOI22x1, 5 OAI22x1, 5 NOR2x1, 4 INVx2
+     - 5 AOI22x1, 6 OAI22x1, 5 NOR2x1, 4 INVx2
    * - arbiter priority, switch
      - 9
      - 1 ``clk_fabric``, 1 ``clk_core``
@@ -46,9 +46,9 @@ Size
    * - stall flag
      - 14
      - 1 ``clk_fabric``, 2 ``clk_core``
-     - 3 AOI22x1, 4 NOR2x1, 4 INVx2, 3 NAND2x1
+     - 3 AOI22x1, 4 NOR2x1, 1 INVx2, 6 NAND2x1
 
-The arbiter change comes to 28 gates of its 30 with the switch. A readable bit 8 would add at least three gates to the read path of ``ahb_hrdata[8]``, for 31 or more in all. A strict threshold of 193 words reads all nine bits of each level, and ABC maps its request logic onto the spare types with 57 gates, against 29 for the threshold of 192, so it does not fit either. For the whole cones of the two changes ABC needs 44 and 23 gates, against the 28 and 14 mapped here. A resynthesis of the four changed modules with the LVT library restructures 200 to 500 cells of A0 logic, so its net differences (24 gates fewer for the arbiter change, 9 more for the stall flag) say nothing about the ECO. Only its flop counts (two and three more) carry over.
+The arbiter change comes to 29 gates of its 30 with the switch, and the ECO adds one inverter (below), for 30. The rule's ``keep`` gate is two equal OAI22x1 cells, each driving the requests of two lanes, since one cell driving all four across the east column read 322 to 325 ps of slew in a trial with global-routing parasitics, against the limit of 320 ps. Three inverters of the stall flag (the snapshot's and the copy's select and the read result) are NAND2x1 cells with both inputs joined, because the east column has spare NAND2x1 cells to spare and too few spare INVx2 cells for these and the lanes' cones. A readable bit 8 would add at least three gates to the read path of ``ahb_hrdata[8]``, for 31 or more in all. A strict threshold of 193 words reads all nine bits of each level, and ABC maps its request logic onto the spare types with 57 gates, against 29 for the threshold of 192, so it does not fit either. For the whole cones of the two changes ABC needs 44 and 23 gates, against the 29 and 14 mapped here. A resynthesis of the four changed modules with the LVT library restructures 200 to 500 cells of A0 logic, so its net differences (24 gates fewer for the arbiter change, 9 more for the stall flag) say nothing about the ECO. Only its flop counts (two and three more) carry over.
 
 The spare map of top run r10 has two ``clk_fabric`` flops, one in the group beside the arbiter and one in the group beside the register file, and the two changes need both. The spare script gives a group a flop of a clock only within 12 um of a working register on that clock, so that every spare flop can join a working leaf, and the group beside the arbiter has no ``clk_fabric`` register that near. The top therefore anchors two more groups, one on the fabric link for ``clk_fabric`` and one on the core link for ``clk_core``. The seven groups of the east column hold 40 gates and seven ``clk_core`` flops, so about two gates come from the groups in the channels between the lanes. In an OpenSTA session on the sign-off database and parasitics of top run r10 at SS, the grant registers ``lane_ready`` have 532 ps of setup slack, which is the room that the rule's five gate levels and their wires take from. This is an estimate until the ECO is routed and timed.
 
@@ -136,7 +136,7 @@ The script therefore checks its own result and routes again what the checker nam
 
 Checks and passes alternate, three passes at most, and each runs in an OpenROAD session of its own, since the router reads the database only at its first pass in a session. The markers of each check are in the reports folder as ``eco_markers_N.txt``, and the added A0 nets are appended to ``eco_rerouted.txt``. An earlier attempt that routed the new wires again with every A0 net near them stopped on those nets' A0 guides (DRT-0218), and with guides drawn from their wires on a guide of ``net16`` on V7 (DRT-0155). The guides drawn here lie only on M2 to M7.
 
-The core switch flop holds ``priority_off`` itself, where ``a1_spare_cones.v`` has its QN as ``priority_off``. Sign-off's equivalence pairs no register that is stored inverted, and its first run on the ECO failed on the six arbiter registers with ``u_core_link.priority_off`` unpaired. The flop therefore reads the captured bit inverted (``captured_switch_n``), and one more inverter gives the rule ``priority_off``, so the arbiter change takes 29 gates.
+The core switch flop holds ``priority_off`` itself, where ``a1_spare_cones.v`` has its QN as ``priority_off``. Sign-off's equivalence pairs no register that is stored inverted, and its first run on the ECO failed on the six arbiter registers with ``u_core_link.priority_off`` unpaired. The flop therefore reads the captured bit inverted (``captured_switch_n``), and one more inverter gives the rule ``priority_off``, so the arbiter change takes 30 gates (29 before ``keep`` was split in two).
 
 Results
 ~~~~~~~
