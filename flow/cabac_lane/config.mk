@@ -72,4 +72,5 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/pre_global_route.tcl
-export POST_DETAIL_ROUTE_TCL = flow/scripts/route_eco.tcl
+# No hook after detailed routing: flow/scripts/route_eco.tcl became the top's routing ECO stage of its
+# own (flow/flow.mk), and the lane's router has left no error (lane run r6, clean sign-off run 2).
