@@ -358,7 +358,7 @@ Run a1_r3
 
 Run a1_r3 is the ECO of commit 049eb1a on the signed-off A0 of top run r15 (runs/top_r15.rst), with 4 threads: ``make a1-final A1_A0=build/orfs/results/asap7/livenza_cabac/r2eco A1_VARIANT=a1_r3``, with that variant's synthesis copied from a run of ``a1-synth`` on the same A1 source. Its repair passes are those of ``eco_passes.tcl``: up to five, each blocking the errors of every pass before it. A first run on the same A0 with the earlier loop of three passes (variant ``a1_r2``) ended with 4 corner-spacing errors (19, 11, 5 and 4 after checks 0 to 3), and was dropped.
 
-- Change 1 uses 29 gates and change 2 uses 14. On this A0 the M2 track count left out 24 spares, most of them in the east column beside the arbiter; the stall flag's hold bit took ``spare_1_flop_clk_core_0``.
+- Change 1 uses 29 gates and change 2 uses 14. On this A0 the M2 track count left out 22 spares, 18 of them in the west strip and 4 in the east column (first written here as 24 of the east column; the next section reads the log again); the stall flag's hold bit took ``spare_1_flop_clk_core_0``.
 - The swap loop reached +18.3 ps of setup and +21.3 ps of hold on the cones with placement parasitics, after six passes.
 - The first routing pass routed 98 nets; 133 nets were routed again in all. Checks: 19, 11, 7, 2, 1 and 0 errors at rerouted nets, with no antenna error. ``eco_a1.tcl`` took 100 minutes (6,018 s), the repair passes 12 to 16 minutes each, since each routes again every net named in any earlier check.
 - The flow's final report reads -62.5 ps of setup at SS.
@@ -397,13 +397,55 @@ Sign-off ran as ``make signoff-a1`` does, ``signoff run signoff/livenza_cabac_a1
 
 ``SIGNOFF FAIL livenza_cabac_a1``: 27 checks passed; slack, clocks and electrical failed, and signoff/pending now lists the three with their causes, so that the next run reads OPEN until they are fixed.
 
-The level rule's cone runs from each lane's ``sbuf_level`` through gates up to 60 um apart: ``over_3`` and ``urgent_3`` in the channel group ``spare_25`` at the middle of the west half, ``high`` and ``keep`` at ``spare_5`` in the east column and ``request_2`` at ``spare_19`` near the west strip. The weak AOI22x1 and OAI22x1 drive those wires with slews of 380 to 420 ps, and the routed wires came out about 80 ps slower than the swap loop's placement parasitics, as in run a1_fix (+115.7 ps there, +38.4 ps routed). The spares left out for their M2 tracks are what pushed the cone west. The next steps are to time the swap loop on global-routing parasitics and to let spare buffers drive the cone's long wires; both are listed in signoff/pending.
+The level rule's cone runs from each lane's ``sbuf_level`` through gates up to 60 um apart: ``over_3`` and ``urgent_3`` in the channel group ``spare_25`` at the middle of the west half, ``high`` and ``keep`` at ``spare_5`` in the east column and ``request_2`` at ``spare_19`` near the west strip. The weak AOI22x1 and OAI22x1 drive those wires with slews of 380 to 420 ps, and the routed wires came out about 80 ps slower than the swap loop's placement parasitics, as in run a1_fix (+115.7 ps there, +38.4 ps routed). The spares left out for their M2 tracks were first taken for the cause of the spread; the next section finds it in the swap loop, which moved the gates west on placement parasitics that miss the channels' detours.
+
+Trials at global routing, and run a1_r5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cause of run a1_r3's miss, read again. The script left out 22 spares for their M2 tracks, 18 of them in the west strip (groups 10, 11, 12, 28 and 29) and 4 in the east column (``spare_1_OAI22x1_4``, ``spare_3_OAI22x1_4``, ``spare_3_NOR2x1_2`` and ``spare_2_INVx2_5``); the record of run a1_r3 above had them as 24 spares of the east column. Every cone cell's pull lay in the east column (x from 102 to 112 um), and the spares nearest the pulls gave -106.7 ps of setup on the cones with placement parasitics. The swap loop then moved the rule's gates into the channel groups between the lanes (``spare_19``, ``spare_24`` and ``spare_25``, 36 to 50 um west of the lanes' east edge), because the placement parasitics read a net between two channels, or between a channel and the east column, as a straight line. The router reaches a channel only along it, or over a lane on M7 alone: ``over_3``'s output net read 12.7 fF with placement parasitics and 29.2 fF routed, and lane 3's ``sbuf_level[8]`` took 379 ps to drive its 22 fF.
+
+The next scripts were judged at global routing, before any detailed routing: a copy of ``eco_a1.tcl`` that stops after the incremental global routing of the changed nets, times the cones with ``estimate_parasitics -global_routing`` and prints their slews, on the A0 of top run r15, in about five minutes each. On the script of run a1_r3 it read -49.9 ps, where sign-off read -62.5 ps routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - script
+     - cone setup, placement
+     - cone setup, global routing
+     - slew over 320 ps, global routing
+   * - run a1_r3's
+     - +18.3 ps
+     - -49.9 ps
+     - not read
+   * - the rule's gates east of the lanes
+     - +67.0 ps
+     - +111.2 ps
+     - 5 pins, 320 to 325 ps: ``keep``'s four loads and its output
+   * - with ``keep`` in two gates and the stall flag's first gates east of the lanes
+     - +126.1 ps
+     - +181.1 ps
+     - 1 pin, 335.6 ps: the snapshot's select inverter, left in the west strip
+   * - with slew in the swap loop's cost
+     - +93.2 ps
+     - +138.9 ps
+     - 2 pins, 370.9 and 363.4 ps: the same inverter's input and load
+   * - with that inverter east of the lanes
+     - +93.2 ps
+     - +138.9 ps
+     - 1 pin, 347.5 ps: the read result's inverter, now left in the west strip
+   * - with the three status inverters as NAND2x1 with joined inputs, east of the lanes (commit 5697aa6)
+     - +93.2 ps
+     - +134.9 ps, hold +10.0 ps
+     - none; worst 230.7 ps
+
+The east column has 10 spare INVx2 cells, one of them left out for its tracks, and the cones had 11 inverters whose pulls lie there; it has 11 spare NAND2x1 cells, of which the cones need 4. A NAND2x1 with both inputs joined inverts, so three inverters of the stall flag's status path now take NAND2x1 cells, and the cone script proves them.
 
 Checked and not checked, A1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The script's own checks were each seen to fail once: the tap helper on a netlist whose ``STATUS`` decode gate was made an OR, the gate count on a copy with a limit of 28, and the wire check on the database of an earlier ECO run that left 15 spare tie nets without wires. The check step was seen to find the 21 errors of the base run on that run's database, the same list as sign-off's. The make targets of ``flow/a1.mk`` were run for ``a1-source``, ``a1-synth``, ``a1-final``, ``a1-views`` and ``handoff-a1`` (the last into a scratch folder, with the parasitics of the sign-off run above), and ``a1-eco``, ``a1-final`` and ``gds-xor`` in one call in run a1_fix. ``a1-synth`` of that variant was run as the flow's synthesis command on the existing ``build/a1``, without rebuilding it. ``signoff-a1`` was not run, since ``--record`` writes ``runs/signoff.csv``.
 
-The count of free M2 tracks was seen to leave out ``spare_3_NOR2x1_2`` on the A0 of run a1_rel, the spare whose short no repair pass of that run could clear. A first form that asked AOI22x1 and OAI22x1 for five free tracks left out 9 AOI22x1 and 8 OAI22x1 and left the cones 9.8 ps short of setup with placement parasitics, so it was dropped. The hold term was tried alone in a session that stopped before routing, and it raised the cones' worst hold slack with placement parasitics from -28.6 ps to +24.7 ps. The stop of the tap rule, when every equal net has a port, has not been seen to fail on a bad input.
+The count of free M2 tracks was seen to leave out ``spare_3_NOR2x1_2`` on the A0 of run a1_rel, the spare whose short no repair pass of that run could clear. A first form that asked AOI22x1 and OAI22x1 for five free tracks left out 9 AOI22x1 and 8 OAI22x1 and left the cones 9.8 ps short of setup with placement parasitics, so it was dropped. The hold term was tried alone in a session that stopped before routing, and it raised the cones' worst hold slack with placement parasitics from -28.6 ps to +24.7 ps. The stop of the tap rule, when every equal net has a port, was seen to fail on a copy of the script that gives ``apply_control`` the net of the port ``scan_en`` as its only equal net: it stopped with "every A0 net equal to apply_control has a port".
 
 The crossing entry of the stall flag's hold bit names the spare flop that the ECO chose, ``spare_1_flop_clk_core_0`` in runs a1_rel and a1_r3 and ``spare_31_flop_clk_core_0`` in run a1_fix. The entry therefore takes the name from the variable ``stall_snapshot``, which ``make signoff-a1`` reads from the ECO's spare map (``eco_spares.csv``). On run a1_fix the crossings check passed with the variable set to ``spare_31_flop_clk_core_0`` and failed with ``spare_1_flop_clk_core_0`` (the crossing unlisted, and the entry matching none), so the variable reaches the check.
