@@ -448,7 +448,6 @@ foreach gate $gates {
   set kind [lindex $gate 2]
   if {![dict exists $spare_gates $kind]} { error "eco: no spare $kind in the A0 database" }
   foreach inst [dict get $spare_gates $kind] {
-    if {![allowed gate:[lindex $gate 1] $inst]} continue
     lappend pairs [list [distance [dict get $places gate:[lindex $gate 1]] [centre $inst]] gate:[lindex $gate 1] $inst]
   }
 }
@@ -459,14 +458,22 @@ foreach flop $flops {
     lappend pairs [list [distance [dict get $places flop:[lindex $flop 1]] [centre $inst]] flop:[lindex $flop 1] $inst]
   }
 }
-# These gates choose first, so that the other cells do not take the east spares they need.
+# These gates choose first, so that the other cells do not take the east spares they need. Where the
+# east column has too few free spares of a type for them, as it may on another A0, the ones left
+# take the nearest free spare anywhere, and the log says so.
 set chosen [dict create]
 set taken [dict create]
-foreach first {1 0} {
+foreach round {east rest fallback} {
   foreach pair [lsort -integer -index 0 $pairs] {
     lassign $pair gap key inst
-    if {[dict exists $east_only $key] != $first} continue
     if {[dict exists $chosen $key] || [dict exists $taken [$inst getName]]} continue
+    set restricted [dict exists $east_only $key]
+    if {$round eq "east" && (!$restricted || ![allowed $key $inst])} continue
+    if {$round eq "rest" && $restricted} continue
+    if {$round eq "fallback"} {
+      if {!$restricted} continue
+      puts "eco: no free spare east of the lanes for $key, which takes [$inst getName]"
+    }
     dict set chosen $key $inst
     dict set taken [$inst getName] $key
   }
@@ -491,7 +498,7 @@ while {$improved} {
   foreach first [dict keys $chosen] {
     foreach inst [dict get $candidates_of $first] {
       set mine [dict get $chosen $first]
-      if {$inst eq $mine} continue
+      if {$inst eq $mine || ![allowed $first $inst]} continue
       set before [pull_cost $first $mine]
       set after [pull_cost $first $inst]
       if {[dict exists $taken [$inst getName]]} {
