@@ -441,6 +441,40 @@ The next scripts were judged at global routing, before any detailed routing: a c
 
 The east column has 10 spare INVx2 cells, one of them left out for its tracks, and the cones had 11 inverters whose pulls lie there; it has 11 spare NAND2x1 cells, of which the cones need 4. A NAND2x1 with both inputs joined inverts, so three inverters of the stall flag's status path now take NAND2x1 cells, and the cone script proves them.
 
+Run a1_r5 is the ECO of commit 5697aa6 on the same A0, with 4 threads, as ``make a1-final`` runs it (``eco_a1.tcl``, then the flow's final report and GDS), from a copy of that commit's scripts and with the synthesis of run a1_r3. Commit 2910e68 later lets a gate bound east of the lanes fall back to any spare when the east column has none left of its type; its trial on this A0 made the same choice of spares and read the same figures, and a trial with only three east OAI22x1 spares left went on with three gates in the channels instead of stopping.
+
+- Change 1 uses 30 gates and change 2 uses 14. The same 22 spares were left out for their M2 tracks. Every gate of the lanes' cones and of the status path took a spare east of the lanes; six cells took spares west of them: the fabric switch's reset inverter and D gate in the north strip (``spare_13``), and the core switch's apply inverter, the stall flag's hold gate and the read path's two NOR2x1 in the channel group ``spare_25``.
+- The swap loop reached +93.2 ps of setup, +25.1 ps of hold and 241.0 ps of slew on the cones with placement parasitics, after two passes.
+- 95 nets were routed in the first pass and 125 in all. Checks: 10, 5, 2, 9, 6 and 0 errors at rerouted nets (the passes from 3 on chased corner spacing and shorts among the register file's own nets, pulled in as neighbours), with no antenna error. ``eco_a1.tcl`` took 128 minutes (7,695 s) on a machine busy with a clean flow run.
+- The flow's final report reads +37.1 ps of setup at SS and no slew violation.
+- The GDS XOR of A0 against A1 (``scripts/gds_xor.py``) passes: 17 layers below M1 compared, none differs (122 s).
+
+Sign-off ran with ``--only parasitics,slack,clocks,electrical,routing,frozen,equiv,crossings``, 4 jobs and no ``--record``, into a folder of its own, with ``-D`` as ``make signoff-a1`` sets them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - check
+     - verdict
+     - figure
+   * - frozen, equiv, crossings, routing, parasitics
+     - PASS
+     - no cell added, removed, resized or moved; the netlist equals the A1 synthesis; the stall flag's hold bit qualified; no router violation
+   * - slack
+     - PASS but for the pending row
+     - setup +32.4 ps at SS (scan_en to a ring wrap register), hold +3.2 ps at FF (ring wrap); the cones are no longer the worst paths
+   * - electrical
+     - PASS but for the pending row
+     - no pin over the slew limit; worst ``place1409/Y`` 299.7 ps at SS, an A0 cell
+   * - clocks
+     - PASS but for the pending row
+     - port skew at FF 52.8 ps against 55.6 ps (``u_ring_wrap.stage1_data[60]`` at 328.3 ps, mean 275.5 ps)
+
+Each of the three checks failed only because signoff/pending still held a row under which nothing failed, and those rows are now gone. The other checks (DRC, LVS, the bench with its A1 run, gate-level simulation, mutants, power, IR drop and the rest) were not run on this database; on run a1_r3's they passed.
+
+Flat timing of A1 on this run's sign-off netlist and parasitics (``make flat-timing`` with the A1 files, as ``checks-a1-flat`` gives them): setup +41.5 ps at SS and hold +3.2 ps at FF pass, but the lanes are clocked +9.9, +2.2, +17.6 and +11.4 ps from the top's mean at SS, 2.6 to 5.0 ps later than in A0, and lane 2 misses the 15 ps target. In sign-off's extraction the ECO's wires add 2.0 fF to ``clknet_0_clk_core``, 1.9 fF to the ``clk_core`` port net, 1.3 fF to ``clknet_2_3_0_clk_core_regs`` and 0.7 fF to ``clknet_1_1_0_clk_core``, the clock nets of the east column that they run beside. The row ``flat_timing_a1`` in signoff/pending holds the miss; the next step is to keep the ECO's wires a track clear of the clock nets while it routes.
+
 Checked and not checked, A1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
