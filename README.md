@@ -4,45 +4,45 @@ Livenza-CABAC is the VVC CABAC bin engine of a video codec core. Four lanes each
 
 ![routed top level](runs/livenza_cabac_routed.png)
 
-The picture is the top level's GDS with the four lanes merged (top run r15, the signed-off A0): the lanes stacked from lane 0 at the south, the west strip with the bin and return channels, the east column with the arbiter, the initialization engine and its two table SRAMs at the north end, and the keep-out at the south-east corner.
+The picture is the top level's GDS with the four lanes merged (top run r15, whose database clean run 4 rebuilt bit for bit): the lanes stacked from lane 0 at the south, the west strip with the bin and return channels, the east column with the arbiter, the initialization engine and its two table SRAMs at the north end, and the keep-out at the south-east corner.
 
 ## Targets and results
 
-The lane's figures come from the second clean `make signoff` (runs/signoff_r2.rst): a clean clone of commit 0889a2a with an empty build folder and home, in one run of 296 minutes, whose lane (identical to lane run r6) gave SIGNOFF PASS with `--record`. That run's top failed on one router violation alone. The top's figures come from top run r15 (runs/top_r15.rst): the routing ECO stage and the lanes' clock trim of commit 8e16e49, run on that clean run's routed top, which then gave SIGNOFF PASS with `--record` and passed the project's scripts but for utilization. Revision A1's figures come from run a1_r3 (eco/README.rst), the A1 ECO of commit 049eb1a on that A0. runs/signoff.csv holds the recorded figures. The RTL is frozen at commit 3d58d87. No clean `make signoff` has yet run with these flow commits, so release 1.0 is not named.
+The figures of both levels come from the fourth clean `make signoff` (runs/signoff_r4.rst): a clean clone of commit 1d8094e with an empty build folder and home, started at 23:10. Its lane and its top (revision A0) gave SIGNOFF PASS with `--record`, and the project's scripts on A0 ran after them. Its lane is identical to lane run r6 and its routed top to that of top run r15 (the same netlist and DEF), so the figures equal those runs'. The run's A1 part (the ECO of commit 2910e68 on that A0, A1's sign-off, its scripts and the XOR) had not ended when this README was written; revision A1's figures come from run a1_r5 (eco/README.rst), the ECO of commit 5697aa6 on the same A0, whose choice of spares commit 2910e68 keeps. runs/signoff.csv holds the recorded figures. The RTL is frozen at commit 3d58d87. Release 1.0 is not named yet: it waits for the A1 part of clean run 4.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup | 900 MHz (1,111 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | sign-off with extracted parasitics: lane +15.2 ps (signoff_r2), top +37.6 ps; flat timing of both levels +41.5 ps | top_r15 |
-| hold | met at SS and FF, 8 ps uncertainty | sign-off: lane +15.0 ps (signoff_r2), top +3.2 ps; flat timing +26.0 ps (SS) and +3.2 ps (FF), inside the lanes +35.5 and +15.0 ps | top_r15 |
-| lane clock insertion | lanes' registers within 15 ps of the top's mean arrival | flat timing: +7.3, -0.5, +13.6 and +6.4 ps at SS, -1.3, -11.4, +0.7 and -1.5 ps at FF | top_r15 |
+| setup | 900 MHz (1,111 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | sign-off with extracted parasitics: lane +15.2 ps, top +37.6 ps; flat timing of both levels +41.5 ps | signoff_r4 |
+| hold | met at SS and FF, 8 ps uncertainty | sign-off: lane +15.0 ps, top +3.2 ps; flat timing +26.0 ps (SS) and +3.2 ps (FF), inside the lanes +35.5 and +15.0 ps | signoff_r4 |
+| lane clock insertion | lanes' registers within 15 ps of the top's mean arrival | flat timing: at most +13.6 ps at SS (lane 2) and -11.4 ps at FF (lane 1); +7.3, -0.5, +13.6 and +6.4 ps at SS, -1.3, -11.4, +0.7 and -1.5 ps at FF in top run r15, whose database this is; A1 (run a1_r5) clocks lane 2 at +17.6 ps, a miss | signoff_r4 |
 | encode rate | 1.4 bins per lane-cycle | 1.734 | bench run workload |
 | encode rate, four lanes | 5.0 Gbins/s | 6.24 Gbins/s | bench run workload |
 | decode rate | 1.1 bins per lane-cycle | 1.21 | bench run decode_rate |
 | cells | 59,875 at synthesis (corrected from the plan's 48,000, see the specification) | 59,875 at first synthesis (lane 13,322, top 6,587) | first_synthesis |
-| utilization | 54% including spares | 57.2% over both levels, routed, a miss (the check allows 3 points): the lanes alone stand at 72.2% of their bands | top_r15 |
-| die | 2:1, long side west, 32,000 to 33,600 um2 | 127.44 x 254.88 um (32,482 um2) | top_r15 |
-| SLVT cells | at most 32% of cells | 19.9% over both levels, routed | top_r15 |
-| spares | 2 to 3% of cell area, every cell within 25 um of a group, spare flops on existing leaves and chains | lane 2.30%, top 2.51% routed, every cell within 23.3 um of a group, all 13 of the top's spare flops on leaves shared with working flops | top_r15 |
-| keep-out | 25 x 25 um at the south-east corner, no cells, no routing below M6 | blocked, no cell and no wire below M6 | top_r15 |
-| signal layers | M1 to M7 | lane M2 to M6, top M2 to M7 | top_r15 |
-| IR drop | 2.5% per rail over both levels (lane 1.0%, top 1.5%) | lane 0.74%, top 1.14%, 1.87% over both | top_r15 |
-| power | (no limit) | lane 28.55 mW, top with its four lanes 123.4 mW, from the workload's activity | top_r15 |
-| mutants | 26 of 30, and 14 of 20 in control logic | lane 27 of 30 and 19 of 20; top 30 of 30 and 19 of 20 | signoff_r2 |
-| coverage | 90% of lines and branches | lane 99.3% and 99.5%, top 99.3% and 99.3% by its own bench | signoff_r2 |
-| sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 26 checks | signoff_r2 |
-| sign-off of the top, A0 | SIGNOFF PASS | SIGNOFF PASS, 29 checks (clean run 2's top failed on one router violation, which the routing ECO stage removed) | top_r15 |
+| utilization | 54% including spares | 57.2% over both levels, routed, a miss (the check allows 3 points): the lanes alone stand at 72.2% of their bands | signoff_r4 |
+| die | 2:1, long side west, 32,000 to 33,600 um2 | 127.44 x 254.88 um (32,482 um2) | signoff_r4 |
+| SLVT cells | at most 32% of cells | 19.9% over both levels, routed | signoff_r4 |
+| spares | 2 to 3% of cell area, every cell within 25 um of a group, spare flops on existing leaves and chains | lane 2.30%, top 2.51% routed, every cell within 23.3 um of a group, all 13 of the top's spare flops on leaves shared with working flops | signoff_r4 |
+| keep-out | 25 x 25 um at the south-east corner, no cells, no routing below M6 | blocked, no cell and no wire below M6 | signoff_r4 |
+| signal layers | M1 to M7 | lane M2 to M6, top M2 to M7 | signoff_r4 |
+| IR drop | 2.5% per rail over both levels (lane 1.0%, top 1.5%) | lane 0.74%, top 1.14%, 1.87% over both | signoff_r4 |
+| power | (no limit) | lane 28.55 mW, top with its four lanes 123.4 mW, from the workload's activity | signoff_r4 |
+| mutants | 26 of 30, and 14 of 20 in control logic | lane 27 of 30 and 19 of 20; top 30 of 30 and 19 of 20 | signoff_r4 |
+| coverage | 90% of lines and branches | lane 99.3% and 99.5%, top 99.5% and 99.1% | signoff_r4 |
+| sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 26 checks | signoff_r4 |
+| sign-off of the top, A0 | SIGNOFF PASS | SIGNOFF PASS, 28 checks (lock, frozen, antenna, rebuilt, faults and record not applicable) | signoff_r4 |
 | sign-off of the top, A1 | SIGNOFF PASS, XOR below M1 clean | SIGNOFF FAIL, 27 checks pass (frozen, equivalence, routing, DRC, LVS, bench with its A1 run, mutants); setup -62.5 ps at SS on the level rule's cone, 8 pins over the slew limit on it, and port skew 56.3 ps at FF against 55.6 ps; XOR clean on 17 layers | a1_r3 |
 
 The first clean run (runs/signoff_r1.rst, top-only commits pulled in while it ran) had left the ring wrap's data slew, a spare flop's clock slew, port skew 0.04 ps over, the levels check and utilization open. Commit 7ad3756 answered them at their causes (runs/top_r13.rst).
 
 ## Status
 
-Closed: the specification (doc/), the reference model and its vectors, the RTL of both levels (frozen at 3d58d87), the top-level testbench with all eleven runs passing, the lane's own testbench, the constraints of both levels in both modes, both levels through scan insertion, clock tree, routing and GDS (the top with the four lanes merged), the lane's sign-off and the top's A0 (both SIGNOFF PASS), and the project's own scripts on A0: four-state reset simulation, scan shift simulation of all 18 chains, flat timing, the target checks and the GDS XOR of the layers below M1, each seen to fail on a bad input. The flow now reroutes the nets in the detailed router's last errors with every other net held, and trims the lanes' clock buffers at both corners, as a stage of its own (runs/top_r15.rst).
+Closed: the specification (doc/), the reference model and its vectors, the RTL of both levels (frozen at 3d58d87), the top-level testbench with all eleven runs passing, the lane's own testbench, the constraints of both levels in both modes, both levels through scan insertion, clock tree, routing and GDS (the top with the four lanes merged), and, from one clean `make signoff` (clean run 4), the lane's sign-off and the top's A0 (both SIGNOFF PASS) and the project's own scripts on A0: four-state reset simulation, scan shift simulation of all 18 chains, flat timing, the IR share, the target checks but utilization, and the GDS XOR's failing case, each seen to fail on a bad input. The top's flow reroutes the nets in the detailed router's last errors with every other net held, and trims the lanes' clock buffers at both corners, as a stage of its own (runs/top_r15.rst).
 
 Open:
 - utilization, 57.2% over both levels against the plan's 54% with 3 points allowed (signoff/pending); the lanes stand at 72.2% of their bands.
-- one clean `make signoff` with the flow of commits 8e16e49 and 049eb1a, which would be the release run of release 1.0: the A0 and A1 figures above come from stages run on clean run 2's routed top, not from one clean run.
-- revision A1 (eco/README.rst, run a1_r3): the level rule's cone misses setup by 62.5 ps and the slew limit on 8 pins, because the spares beside the arbiter lack free M2 tracks on this A0 and the cone spread across the die; the ring wrap's port skew, 0.15 ps inside the limit in A0, is 0.7 ps over in A1. All three stand in signoff/pending, and flat timing of A1 misses setup by 72.2 ps on the same cone. A1 adds 29 and 14 gates, keeps every cell, and its GDS equals A0's below M1.
+- the A1 part of clean run 4 (the ECO, A1's sign-off, its scripts and the XOR), still running when this README was written; release 1.0 waits for it.
+- revision A1, flat timing (signoff/pending, row flat_timing_a1): in run a1_r5 the ECO's wires beside the east column's clock nets clock the lanes 2.6 to 5.0 ps later against the top's mean, and lane 2 stands 17.6 ps from it at SS, against 15 ps. Setup, slew and port skew of A1 pass at sign-off in that run (eco/README.rst). A1 adds 30 and 14 gates, keeps every cell, and its GDS equals A0's below M1.
 
 The cell count is 25% over the plan's 48,000, because ASAP7 cells are smaller than the plan assumed (0.118 against 0.15 um2 a cell) while the area is as planned. Three lanes would come nearer that count but cannot reach 5.0 Gbins/s, so four lanes stand (specification, section Number of lanes).
 
@@ -52,7 +52,7 @@ The test command, which CI runs, is
 
     make ci
 
-It takes about 17 minutes on 15 cores (a clean clone of commit 049eb1a) and runs the reference model's tests, the four-state reset simulation, `signoff run --only lock,design,bench,mutants,coverage` on both configurations (the locked limits, the design description, every testbench run on the RTL, the mutants and coverage, for the top with the top-level testbench and for the lane with its own), the lane flow through global placement with its checks of constraints, macros and supplies, `signoff run --early` on both levels, and the floorplan and scan target check with its failing cases.
+It takes about 16 minutes on 15 cores (979 s on a clean clone of commit 16a827b, with a flow run beside it) and runs the reference model's tests, the four-state reset simulation, `signoff run --only lock,design,bench,mutants,coverage` on both configurations (the locked limits, the design description, every testbench run on the RTL, the mutants and coverage, for the top with the top-level testbench and for the lane with its own), the lane flow through global placement with its checks of constraints, macros and supplies, `signoff run --early` on both levels, and the floorplan and scan target check with its failing cases.
 
 `make signoff` rebuilds both levels and revision A1 from the checkout and signs them off. It builds the lane to GDS with its views, then the top, with the lane's sign-off and A1's synthesis beside the top's flow. The top's flow ends with the routing ECO stage (flow/scripts/route_eco.tcl) before fill. Then the top's sign-off and the project's scripts on A0 run beside the A1 ECO, and last A1's sign-off, its scripts and the GDS XOR of A0 against A1. Every `signoff run` has `--record`. The project's scripts are the four-state reset simulation, the scan shift simulation of the routed netlists, flat timing, the target checks on the routed databases and the GDS XOR below M1, each with its failing case. It continues past a failed step so that one run lists every miss, and it prints its run time; run 2 of the earlier form took 296 minutes. `make handoff` collects, for each level and for A1's top, the GDS, netlist, LEF, Liberty at SS, TT and FF, the parasitics that sign-off extracted for each corner, the constraints of both modes written out resolved for each corner and checked endpoint by endpoint against the project's own, and a spare map, in build/handoff/ (doc/integration.rst, section Hand-off views). The A1 targets (`make a1-eco a1-final signoff-a1 gds-xor handoff-a1`) are described in eco/README.rst. Other targets: `make lane-final`, `make top-final`, `make flat-timing`, `make check-targets`, `make scan-shift`, `make cases` (the vectors in tests/cases/ from model/gen_cases.py) and `make mutants`.
 
