@@ -74,6 +74,90 @@ The project's scripts on A0, each with its failing case:
 - the target checks: every item passes but utilization, 57.2% over both levels against the plan's 54% with 3 points allowed, which signoff/pending lists; the damaged copies fail on the keep-out, a spare flop's clock and the IR shares;
 - the GDS XOR's failing case: the copy with one cell moved fails.
 
+Worst paths, A0
+---------------
+
+Excerpts of sign-off's reports of this run (``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt`` of each level), with the clock network's lines left out: the launch point, the data path, and the closing lines. Times in ns, capacitances in fF. An input's delay is given against the clock pin that the SDC names as its reference.
+
+Top, setup at SS, +37.6 ps: from the input ``scan_en`` to a ring wrap register's scan enable, through the hold buffers on that net::
+
+    Startpoint: scan_en (input port clocked by clk_core)
+    Endpoint: u_ring_wrap/stage1_data[59]$_DFF_P_
+              (rising edge-triggered flip-flop clocked by clk_core)
+                        0.0201    0.0004    0.4696 ^ u_stream_in/lane_data[32]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                  0.4000    0.8696 v input external delay
+         2    3.0765    0.0209    0.0065    0.8761 v scan_en (in)
+         2   23.8510    0.0148    0.0236    0.8996 v input437/Y (BUFx16f_ASAP7_75t_SL)
+         3   17.4198    0.0868    0.0538    0.9535 v rebuffer2299/Y (BUFx2_ASAP7_75t_L)
+         2    9.6840    0.0620    0.0776    1.0310 v hold3123/Y (BUFx2_ASAP7_75t_R)
+         1    0.5925    0.0127    0.0458    1.0769 v hold3120/Y (BUFx2_ASAP7_75t_R)
+         1    0.5992    0.0107    0.0290    1.1059 v hold3097/Y (BUFx2_ASAP7_75t_R)
+         1    0.5710    0.0106    0.0282    1.1341 v hold3093/Y (BUFx2_ASAP7_75t_R)
+         1    0.7506    0.0114    0.0287    1.1628 v hold3098/Y (BUFx2_ASAP7_75t_R)
+        12   20.0475    0.0505    0.0345    1.1973 v place1818/Y (BUFx5_ASAP7_75t_L)
+        44   50.3614    0.1071    0.1049    1.3022 v place1817/Y (BUFx5_ASAP7_75t_L)
+        24   27.6655    0.0911    0.1142    1.4164 v place1816/Y (BUFx3_ASAP7_75t_L)
+                        0.0930    0.0077    1.4241 v u_ring_wrap/stage1_data[59]$_DFF_P_/SE (SDFHx1_ASAP7_75t_L)
+                                            1.4241   data arrival time
+                                 -0.0300    1.5212   clock uncertainty
+                                 -0.0595    1.4617   library setup time
+                                            1.4617   data required time
+                                            0.0376   slack (MET)
+
+Top, hold at FF, +3.2 ps: the ring wrap's two stages, the latest leaves of the register tree::
+
+    Startpoint: u_ring_wrap/stage1_data[28]$_DFF_P_
+    Endpoint: u_ring_wrap/first_data[28]$_DFF_P_
+              (rising edge-triggered flip-flop clocked by clk_core)
+                        0.0144    0.0008    0.2906 ^ u_ring_wrap/stage1_data[28]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+         2    1.2862    0.0143    0.0311    0.3217 ^ u_ring_wrap/stage1_data[28]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+         1    0.5833    0.0053    0.0136    0.3353 ^ u_ring_wrap/hold2742/Y (BUFx2_ASAP7_75t_R)
+         1    0.6111    0.0048    0.0043    0.3396 v u_ring_wrap/_244_/Y (INVx1_ASAP7_75t_R)
+                        0.0048    0.0000    0.3396 v u_ring_wrap/first_data[28]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                            0.3396   data arrival time
+                                  0.0080    0.3535   clock uncertainty
+                                  0.0060    0.3364   library hold time
+                                            0.3364   data required time
+                                            0.0032   slack (MET)
+
+Lane, setup at SS, +15.2 ps: the ring's input into the snapshot's word register, behind the budget of the ring's input delay::
+
+    Startpoint: ring_in_data[14] (input port clocked by clk_core)
+    Endpoint: u_snapshot/word_data[14]$_DFF_P_
+              (rising edge-triggered flip-flop clocked by clk_core)
+                        0.0294    0.0027    0.2428 ^ u_context/c2_word[49]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                  0.7777    1.0205 v input external delay
+         1    1.1080    0.0161    0.0024    1.0230 v ring_in_data[14] (in)
+         1    1.2145    0.0137    0.0323    1.0553 v hold4272/Y (BUFx2_ASAP7_75t_R)
+         1    1.2487    0.0139    0.0318    1.0870 v hold3621/Y (BUFx2_ASAP7_75t_R)
+         1    1.3253    0.0143    0.0321    1.1191 v hold1527/Y (BUFx2_ASAP7_75t_R)
+         1    1.3582    0.0144    0.0323    1.1514 v hold3622/Y (BUFx2_ASAP7_75t_R)
+         1    1.2350    0.0114    0.0247    1.1761 v input192/Y (BUFx2_ASAP7_75t_L)
+         1    0.6148    0.0108    0.0287    1.2048 v hold3623/Y (BUFx2_ASAP7_75t_R)
+         1    0.5309    0.0104    0.0281    1.2329 v hold1528/Y (BUFx2_ASAP7_75t_R)
+         1    0.6264    0.0108    0.0283    1.2612 v hold3624/Y (BUFx2_ASAP7_75t_R)
+                        0.0108    0.0000    1.2612 v u_snapshot/word_data[14]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                            1.2612   data arrival time
+                                 -0.0300    1.2935   clock uncertainty
+                                 -0.0171    1.2764   library setup time
+                                            1.2764   data required time
+                                            0.0152   slack (MET)
+
+Lane, hold at FF, +15.0 ps::
+
+    Startpoint: u_snapshot/word_data[37]$_DFF_P_
+    Endpoint: u_snapshot/u_slot/u_macro
+              (rising edge-triggered flip-flop clocked by clk_core)
+                        0.0142    0.0010    0.1208 ^ u_snapshot/word_data[37]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+         2    7.5830    0.0512    0.0446    0.1654 ^ u_snapshot/word_data[37]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+         1    5.3530    0.0394    0.0348    0.2002 v u_snapshot/_606_/Y (INVx1_ASAP7_75t_R)
+                        0.0296    0.0007    0.2009 v u_snapshot/u_slot/u_macro/wd_in[37] (fakeram_256x64)
+                                            0.2009   data arrival time
+                                  0.0080    0.1487   clock uncertainty
+                                  0.0500    0.1859   library hold time
+                                            0.1859   data required time
+                                            0.0150   slack (MET)
+
 A1 part
 -------
 
