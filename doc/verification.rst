@@ -224,7 +224,7 @@ The project's own scripts
      - fails on constraints with an 800 ps period and on a missing lane SPEF. On top run r10 with lane run r5 it failed the lane clock balance (lanes 0 and 3 at 19.9 and 25.8 ps from the top's mean at SS). On top run r12 with lane run r6 it first failed setup by 0.8 ps in the functional mode on ``scan_en``, which it timed as a live input while sign-off holds it at 0 in that mode. Held at 0 as there, every session passes: setup +41.5 ps, hold +5.8 ps at SS and +6.3 ps at FF, hold inside the lanes +35.9 and +15.0 ps, and the lanes -0.2 to +9.7 ps from the top's mean.
    * - GDS XOR, ``scripts/gds_xor.py``
      - Two GDS files flattened and compared on every layer below M1, by the layer names of the platform's layer properties, with each layer's shape counts in the report and a layer absent from both listed as absent.
-     - passes on the top's GDS against itself and against rewritten copies, and fails on a copy with one inverter moved by one site (``make gds-xor-fails``) and on unreadable inputs. On A1 (run a1_r3 in eco/README.rst) it passes: 17 layers compared, none differs.
+     - passes on the top's GDS against itself and against rewritten copies, and fails on a copy with one inverter moved by one site (``make gds-xor-fails``) and on unreadable inputs. On A1 (runs a1_r3 and a1_r5 in eco/README.rst) it passes: 17 layers compared, none differs.
    * - A1 cone proofs, ``eco/a1_spare_cones.tcl``
      - Each A1 change mapped onto spare cell types, proved equal to its reference function by Yosys, with its cells counted against the 30-gate limit.
      - passes (29 and 14 gates; the ECO adds one inverter to the first), and stops on a cone with one input moved
@@ -237,7 +237,6 @@ Not done yet
 - Proofs of the two lane mutants still argued equivalent (``in_store`` in the staging push, bank B's mask bit 0).
 - The lane bench times the bad-command flag exactly only for a dropped word that finds ``bin_ready`` high behind it. Behind a held or paced request the flag is only bounded, by the edge after ``bin_ready`` is next high. The saturation flag is bounded at 40 edges, because the bin that causes it cannot be seen at the ports, and the tag flag is not timed.
 - The lane bench checks status bits 3 and 13 against ``ring_in_busy`` and ``stream_room`` one edge earlier, which catches a late bit but not one that shows a cycle early.
-- One clean ``make signoff`` with the routing ECO stage and the lanes' clock trim in the flow. Both ran on the second clean run's routed top (runs/top_r15.rst), not inside one clean run.
-- Revision A1's timing: on top run r15's A0 the ECO (run a1_r3, eco/README.rst) passes 27 sign-off checks and the XOR, and misses setup by 62.5 ps, the slew limit on 8 pins and port skew by 0.7 ps (signoff/pending). ``make signoff`` now builds and signs off A1 and runs the project's scripts on it; it has not yet run in one clean run.
+- Revision A1's flat timing: in run a1_r5 (eco/README.rst) the ECO's wires beside the east column's clock nets clock lane 2 17.6 ps from the top's mean at SS, against 15 ps (signoff/pending, row ``flat_timing_a1``).
 
 The model has no notion of cycles, so latency, stalls, hazards and resets are checked by the testbench's assertions alone.

@@ -471,7 +471,7 @@ Sign-off ran with ``--only parasitics,slack,clocks,electrical,routing,frozen,equ
      - PASS but for the pending row
      - port skew at FF 52.8 ps against 55.6 ps (``u_ring_wrap.stage1_data[60]`` at 328.3 ps, mean 275.5 ps)
 
-Each of the three checks failed only because signoff/pending still held a row under which nothing failed, and those rows are now gone. The other checks (DRC, LVS, the bench with its A1 run, gate-level simulation, mutants, power, IR drop and the rest) were not run on this database; on run a1_r3's they passed.
+Each of the three checks failed only because signoff/pending still held a row under which nothing failed, and those rows are now gone. The whole A1 sign-off then ran on this database as ``make signoff-a1`` runs it, with ``--record`` and 4 jobs, into a folder of its own: ``SIGNOFF PASS livenza_cabac_a1``, 30 checks passed (antenna, rebuilt, faults and record not applicable), among them DRC, LVS, the bench with its A1 run (16 runs), gate-level simulation, mutants, coverage, power (123.4 mW), IR drop and the levels check. runs/signoff.csv holds its figures.
 
 Flat timing of A1 on this run's sign-off netlist and parasitics (``make flat-timing`` with the A1 files, as ``checks-a1-flat`` gives them): setup +41.5 ps at SS and hold +3.2 ps at FF pass, but the lanes are clocked +9.9, +2.2, +17.6 and +11.4 ps from the top's mean at SS, 2.6 to 5.0 ps later than in A0, and lane 2 misses the 15 ps target. In sign-off's extraction the ECO's wires add 2.0 fF to ``clknet_0_clk_core``, 1.9 fF to the ``clk_core`` port net, 1.3 fF to ``clknet_2_3_0_clk_core_regs`` and 0.7 fF to ``clknet_1_1_0_clk_core``, the clock nets of the east column that they run beside. The row ``flat_timing_a1`` in signoff/pending holds the miss; the next step is to keep the ECO's wires a track clear of the clock nets while it routes.
 

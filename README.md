@@ -8,7 +8,7 @@ The picture is the top level's GDS with the four lanes merged (top run r15, whos
 
 ## Targets and results
 
-The figures of both levels come from the fourth clean `make signoff` (runs/signoff_r4.rst): a clean clone of commit 1d8094e with an empty build folder and home, started at 23:10. Its lane and its top (revision A0) gave SIGNOFF PASS with `--record`, and the project's scripts on A0 ran after them. Its lane is identical to lane run r6 and its routed top to that of top run r15 (the same netlist and DEF), so the figures equal those runs'. The run's A1 part (the ECO of commit 2910e68 on that A0, A1's sign-off, its scripts and the XOR) had not ended when this README was written; revision A1's figures come from run a1_r5 (eco/README.rst), the ECO of commit 5697aa6 on the same A0, whose choice of spares commit 2910e68 keeps. runs/signoff.csv holds the recorded figures. The RTL is frozen at commit 3d58d87. Release 1.0 is not named yet: it waits for the A1 part of clean run 4.
+The figures of both levels come from the fourth clean `make signoff` (runs/signoff_r4.rst): a clean clone of commit 1d8094e with an empty build folder and home, started at 23:10. Its lane and its top (revision A0) gave SIGNOFF PASS with `--record`, and the project's scripts on A0 ran after them. Its lane is identical to lane run r6 and its routed top to that of top run r15 (the same netlist and DEF), so the figures equal those runs'. The run's A1 part (the ECO of commit 2910e68 on that A0, A1's sign-off, its scripts and the XOR) had not ended when this README was written; revision A1's figures come from run a1_r5 (eco/README.rst), the ECO of commit 5697aa6 on the same A0, whose choice of spares commit 2910e68 keeps; its whole A1 sign-off gave SIGNOFF PASS with `--record`. runs/signoff.csv holds the recorded figures. The RTL is frozen at commit 3d58d87. Release 1.0 is not named yet: it waits for the A1 part of clean run 4.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -31,7 +31,7 @@ The figures of both levels come from the fourth clean `make signoff` (runs/signo
 | coverage | 90% of lines and branches | lane 99.3% and 99.5%, top 99.5% and 99.1% | signoff_r4 |
 | sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 26 checks | signoff_r4 |
 | sign-off of the top, A0 | SIGNOFF PASS | SIGNOFF PASS, 28 checks (lock, frozen, antenna, rebuilt, faults and record not applicable) | signoff_r4 |
-| sign-off of the top, A1 | SIGNOFF PASS, XOR below M1 clean | SIGNOFF FAIL, 27 checks pass (frozen, equivalence, routing, DRC, LVS, bench with its A1 run, mutants); setup -62.5 ps at SS on the level rule's cone, 8 pins over the slew limit on it, and port skew 56.3 ps at FF against 55.6 ps; XOR clean on 17 layers | a1_r3 |
+| sign-off of the top, A1 | SIGNOFF PASS, XOR below M1 clean | SIGNOFF PASS, 30 checks, with `--record` (setup +32.4 ps, hold +3.2 ps, port skew 52.8 ps at FF); XOR clean on 17 layers; flat timing of A1 misses lane 2's clock offset (17.6 ps against 15) | a1_r5 |
 
 The first clean run (runs/signoff_r1.rst, top-only commits pulled in while it ran) had left the ring wrap's data slew, a spare flop's clock slew, port skew 0.04 ps over, the levels check and utilization open. Commit 7ad3756 answered them at their causes (runs/top_r13.rst).
 
@@ -42,7 +42,7 @@ Closed: the specification (doc/), the reference model and its vectors, the RTL o
 Open:
 - utilization, 57.2% over both levels against the plan's 54% with 3 points allowed (signoff/pending); the lanes stand at 72.2% of their bands.
 - the A1 part of clean run 4 (the ECO, A1's sign-off, its scripts and the XOR), still running when this README was written; release 1.0 waits for it.
-- revision A1, flat timing (signoff/pending, row flat_timing_a1): in run a1_r5 the ECO's wires beside the east column's clock nets clock the lanes 2.6 to 5.0 ps later against the top's mean, and lane 2 stands 17.6 ps from it at SS, against 15 ps. Setup, slew and port skew of A1 pass at sign-off in that run (eco/README.rst). A1 adds 30 and 14 gates, keeps every cell, and its GDS equals A0's below M1.
+- revision A1, flat timing (signoff/pending, row flat_timing_a1): in run a1_r5 the ECO's wires beside the east column's clock nets clock the lanes 2.6 to 5.0 ps later against the top's mean, and lane 2 stands 17.6 ps from it at SS, against 15 ps. A1's sign-off passes in that run (eco/README.rst). A1 adds 30 and 14 gates, keeps every cell, and its GDS equals A0's below M1.
 
 The cell count is 25% over the plan's 48,000, because ASAP7 cells are smaller than the plan assumed (0.118 against 0.15 um2 a cell) while the area is as planned. Three lanes would come nearer that count but cannot reach 5.0 Gbins/s, so four lanes stand (specification, section Number of lanes).
 
