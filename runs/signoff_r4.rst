@@ -161,4 +161,4 @@ Lane, hold at FF, +15.0 ps::
 A1 part
 -------
 
-The A1 ECO started at 01:19, beside the top's sign-off, with 4 threads, on the database above. It takes the course of run a1_r5 on the same database, check for check: 10 errors at rerouted nets after the first routing pass and 5 after repair pass 1. When this record was first written, at 02:00, it was in repair pass 2, and A1's sign-off, its scripts and the XOR had not run.
+The A1 ECO started at 01:19, beside the top's sign-off, with 4 threads, on the database above. It takes the course of run a1_r5 on the same database, check for check: 10 errors at rerouted nets after the first routing pass and 5 after repair pass 1. Through repair pass 4 it matched run a1_r5 check for check (10, 5, 2, 9 and 6 errors at rerouted nets). When this record was last written, at 03:00, it was in repair pass 5, and A1's sign-off, its scripts and the XOR had not run; ``make signoff`` had not ended, so the run's total time is not known yet. Run a1_r5, the same ECO on the same database, gave SIGNOFF PASS for A1 with 30 checks and a clean XOR, and misses the lane clock offset in flat timing (eco/README.rst); this run's own A1 verdicts are to be read from its folder (``release_run4``, logs in ``build/logs``) and added here.
