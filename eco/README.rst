@@ -50,7 +50,7 @@ Size
 
 The arbiter change comes to 29 gates of its 30 with the switch, and the ECO adds one inverter (below), for 30. The rule's ``keep`` gate is two equal OAI22x1 cells, each driving the requests of two lanes, since one cell driving all four across the east column read 322 to 325 ps of slew in a trial with global-routing parasitics, against the limit of 320 ps. Three inverters of the stall flag (the snapshot's and the copy's select and the read result) are NAND2x1 cells with both inputs joined, because the east column has spare NAND2x1 cells to spare and too few spare INVx2 cells for these and the lanes' cones. A readable bit 8 would add at least three gates to the read path of ``ahb_hrdata[8]``, for 31 or more in all. A strict threshold of 193 words reads all nine bits of each level, and ABC maps its request logic onto the spare types with 57 gates, against 29 for the threshold of 192, so it does not fit either. For the whole cones of the two changes ABC needs 44 and 23 gates, against the 29 and 14 mapped here. A resynthesis of the four changed modules with the LVT library restructures 200 to 500 cells of A0 logic, so its net differences (24 gates fewer for the arbiter change, 9 more for the stall flag) say nothing about the ECO. Only its flop counts (two and three more) carry over.
 
-The spare map of top run r10 has two ``clk_fabric`` flops, one in the group beside the arbiter and one in the group beside the register file, and the two changes need both. The spare script gives a group a flop of a clock only within 12 um of a working register on that clock, so that every spare flop can join a working leaf, and the group beside the arbiter has no ``clk_fabric`` register that near. The top therefore anchors two more groups, one on the fabric link for ``clk_fabric`` and one on the core link for ``clk_core``. The seven groups of the east column hold 40 gates and seven ``clk_core`` flops, so about two gates come from the groups in the channels between the lanes. In an OpenSTA session on the sign-off database and parasitics of top run r10 at SS, the grant registers ``lane_ready`` have 532 ps of setup slack, which is the room that the rule's five gate levels and their wires take from. This is an estimate until the ECO is routed and timed.
+The spare map of top run r10 has two ``clk_fabric`` flops, one in the group beside the arbiter and one in the group beside the register file, and the two changes need both. The spare script gives a group a flop of a clock only within 12 um of a working register on that clock, so that every spare flop can join a working leaf, and the group beside the arbiter has no ``clk_fabric`` register that near. The top therefore anchors two more groups, one on the fabric link for ``clk_fabric`` and one on the core link for ``clk_core``. The seven groups of the east column hold 40 gates and seven ``clk_core`` flops, so about two gates come from the groups in the channels between the lanes. In an OpenSTA session on the sign-off database and parasitics of top run r10 at SS, the grant registers ``lane_ready`` have 532 ps of setup slack, which is the room that the rule's five gate levels and their wires take from. Routed, the A1 top of run a1_r5 keeps +32.4 ps of setup slack at SS.
 
 Checked and not checked
 -----------------------
@@ -134,14 +134,14 @@ The script therefore checks its own result and routes again what the checker nam
 - Every marker other than a short is covered by a blockage on its layer, 4 nm wider than the marker on each side, for that pass only.
 - Only the held wires within 5 um of the guides of the nets being routed are given to the router.
 
-Checks and passes alternate, three passes at most, and each runs in an OpenROAD session of its own, since the router reads the database only at its first pass in a session. The markers of each check are in the reports folder as ``eco_markers_N.txt``, and the added A0 nets are appended to ``eco_rerouted.txt``. An earlier attempt that routed the new wires again with every A0 net near them stopped on those nets' A0 guides (DRT-0218), and with guides drawn from their wires on a guide of ``net16`` on V7 (DRT-0155). The guides drawn here lie only on M2 to M7.
+Checks and passes alternate, up to five passes (``eco_passes.tcl``), and each runs in an OpenROAD session of its own, since the router reads the database only at its first pass in a session. The markers of each check are in the reports folder as ``eco_markers_N.txt``, and the added A0 nets are appended to ``eco_rerouted.txt``. An earlier attempt that routed the new wires again with every A0 net near them stopped on those nets' A0 guides (DRT-0218), and with guides drawn from their wires on a guide of ``net16`` on V7 (DRT-0155). The guides drawn here lie only on M2 to M7.
 
 The core switch flop holds ``priority_off`` itself, where ``a1_spare_cones.v`` has its QN as ``priority_off``. Sign-off's equivalence pairs no register that is stored inverted, and its first run on the ECO failed on the six arbiter registers with ``u_core_link.priority_off`` unpaired. The flop therefore reads the captured bit inverted (``captured_switch_n``), and one more inverter gives the rule ``priority_off``, so the arbiter change takes 30 gates (29 before ``keep`` was split in two).
 
 Results
 ~~~~~~~
 
-The figures below come from run a1_rel, the ECO on the routed A0 top of the first clean make signoff's flow, with 4 threads. Its first routing pass, check 0, repair passes 1 and 2 and check 1 ran in one call of ``eco_a1.tcl``, with repair passes that routed only the rerouted nets and blocked every marker. That call stopped after repair pass 2 had written its database, because ``eco_repair.tcl`` was edited while pass 2 was reading it. Check 2, repair pass 3 with the rules above and check 3 were then run by hand on that database, with the same scripts and environment as the loop, so the make target has not yet run the loop through in one call.
+The figures below come from run a1_rel, the ECO on the routed A0 top of the first clean make signoff's flow, with 4 threads. Its first routing pass, check 0, repair passes 1 and 2 and check 1 ran in one call of ``eco_a1.tcl``, with repair passes that routed only the rerouted nets and blocked every marker. That call stopped after repair pass 2 had written its database, because ``eco_repair.tcl`` changed on disk while pass 2 was reading it. Check 2, repair pass 3 with the rules above and check 3 then ran one at a time on that database, with the same scripts and environment as the loop. The loop first ran through in one call in run a1_fix.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +323,7 @@ In run a1_fix the spare choice and the timing swaps took 9 minutes, the first ro
     check 2: 1 errors at rerouted nets
     check 3: 0 errors at rerouted nets
 
-The short of run a1_rel came from a spare whose pins lay under A0 wires, so no repair pass could clear it. With such spares left out, the first pass of run a1_fix left no router violation, and the nine corner-spacing markers of check 0, none of them a short, were cleared in three repair passes. The tap ``write_data_8`` now reads ``net98``, which the port buffer of ``ahb_hwdata[8]`` drives. The hold term put the hold bit ``stall_snapshot`` on ``spare_31_flop_clk_core_0``, so the crossing entry of ``signoff/livenza_cabac_a1.toml``, which still names ``spare_1_flop_clk_core_0``, must follow before the crossings check can pass on this result.
+The short of run a1_rel came from a spare whose pins lay under A0 wires, so no repair pass could clear it. With such spares left out, the first pass of run a1_fix left no router violation, and the nine corner-spacing markers of check 0, none of them a short, were cleared in three repair passes. The tap ``write_data_8`` now reads ``net98``, which the port buffer of ``ahb_hwdata[8]`` drives. The hold term put the hold bit ``stall_snapshot`` on ``spare_31_flop_clk_core_0``, so the crossing entry of ``signoff/livenza_cabac_a1.toml``, which then named ``spare_1_flop_clk_core_0``, had to follow. It now takes the name from the ECO's spare map (below).
 
 Sign-off of run a1_fix ran as ``signoff run signoff/livenza_cabac_a1.toml -j 4 --only lock,frozen,equiv,routing,drc,lvs,slack,electrical --out build/signoff/a1_fix``, with ``-D`` pointing ``rtl``, ``a0`` and ``a1`` at ``build/a1``, ``/var/cache/livenza/a0_rel`` and the variant ``a1_fix``, and without ``--record``. It ended in SIGNOFF FAIL, with 7 checks passed and electrical failed, and the other checks were not run.
 
@@ -395,7 +395,7 @@ Sign-off ran as ``make signoff-a1`` does, ``signoff run signoff/livenza_cabac_a1
      - FAIL
      - port skew at FF 56.3 ps against 55.6 ps (``u_ring_wrap.stage1_data[60]``, 11 of 1,165 port registers); A0 had 55.4 ps
 
-``SIGNOFF FAIL livenza_cabac_a1``: 27 checks passed; slack, clocks and electrical failed, and signoff/pending now lists the three with their causes, so that the next run reads OPEN until they are fixed.
+``SIGNOFF FAIL livenza_cabac_a1``: 27 checks passed; slack, clocks and electrical failed, and signoff/pending listed the three with their causes until run a1_r5 cleared them (commit 7cc8019).
 
 The level rule's cone runs from each lane's ``sbuf_level`` through gates up to 60 um apart: ``over_3`` and ``urgent_3`` in the channel group ``spare_25`` at the middle of the west half, ``high`` and ``keep`` at ``spare_5`` in the east column and ``request_2`` at ``spare_19`` near the west strip. The weak AOI22x1 and OAI22x1 drive those wires with slews of 380 to 420 ps, and the routed wires came out about 80 ps slower than the swap loop's placement parasitics, as in run a1_fix (+115.7 ps there, +38.4 ps routed). The spares left out for their M2 tracks were first taken for the cause of the spread; the next section finds it in the swap loop, which moved the gates west on placement parasitics that miss the channels' detours.
 
@@ -471,14 +471,14 @@ Sign-off ran with ``--only parasitics,slack,clocks,electrical,routing,frozen,equ
      - PASS but for the pending row
      - port skew at FF 52.8 ps against 55.6 ps (``u_ring_wrap.stage1_data[60]`` at 328.3 ps, mean 275.5 ps)
 
-Each of the three checks failed only because signoff/pending still held a row under which nothing failed, and those rows are now gone. The whole A1 sign-off then ran on this database as ``make signoff-a1`` runs it, with ``--record`` and 4 jobs, into a folder of its own: ``SIGNOFF PASS livenza_cabac_a1``, 30 checks passed (antenna, rebuilt, faults and record not applicable), among them DRC, LVS, the bench with its A1 run (16 runs), gate-level simulation, mutants, coverage, power (123.4 mW), IR drop and the levels check. runs/signoff.csv holds its figures.
+Each of the three checks failed only because signoff/pending still held a row under which nothing failed, and those rows are now gone. The whole A1 sign-off then ran on this database as ``make signoff-a1`` runs it, with ``--record`` and 4 jobs, into a folder of its own: ``SIGNOFF PASS livenza_cabac_a1``, 30 checks passed (antenna, rebuilt, faults and record not applicable), among them DRC, LVS, the bench (all 12 runs, the A1 run among them), gate-level simulation, mutants, coverage, power (123.4 mW), IR drop and the levels check. runs/signoff.csv holds its figures.
 
 Flat timing of A1 on this run's sign-off netlist and parasitics (``make flat-timing`` with the A1 files, as ``checks-a1-flat`` gives them): setup +41.5 ps at SS and hold +3.2 ps at FF pass, but the lanes are clocked +9.9, +2.2, +17.6 and +11.4 ps from the top's mean at SS, 2.6 to 5.0 ps later than in A0, and lane 2 misses the 15 ps target. In sign-off's extraction the ECO's wires add 2.0 fF to ``clknet_0_clk_core``, 1.9 fF to the ``clk_core`` port net, 1.3 fF to ``clknet_2_3_0_clk_core_regs`` and 0.7 fF to ``clknet_1_1_0_clk_core``, the clock nets of the east column that they run beside. The row ``flat_timing_a1`` in signoff/pending holds the miss; the next step is to keep the ECO's wires a track clear of the clock nets while it routes.
 
 Checked and not checked, A1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The script's own checks were each seen to fail once: the tap helper on a netlist whose ``STATUS`` decode gate was made an OR, the gate count on a copy with a limit of 28, and the wire check on the database of an earlier ECO run that left 15 spare tie nets without wires. The check step was seen to find the 21 errors of the base run on that run's database, the same list as sign-off's. The make targets of ``flow/a1.mk`` were run for ``a1-source``, ``a1-synth``, ``a1-final``, ``a1-views`` and ``handoff-a1`` (the last into a scratch folder, with the parasitics of the sign-off run above), and ``a1-eco``, ``a1-final`` and ``gds-xor`` in one call in run a1_fix. ``a1-synth`` of that variant was run as the flow's synthesis command on the existing ``build/a1``, without rebuilding it. ``signoff-a1`` was not run, since ``--record`` writes ``runs/signoff.csv``.
+The script's own checks were each seen to fail once: the tap script on a netlist whose ``STATUS`` decode gate was made an OR, the gate count on a copy with a limit of 28, and the wire check on the database of an earlier ECO run that left 15 spare tie nets without wires. The check step was seen to find the 21 errors of the base run on that run's database, the same list as sign-off's. The make targets of ``flow/a1.mk`` were run for ``a1-source``, ``a1-synth``, ``a1-final``, ``a1-views`` and ``handoff-a1`` (the last into a scratch folder, with the parasitics of the sign-off run above), and ``a1-eco``, ``a1-final`` and ``gds-xor`` in one call in run a1_fix. ``a1-synth`` of that variant was run as the flow's synthesis command on the existing ``build/a1``, without rebuilding it. ``signoff-a1`` itself was not run there, since ``--record`` writes ``runs/signoff.csv``. Its command later ran outside make in run a1_r5, and the target runs in every ``make signoff``.
 
 The count of free M2 tracks was seen to leave out ``spare_3_NOR2x1_2`` on the A0 of run a1_rel, the spare whose short no repair pass of that run could clear. A first form that asked AOI22x1 and OAI22x1 for five free tracks left out 9 AOI22x1 and 8 OAI22x1 and left the cones 9.8 ps short of setup with placement parasitics, so it was dropped. The hold term was tried alone in a session that stopped before routing, and it raised the cones' worst hold slack with placement parasitics from -28.6 ps to +24.7 ps. The stop of the tap rule, when every equal net has a port, was seen to fail on a copy of the script that gives ``apply_control`` the net of the port ``scan_en`` as its only equal net: it stopped with "every A0 net equal to apply_control has a port".
 

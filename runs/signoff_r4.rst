@@ -6,12 +6,12 @@ The fourth ``make signoff`` from a clean clone, with its own empty build folder 
     git clone /work/main release_run4
     cd release_run4 && env -i PATH=$PATH HOME=<empty folder> FLOW_HOME=/opt/orfs/flow make signoff
 
-It started at 23:10. Three later commits were pulled into its checkout while it ran, each before any step that reads what it changes:
+It started at 23:10. Three later commits entered its checkout while it ran (``git pull``), each before any step that reads what it changes:
 
 - at 23:20, during the lane's clock tree: commit 2910e68 (``flow/scripts/eco_a1.tcl``, the A1 ECO's fallback when the east column runs out of a spare type) and commit 5ca7371 (records only);
 - at 01:07, during the top's detailed routing: commit 7cc8019 (signoff/pending without the three A1 rows that run a1_r5 no longer fails, eco/README.rst and runs/runs.csv). The A0 sign-off reads signoff/pending too, but none of its rows names the A0 configuration but the project's own ``check_targets``.
 
-The A0 part of the run is therefore that of commit 1d8094e, and the A1 part that of commit 7cc8019. The clone has no ``../shared/lock`` beside it, so sign-off's lock check had nothing to compare there (N/A); in the working checkout the copies equal the locked files (``rsync -rl --exclude pending ../shared/lock/ .`` changed nothing, and the lock check passes there).
+The A0 part of the run is therefore that of commit 1d8094e, and the A1 part that of commit 7cc8019. The clone had no locked limits beside it, so sign-off's lock check had nothing to compare and did not apply (N/A) in this run. In the working checkout the lock check passes.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +63,7 @@ Verdicts, A0
 
 ``SIGNOFF PASS cabac_lane``, 26 checks passed, with ``--record``: setup +15.2 ps, hold +15.0 ps, 28.55 mW, 2,014.5 um2 of cells, the figures of lane run r6.
 
-``SIGNOFF PASS livenza_cabac``, 28 checks passed (lock, frozen, antenna, rebuilt, faults and record not applicable), with ``--record``: setup +37.6 ps at SS, hold +3.2 ps at FF, port skew 55.4 ps at FF against 55.6 ps, routing, DRC and LVS clean, 123.4 mW, IR drop within its share, mutants, coverage, bench (15 runs), gate-level simulation, equivalence and the levels check on this run's lane verdict. The figures equal those of top run r15, so runs/signoff.csv did not change.
+``SIGNOFF PASS livenza_cabac``, 28 checks passed (lock, frozen, antenna, rebuilt, faults and record not applicable), with ``--record``: setup +37.6 ps at SS, hold +3.2 ps at FF, port skew 55.4 ps at FF against 55.6 ps, routing, DRC and LVS clean, 123.4 mW from the activity of the workload run, IR drop within its share, mutants, coverage, bench (all 11 runs pass, with the clock, reset and instance checks), the goals (1.734 encoded bins per lane-cycle against 1.4, 6.244 Gbins/s against 5.0, 1.21 decoded bins per lane-cycle against 1.1, die area 32,482 um2), gate-level simulation, equivalence and the levels check on this run's lane verdict. The figures equal those of top run r15, so runs/signoff.csv did not change.
 
 The project's scripts on A0, each with its failing case:
 
@@ -161,4 +161,4 @@ Lane, hold at FF, +15.0 ps::
 A1 part
 -------
 
-The A1 ECO started at 01:19, beside the top's sign-off, with 4 threads, on the database above. It takes the course of run a1_r5 on the same database, check for check: 10 errors at rerouted nets after the first routing pass and 5 after repair pass 1. Through repair pass 4 it matched run a1_r5 check for check (10, 5, 2, 9 and 6 errors at rerouted nets). When this record was last written, at 03:00, it was in repair pass 5, and A1's sign-off, its scripts and the XOR had not run; ``make signoff`` had not ended, so the run's total time is not known yet. Run a1_r5, the same ECO on the same database, gave SIGNOFF PASS for A1 with 30 checks and a clean XOR, and misses the lane clock offset in flat timing (eco/README.rst); this run's own A1 verdicts are to be read from its folder (``release_run4``, logs in ``build/logs``) and added here.
+The A1 ECO started at 01:19, beside the top's sign-off, with 4 threads, on the database above. It takes the course of run a1_r5 on the same database, check for check: 10 errors at rerouted nets after the first routing pass and 5 after repair pass 1. Through repair pass 4 it matched run a1_r5 check for check (10, 5, 2, 9 and 6 errors at rerouted nets). The machine's session ended at 03:15, while the ECO was in repair pass 5, and every process of the run ended with it. A1's sign-off, its scripts and the XOR never ran, and ``make signoff`` never finished, so the run has no total time. Run a1_r5, the same ECO on the same database, gave SIGNOFF PASS for A1 with 30 checks and a clean XOR, and misses the lane clock offset in flat timing (eco/README.rst). Clean run 5 (runs/signoff_r5.rst) repeats the whole ``make signoff`` from a clean clone.
