@@ -134,7 +134,7 @@ Scan is full, with 4 x ``LANES`` + 2 chains (18 at four lanes) on ``scan_in`` an
 Placement
 ---------
 
-The block is a 2:1 rectangle with its long side west, 127.44 x 254.88 um (runs/floorplan.rst). The bin and return pins are on the west edge, each lane's next to its own band with lane 0 at the south, the AXI4-Stream pins on the east edge, the AHB-Lite pins on the north edge, and the clock, core reset and scan pins on the south edge. Signals use M1 to M7 and the supply pins are on M8, so SoC routes may cross the block on M9 only.
+The block is a 2:1 rectangle with its long side west, 127.44 x 254.88 um (runs/floorplan.rst). The bin and return pins are on the west edge, each lane's next to its own band with lane 0 at the south, the AXI4-Stream pins on the east edge, the AHB-Lite pins on the north edge, and the clock, core reset and scan pins on the south edge. Signals are routed on M2 to M7 (M2 to M6 inside the lanes) and the supply pins are on M8, so SoC routes may cross the block on M9 only.
 
 The south-east corner holds a 25 x 25 um keep-out for the codec's thermal and process monitor. The block places no cell there and routes no signal below M6 there, and the AXI4-Stream pins stay north of it. The monitor and its wiring on M1 to M5 are the SoC's.
 
@@ -179,7 +179,7 @@ Each revision is handed off on its own (GDS, netlist, parasitics, Liberty at SS,
 Hand-off views
 --------------
 
-``make handoff`` writes, for each level and for A1's top, the GDS, the netlist, the LEF abstract, Liberty at SS, TT and FF, the parasitics that sign-off extracted at each corner, and a spare map. The constraints are written once for each mode (``func``, ``shift``) and corner (SS, TT, FF), as ``<design>_<mode>_<corner>.sdc``, from a timing session of the signed-off layout at that corner. The project's own SDC measures the mean clock arrival at the registers with a helper of the sign-off installation; the handed-off files hold only SDC commands and numbers.
+``make handoff`` writes, for each level and for A1's top, the GDS, the netlist, the LEF abstract, Liberty at SS, TT and FF, the parasitics that sign-off extracted at each corner, and a spare map. The constraints are written once for each mode (``func``, ``shift``) and corner (SS, TT, FF), as ``<design>_<mode>_<corner>.sdc``, from a timing session of the signed-off layout at that corner. The project's own SDC measures the mean clock arrival at the registers with a command of the sign-off installation; the handed-off files hold only SDC commands and numbers.
 
 Each port delay still counts from one register's clock pin, named with ``-reference_pin``: the register nearest the mean arrival at that corner, which may differ between corners. The integrator's timer must therefore propagate the clocks through the handed-off netlist and parasitics (``set_propagated_clock``), as the files do. A second session checks each file against the project's SDC on the same layout: the same setup and hold endpoints, and every endpoint's slack within 0.1 ps. The check fails on a copy that lacks one output delay.
 

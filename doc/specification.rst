@@ -429,7 +429,7 @@ Inside a lane the context banks face an arithmetic column between them, and the 
 
 The top routes signals on M2 to M7. The lane routes signals on M2 to M6 and has its supply pins on M6, which leaves M7 and M8 for the top's straps across it. The lane grid has M1 and M2 rails, M5 and M6 straps, and M5 over the SRAMs' M4 supply stripes. The top grid adds M7 and M8 and has its supply pins on M8.
 
-``clk_core`` enters at the south edge. The top's tree drives the top's registers and the ``clk_core`` pin on each lane's east edge. It is to be balanced so that the insertion to the registers of each lane is within 15 ps of the top's mean arrival. ``clk_fabric`` has its own tree in the north band and the crossings. No clock tree has been built yet.
+``clk_core`` enters at the south edge. The top's tree drives the top's registers and the ``clk_core`` pin on each lane's east edge. It is to be balanced so that the insertion to the registers of each lane is within 15 ps of the top's mean arrival. ``clk_fabric`` has its own tree in the north band and the crossings. The balance that the built trees reach is given in section Lane clock insertion.
 
 Sizes and margins
 -----------------
@@ -477,8 +477,16 @@ As built, the band is 97.2 x 58.32 um, the west strip, the channels and the sout
      - 54%
      - 53.4%
      - top_r3, runs/top_r3.rst
+   * - lane band utilization, routed
+     - 67%
+     - 72.2%
+     - clean sign-off run 4
+   * - utilization over both levels, routed
+     - 54%
+     - 57.2%
+     - clean sign-off run 4
 
-The placed cell count is 30% over the plan's 48,000, but the mean cell is about 0.13 um2, so the area fits the core at 53.4% before the clock tree and repair. The tree and hold repair will raise the utilization, and no run has measured that yet.
+The placed cell count is 30% over the plan's 48,000, but the mean cell is about 0.13 um2, so the area fits the core at 53.4% before the clock tree and repair. The clock tree and timing repair raise it past the 3 points that the target check allows, and the miss stands in signoff/pending.
 
 A 256x64 SRAM is 42 um tall. Flush with one edge of the band it leaves 57.78 - 42 - 1.08 = 14.7 um of rows after the halo. The four macros of a lane take 50.16 um of the core's 96.12 um width, which leaves room for two columns of rows, as the Floorplan record derives.
 
@@ -508,13 +516,23 @@ The C2 update path needs LVT or SLVT cells. An unplaced timing of the lane at co
      - -8.5 ps
      - 9e8195b
      - top_r3, runs/top_r3.rst
+   * - ``cabac_lane``
+     - +15.2 ps
+     - +15.0 ps
+     - 3d58d87
+     - clean sign-off run 4
+   * - ``livenza_cabac``
+     - +37.6 ps
+     - +3.2 ps
+     - 3d58d87
+     - clean sign-off run 4
 
-Both are estimates after detailed placement, with ideal clocks, placement parasitics and the typical-only SRAM views. Hold has not been repaired. The lane figure predates the C2 stage of commit f0d0aa3, and no placement of the RTL as built has been run.
+The first two rows are estimates after detailed placement, with ideal clocks, placement parasitics and the typical-only SRAM views, before hold repair. The lane figure there predates the C2 stage of commit f0d0aa3. The last two rows are sign-off's, with the clock trees, hold repair and extracted parasitics, setup at SS and hold at FF.
 
 Hold
 ~~~~
 
-Hold is checked at SS and FF with 8 ps of uncertainty. An SRAM input needs 50 ps of hold from the typical view. A path into an SRAM must therefore be at least (50 + 8) / 0.95 = 61 ps under the 5% early derate, plus any clock lead of the launching flop over the macro's clock pin. This figure is an estimate. The hold misses of lane_r2 are at the SRAM data inputs and those of top_r3 at the AHB inputs, and both wait for the clock tree and hold repair.
+Hold is checked at SS and FF with 8 ps of uncertainty. An SRAM input needs 50 ps of hold from the typical view. A path into an SRAM must therefore be at least (50 + 8) / 0.95 = 61 ps under the 5% early derate, plus any clock lead of the launching flop over the macro's clock pin. This figure is an estimate. The hold misses of lane_r2 at the SRAM data inputs and of top_r3 at the AHB inputs are repaired in the flow. In clean run 4 the lane's worst hold path still ends at a snapshot SRAM data input, so the lane's hold figure in the table above rests on the typical-only view and is an estimate.
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~
@@ -553,7 +571,7 @@ Lane clock insertion
 
 The port budgets of each level count from its mean clock arrival. A lane whose registers are clocked later or earlier than the top's moves all its port paths by the difference. The insertion to a lane's registers is therefore kept within 15 ps of the top's mean arrival, at SS and at FF. This leaves 60 - 15 = 45 ps at the west edge against the 25 to 38 ps needed. Flat timing of both levels with the extracted parasitics checks the rule at both corners.
 
-The flow reaches it in three steps, each against the lane's own mean arrival from its views. After the tree, buffers go in front of each lane's clock pin (placement parasitics); after global routing the last of them takes the size that brings the slow corner nearest. After detailed routing, with extracted parasitics at each corner, each lane's buffers (and the tree buffer above them where it drives them alone) take the threshold flavor, LVT, RVT or SLVT, whose worse corner lies nearest the mean. The flavors share one footprint, so no wire moves. The estimate reads lanes early against flat timing, by about 11 ps at SS and 4 ps at FF in clean sign-off run 2, most likely because the views are written with an ideal clock edge at the lane's pin, while the buffer in front of it gives a slower one.
+The flow reaches it in three steps, each against the lane's own mean arrival from its views. After the tree, buffers go in front of each lane's clock pin (placement parasitics); after global routing the last of them takes the size that brings the slow corner nearest. After detailed routing, with extracted parasitics at each corner, each lane's buffers (and the tree buffer above them where it drives them alone) take the threshold flavor, LVT, RVT or SLVT, whose worse corner lies nearest the mean. The flavors share one footprint, so no wire moves. The estimate reads lanes early against flat timing, by about 11 ps at SS and 4 ps at FF in clean sign-off run 2, most likely because the views are written with an ideal clock edge at the lane's pin, while the buffer in front of it gives a slower one. In clean run 4 flat timing finds every lane within the limit, at most +13.6 ps at SS (lane 2) and -11.4 ps at FF (lane 1). The A1 ECO moves lane 2 past the limit (section Late-change readiness).
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -564,10 +582,12 @@ With the workload's activity a lane draws 26.7 mW at TT, 38 mA at 0.7 V (top run
 
 A pair of straps therefore straddles the lanes' centre line, each strap 0.43 um from it. The first pair must stay at the west end of the west strip (the Floorplan record), 51.0 um west of the centre pair, and nine pitches of 5.668 um join the two, the pitch nearest the lanes' own 5.4 um. Over the lanes the pairs stand at that pitch, from a macro grid of the lane. Over the top's own rows every third pair is kept (17.0 um), because each pair drops a via stack to every rail, and at 5.668 um the stacks took so many vertical tracks in the east column that global routing overflowed (run r11). The M8 straps stand every 10.8 um, so that no point of an M7 strap is more than 5.4 um from a V7 array. A pair and its spacing take 1.47 um of every 5.668 um of M7, which leaves 65 of every 88 M7 tracks over the lanes to the top's signals.
 
+With this grid, clean run 4 drops 0.74% in the lane and 1.14% in the top, 1.87% over both levels, on VSS in both, which is the worse rail. Sign-off counts these drops as estimates, because the SRAMs' power is taken only from their Liberty views and the figures above.
+
 Cell mix and spares
 ~~~~~~~~~~~~~~~~~~~
 
-SLVT cells are at most 32% of the cells, counted over both levels. The placed levels have 25.1% of 62,566 cells (top_r3, runs/top_r3.rst). The lane alone had 34.5% after synthesis and 26.0% after placement (lane_r2, runs/lane_r2.rst).
+SLVT cells are at most 32% of the cells, counted over both levels. The placed levels have 25.1% of 62,566 cells (top_r3, runs/top_r3.rst), and the routed levels 19.9% of 76,763 cells (clean sign-off run 4). The lane alone had 34.5% after synthesis and 26.0% after placement (lane_r2, runs/lane_r2.rst).
 
 Spares are 2 to 3% of the cell area, with spare flops on existing clock leaves and scan chains. Each cell is within 25 um (Euclidean, centre to group centre) of a group in its level. In a 97 x 58 um band, a 3 x 2 grid of groups leaves no point further than the half diagonal of a 32.3 x 29 um cell, 21.7 um, while a 2 x 2 grid leaves 28.3 um. A lane therefore has at least six groups. Groups are chosen greedily over the rows, each with its share of 2.7% of the cell area. A spare flop is held off the tree builder and then joins the leaf whose buffer is nearest. A working register that the builder left far from its leaf buffer (more than 25 um at the top) moves to a nearer leaf of the same branch, or gets a leaf buffer beside it, which the spare flops near it then share.
 
@@ -585,18 +605,28 @@ Spares are 2 to 3% of the cell area, with spare flops on existing clock leaves a
      - 7
      - 22.9 um
      - lane_r2, runs/lane_r2.rst
-   * - both levels
+   * - ``livenza_cabac``
      - 2.90%
      - 30
      - 22.9 um
      - top_r3, runs/top_r3.rst
+   * - ``cabac_lane``, routed
+     - 2.30%
+     - 7
+     - 23.0 um
+     - clean sign-off run 4
+   * - ``livenza_cabac``, routed
+     - 2.51%
+     - 32
+     - 23.3 um
+     - clean sign-off run 4
 
-The spare share will fall as the clock tree and repair add cells.
+The clock tree and repair add cells, so the share falls from placement to routing.
 
 Throughput
 ~~~~~~~~~~
 
-Four lanes encoding at 1.4 bins a cycle each give 4 x 1.4 x 0.9 GHz = 5.04 Gbins/s, which meets the 5.0 Gbins/s target. Decoding needs 1.1 bins a cycle per lane. These rates include the save, restore and initialization stalls. An encoding lane takes at most five bins a cycle and a decoding lane at most two. The decode rate is measured on requests that do not wait on returns, and the return latency separately.
+Four lanes encoding at 1.4 bins a cycle each give 4 x 1.4 x 0.9 GHz = 5.04 Gbins/s, which meets the 5.0 Gbins/s target. Decoding needs 1.1 bins a cycle per lane. These rates include the save, restore and initialization stalls that fall inside the measured window given below. An encoding lane takes at most five bins a cycle and a decoding lane at most two. The decode rate is measured on requests that do not wait on returns, and the return latency separately.
 
 .. list-table::
    :header-rows: 1
@@ -619,7 +649,7 @@ Four lanes encoding at 1.4 bins a cycle each give 4 x 1.4 x 0.9 GHz = 5.04 Gbins
      - 1.21
      - ``+test=decode_rate``
 
-The figures are printed by the testbench on the RTL at commit 554f09c, in the bench check of the sign-off command. The Verification chapter states the workload's row length and bin mix. The encode figure counts from the second word after each lane's first START, so the first row's initialization and the start of the wavefront are outside it.
+The figures are printed by the testbench on the RTL in the bench check of clean run 4, at commit 1d8094e. The Verification chapter states the workload's row length and bin mix. Both rates count from the second word after each lane's first START to its last END. Every save and restore and every later initialization are inside that window, while each lane's first initialization and the start of the wavefront are outside it.
 
 A context-coded bin renormalizes by at most 6 bits, because the LPS range is never below 4, and four bypass bins add 4 bits. An encoding lane therefore produces at most 10 bits a cycle, and four lanes at most 40. The arbiter is budgeted at 44 bits a cycle, which leaves 10% for the last words of substreams, which take a whole word slot when partly filled, against the 64 bits a cycle of ``m_axis``. A decoding lane uses at most 6 bits a cycle, and four lanes need at most 24 of the 64 bits a cycle of ``s_axis``.
 
@@ -638,4 +668,4 @@ The planned size is corrected to the synthesized count of 59,875 cells. The plan
 Late-change readiness
 ---------------------
 
-The two A1 changes are in the top. The arbiter's request vector is the one signal ``u_stream_out.request``, which a few gates can mask, and each lane's ``sbuf_level`` reaches the arbiter, so the three-quarters rule fits in spares there. ``STATUS`` bit 24 reads 0, and each lane's ``stall_full`` reaches the status logic, so the sticky bit is an OR of flags that are already there, held in three spare flops on its way to the register file. Spare groups of both clock domains stand near the arbiter, the register file and both links. The A1 ECO has not been run. The A1 rules and the register bits that they use are given in the Interface chapter, section Revision A1, and the RTL changes stand in eco/ as a patch against the frozen files.
+The two A1 changes are in the top. The arbiter's request vector is the one signal ``u_stream_out.request``, which a few gates can mask, and each lane's ``sbuf_level`` reaches the arbiter, so the three-quarters rule fits in spares there. ``STATUS`` bit 24 reads 0, and each lane's ``stall_full`` reaches the status logic, so the sticky bit is an OR of flags that are already there, held in three spare flops on its way to the register file. Spare groups of both clock domains stand near the arbiter, the register file and both links. In run a1_r5 the ECO took 30 and 14 gates and gave SIGNOFF PASS for A1 with 30 checks (setup +32.4 ps, hold +3.2 ps, port skew 52.8 ps at FF), with no difference below M1 in the GDS XOR against A0. Its wires beside the east column's clock nets clock lane 2 17.6 ps from the top's mean at SS in flat timing, against 15 ps, and that miss stays open in signoff/pending. The A1 rules and the register bits that they use are given in the Interface chapter, section Revision A1, and the RTL changes stand in eco/ as a patch against the frozen files.

@@ -1,7 +1,7 @@
 Verification
 ============
 
-The block is checked against a reference model and a self-checking top-level testbench, both written from the Interface chapter. The sign-off command runs the testbench on the RTL and later on the netlists, measures coverage and mutants, and holds the throughput figures that the testbench prints to their goals. The project's own scripts cover the targets that sign-off does not measure. The lane is signed off, and the top is not.
+The block is checked against a reference model and a self-checking top-level testbench, both written from the Interface chapter. The sign-off command runs the testbench on the RTL and later on the netlists, measures coverage and mutants, and holds the throughput figures that the testbench prints to their goals. The project's own scripts cover the targets that sign-off does not measure. In clean sign-off run 4 the lane and revision A0 of the top gave SIGNOFF PASS. Utilization over both levels and the lane clock offset of revision A1 in flat timing are still missed (section Not done yet).
 
 Reference model
 ---------------
@@ -81,7 +81,7 @@ The testbench is ``livenza_cabac_tb`` in ``tb/livenza_cabac_tb.sv``. It holds th
      - O5, B5
      - passes
 
-The results are those of the bench check of the sign-off command at commit 7fdf9bb (``signoff run signoff/livenza_cabac.toml --only lock,design,bench``), in which all eleven runs pass. Three checks failed on the way there and led to corrections of the Interface chapter, not of the design, because its sentences had said more than the function needs:
+The results are those of the bench check in the top's sign-off of clean run 4, at commit 1d8094e, in which all eleven runs pass. Three checks failed on the way there and led to corrections of the Interface chapter, not of the design, because its sentences had said more than the function needs:
 
 - A lane may take the second word after a START once the arbiter has taken the last word of its previous encoded substream, with up to three words still in the output stage. The first text required them to have left ``m_axis``. The words still come out in order with their own ``tlast`` and ``tkeep``, which ``+test=encode`` and ``+test=drain`` check.
 - ``bin<i>_ready`` falls in the cycle after a START, SAVE, END or a word with an unknown opcode. The first text also named dropped BIN, TERM, DCTX and DBYP words, which need no time to be carried out.
@@ -92,7 +92,7 @@ Each of these checks was seen to fail on the design under the first text before 
 Lane testbench
 ~~~~~~~~~~~~~~
 
-``cabac_lane_tb`` in ``tb/cabac_lane_tb.sv`` drives the lane alone from the Lane partition chapter and is the bench of the lane's sign-off configuration. It plays the top's parts: the initialization engine, the ring neighbours (or a loopback through two register stages), the stream DMA, which sends bursts only while ``stream_room`` is set, the arbiter's ``out_ready`` (random, held, or one pulse every 24 cycles), ``error_clear``, ``lane_enable`` and the reset. Every output is checked in every cycle in which the documents define it, ``sbuf_full``, ``sbuf_level``, ``stall_full``, ``status`` and the ring ports among them. ``scan_out`` alone is left unchecked, because it is the end of a scan chain in the netlist. The reference lane and the stimulus are a class in ``tb/cabac_lane_stimulus_pkg.sv``, built on the coder of ``tb/cabac_ref_pkg.sv``. Its ten runs take about 1 s of simulation. The top-level testbench stays an extra bench of the lane configuration.
+``cabac_lane_tb`` in ``tb/cabac_lane_tb.sv`` drives the lane alone from the Lane partition chapter and is the bench of the lane's sign-off configuration. It plays the top's parts: the initialization engine, the ring neighbours (or a loopback through two register stages), the stream DMA, which sends bursts only while ``stream_room`` is set, the arbiter's ``out_ready`` (random, held, or one pulse every 24 cycles), ``error_clear``, ``lane_enable`` and the reset. Every output is checked in every cycle in which the documents define it, ``sbuf_full``, ``sbuf_level``, ``stall_full``, ``status`` and the ring ports among them, but some error flags and two status bits are only bounded in time (section Not done yet). ``scan_out`` alone is left unchecked, because it is the end of a scan chain in the netlist. The reference lane and the stimulus are a class in ``tb/cabac_lane_stimulus_pkg.sv``, built on the coder of ``tb/cabac_ref_pkg.sv``. Its ten runs take about 1 s of simulation. The top-level testbench stays an extra bench of the lane configuration.
 
 The lane bench holds the bin channel to the request count of the Lane partition chapter, section Request pacing. It counts as the lane does, by opcode, so a dropped request ends a run of DCTX and a word that is not a request is passed over. After every transfer that leaves the count at 2 or more, ``bin_ready`` must be low, and while encoding it may fall at no other time. With words offered back to back and the returns timed, the request after one taken at a count of 2 must come exactly two edges later, and every other request at the next edge. The status level must equal ``sbuf_level`` one edge earlier. A dropped request with ``bin_ready`` still high behind it must set the bad-command flag at the next edge, a dropped word that is not a request must set it one edge before ``bin_ready`` rises again, and a stray stream word must set its flag at the edge after its transfer. No flag may be set at the edge of its cause. ``+test=dropped`` sends dropped DCTX pairs and triples between BIN words while encoding, and dropped requests and other words inside runs of DCTX on one context word while decoding. Each of these checks failed on a copy of the lane with one small change (the status level without its register, a flag one edge late or one edge early, a pacing threshold moved, the opcode comparison passing over BIN) and passed on the lane itself (run lanebench_h2, ten runs); the mutants check still catches 27 of 30 and 19 of 20 in control logic (run lanebench_hm).
 
@@ -113,7 +113,7 @@ With this bench the lane's mutants check caught 27 of 30 over all modules and 19
    * - bit 0 of bank B's write mask stuck at 1
      - Argued, not proved: every half-word write carries the current value of the other half. PDR did not decide in 1,406 s.
 
-The proof scripts are not in the repository. Two lines stay uncovered: the ``default`` state of ``lane_control.v``, which a PDR run showed unreachable, and a pipeline hold in ``lane_context_stage.v`` in the cycle after the last whole-word write, which no test reaches and which is not shown unreachable.
+The scripts of these proofs and PDR runs are not in the repository, so their results cannot be repeated from a checkout. Two lines stay uncovered: the ``default`` state of ``lane_control.v``, which a PDR run showed unreachable, and a pipeline hold in ``lane_context_stage.v`` in the cycle after the last whole-word write, which no test reaches and which is not shown unreachable.
 
 Throughput runs
 ~~~~~~~~~~~~~~~
@@ -143,12 +143,12 @@ Throughput runs
      - 1.21
      - 34,703 bins in 28,687 lane cycles
 
-The same bench check made these figures. The goals check of the sign-off command has not yet judged them, and the activity of the workload has not yet been used for power.
+The same bench check made these figures, and the goals check of that run passed them, together with the die area of 32,482 um2 against its bounds of 32,000 and 33,600 um2. The top's power in that run (123.4 mW with the four lanes) is computed from the activity of ``+test=workload``.
 
 Continuous integration
 ----------------------
 
-``make ci`` runs on every landing, in about 12 minutes on 15 cores:
+``make ci`` runs on every landing, in about 13 minutes on 15 cores:
 
 - the model's tests,
 - the four-state reset simulation of the top and the lane, and its failing case,
@@ -183,16 +183,16 @@ The sign-off checks run beside the flow. At commit 7fdf9bb the mutants check cau
      - Nothing. The schedule counts down to 0 in the first two edges after the release, before ``ports_enable`` lets any word in, and it is read only while the channel is open. A k-induction proof of the bin channel alone with free inputs finds no difference, and finds one for a reset value of 7.
      - none; the sign-off command lists it as a survivor
 
-The flow part of CI first passed at RTL commit 375852d (run ci_r1, runs/ci_r1.rst), and the whole of ``make ci`` passed on a clean clone at commit 38d9929 and again at commit 78a47dc, in 14 minutes, and at commit 5baaf5e in 31 minutes on a machine busy with a sign-off run. The early sign-off judges constraints and taps only. The full rebuild to GDS and the complete sign-off of both levels run outside CI.
+The flow part of CI first passed at RTL commit 375852d (run ci_r1, runs/ci_r1.rst), and the whole of ``make ci`` passed on a clean clone at commit 38d9929 and again at commit 78a47dc, in 14 minutes, at commit 5baaf5e in 31 minutes on a machine busy with a sign-off run, and at commit 5fa4955 in 789 s. The early sign-off judges constraints and taps only. The full rebuild to GDS and the complete sign-off of both levels run outside CI.
 
 Sign-off checks
 ---------------
 
-``make signoff`` runs the sign-off command on both levels with every check and ``--record``, after the flow, and then the project's own scripts. The lane's run with ``--record`` at commit 2b4632c (on lane run r6) gave SIGNOFF PASS with 27 checks, among them the lane's own testbench and the top-level testbench as an extra bench, gate-level simulation, coverage, mutants (27 of 30 and 19 of 20), equivalence, crossings, slack in both modes at SS, TT and FF (setup +15.2 ps at SS, hold +15.0 ps at FF), port skew, clock slew, electrical rules, IR drop (0.74%), DRC and LVS. Its surviving mutants are listed under Lane testbench.
-
-The second clean ``make signoff`` (runs/signoff_r2.rst), at commit 0889a2a, signed off the lane again (SIGNOFF PASS) and recorded the top's run: 27 checks passed, among them slack in both modes at every corner (setup +37.6 ps, hold +3.2 ps), electrical, clocks, levels, crossings, mutants (30 of 30 and 19 of 20), DRC, LVS, equivalence, the bench, gate-level simulation, coverage, power (123.4 mW with the four lanes) and IR drop. Routing failed on one M3 spacing violation beside a VSS via stack of the core grid, which signoff/pending gives with its cause and attempts.
+``make signoff`` runs the sign-off command on both levels with every check and ``--record``, after the flow, and then the project's own scripts. Clean sign-off run 4, a clean clone of commit 1d8094e, gave SIGNOFF PASS for the lane and for revision A0 of the top. The lane passed 26 checks, among them its testbench, gate-level simulation, coverage, mutants (27 of 30 and 19 of 20), equivalence, crossings, slack in both modes at SS, TT and FF (setup +15.2 ps at SS, hold +15.0 ps at FF), port skew, clock slew, electrical rules, IR drop, DRC and LVS. Its surviving mutants are listed under Lane testbench. The top passed 28 checks, among them slack in both modes at every corner (setup +37.6 ps at SS, hold +3.2 ps at FF), port skew (55.4 ps at FF against 55.6 ps), electrical rules, routing, DRC, LVS, equivalence, crossings, the bench, gate-level simulation, mutants (30 of 30 and 19 of 20), coverage, the goals, power, IR drop and the levels check on the lane's verdict. At the top, lock, frozen, antenna, rebuilt, faults and record did not apply, and at both levels the lock check found no locked limits beside the clone to compare. The M3 spacing violation that stopped the top's routing in clean run 2 is cleared by the routing ECO stage of the top's flow.
 
 The two checks of the lane's mutants that these survivors led to (a run of 65,534 outstanding bits on lane 2, and ``STALL_COUNT0`` after a long drained run) are in ``+test=registers``.
+
+The A1 part of clean run 4 stopped in the ECO's fifth repair pass when the machine's session ended, so A1's sign-off, its scripts and the XOR did not run in it. Revision A1 gave SIGNOFF PASS with 30 checks in run a1_r5, the same ECO on the same A0 database (setup +32.4 ps, hold +3.2 ps, port skew 52.8 ps at FF).
 
 The project's own scripts
 -------------------------
@@ -206,22 +206,22 @@ The project's own scripts
      - state
    * - floorplan and target check, ``scripts/check_floorplan.tcl``
      - The placed or routed design and the flow's settings: routing layers of the settings and of every routed wire, outline, macro orientation and edges, ring order, rows beside memories, pin sides, the keep-out with its placement and routing blockages and no cell or wire below M6 in it, utilization and SLVT share over both levels, spare area, distance to a group, spare flops on clock nets shared with working flops, scan chains by clock.
-     - runs in CI on the lane's global placement, and fails there on lane settings whose signal layers reach M7 (ci_r1). ``make check-targets`` runs it on both routed levels, and ``make check-targets-fails`` on a copy of the top with a cell and an M4 wire in the keep-out and a spare flop on a clock net of its own, which it fails on all three. Until commit 40354d9 it read no routed wire, because the Tcl interface of the database has no list of a wire's shapes. On the routed levels (lane run r5, top run r10) it passed every item but one: 19 of the top's spare flops were clocked by leaf nets of their own. On top run r12 with lane run r6 every spare flop shares a leaf with working flops, and it fails only on utilization over both levels, 57.3% against 54%.
+     - runs in CI on the lane's global placement, and fails there on lane settings whose signal layers reach M7 (ci_r1). ``make check-targets`` runs it on both routed levels, and ``make check-targets-fails`` on a copy of the top with a cell and an M4 wire in the keep-out and a spare flop on a clock net of its own, which it fails on all three. Until commit 40354d9 it read no routed wire, because the Tcl interface of the database has no list of a wire's shapes. On the routed levels (lane run r5, top run r10) it passed every item but one: 19 of the top's spare flops were clocked by leaf nets of their own. In clean run 4 the lane passes every item, and the top every item but utilization over both levels, 57.2% against 54% with 3 points allowed.
    * - placement check, ``scripts/check_placement.tcl``
      - Constraints that match nothing, ``check_setup``, macros placed, fixed, on the grid and not overlapping, supplies connected and each grid in one piece.
      - runs in CI on the lane, and fails there on a misspelt port and on missing output delays (ci_r1)
    * - IR share, ``scripts/ir_share.py``
      - Each level's static drop from its sign-off report against its share in the limits (lane 1.0%, top 1.5%), and the sum against the specification's 2.5%.
-     - fails on reports of 0.9% and 1.7%, and on a missing report. On the sign-off runs of lane run r5 and top run r10 it failed (the top 2.52%, both levels 3.26%). On lane run r6 and top run r12 the drops are 0.74% and 1.15%, 1.89% over both levels.
+     - fails on reports of 0.9% and 1.7%, and on a missing report. On the sign-off runs of lane run r5 and top run r10 it failed (the top 2.52%, both levels 3.26%). In clean run 4 it passes with 0.74% in the lane and 1.14% in the top, 1.87% over both levels.
    * - scan shift simulation, ``scripts/scan_shift.tcl`` and ``scripts/scan_shift.v``
      - A pseudo-random pattern shifted through every chain of the netlist in ``shift``, against the chain traced in the netlist.
-     - passes on the 4 chains of the routed lane (lane run r5), and fails on a netlist with two chain links swapped and on one with an open scan enable (runs/checks.rst). Passes on the 18 chains of the routed top with the routed lane netlist (top run r10, 10 minutes). Not in CI
+     - fails on a netlist with two chain links swapped and on one with an open scan enable (runs/checks.rst). In clean run 4 it passes on the 4 chains of the routed lane and on all 18 chains of the routed top with the routed lane netlist. Not in CI
    * - four-state reset simulation, ``scripts/reset_x.v``
      - A short Icarus simulation of the top and of the lane from unknown state in which no control output is unknown after each reset, with first accesses after the release.
      - passes, and fails on a return queue whose ``ret_valid`` has lost its reset (runs/checks.rst). Runs in CI
    * - flat timing, ``scripts/flat_timing.tcl``
      - Both levels' final netlists linked as one, with each level's sign-off parasitics (the lane's once per instance), the top's constraints of one mode, one corner a session, at SS and FF in both modes. Setup and hold, paths across the lane boundary, hold inside the lanes, annotation, unconstrained endpoints, and each lane's mean register clock arrival within 15 ps of the top's.
-     - fails on constraints with an 800 ps period and on a missing lane SPEF. On top run r10 with lane run r5 it failed the lane clock balance (lanes 0 and 3 at 19.9 and 25.8 ps from the top's mean at SS). On top run r12 with lane run r6 it first failed setup by 0.8 ps in the functional mode on ``scan_en``, which it timed as a live input while sign-off holds it at 0 in that mode. Held at 0 as there, every session passes: setup +41.5 ps, hold +5.8 ps at SS and +6.3 ps at FF, hold inside the lanes +35.9 and +15.0 ps, and the lanes -0.2 to +9.7 ps from the top's mean.
+     - fails on constraints with an 800 ps period and on a missing lane SPEF. On top run r10 with lane run r5 it failed the lane clock balance (lanes 0 and 3 at 19.9 and 25.8 ps from the top's mean at SS). On top run r12 with lane run r6 it first failed setup by 0.8 ps in the functional mode on ``scan_en``, which it timed as a live input while sign-off holds it at 0 in that mode. The script now holds ``scan_en`` at 0 in that mode too. In clean run 4 every session passes: setup +41.5 ps at SS, hold +26.0 ps at SS and +3.2 ps at FF, hold inside the lanes +35.5 and +15.0 ps, and the lanes' clock offsets from the top's mean at most +13.6 ps at SS (lane 2) and -11.4 ps at FF (lane 1).
    * - GDS XOR, ``scripts/gds_xor.py``
      - Two GDS files flattened and compared on every layer below M1, by the layer names of the platform's layer properties, with each layer's shape counts in the report and a layer absent from both listed as absent.
      - passes on the top's GDS against itself and against rewritten copies, and fails on a copy with one inverter moved by one site (``make gds-xor-fails``) and on unreadable inputs. On A1 (runs a1_r3 and a1_r5 in eco/README.rst) it passes: 17 layers compared, none differs.
@@ -234,9 +234,12 @@ A script of the project is first seen to fail on a bad input before its result i
 Not done yet
 ------------
 
+- Utilization over both levels: 57.2% in clean run 4 against 54% (signoff/pending, row ``check_targets``). The lanes stand at 72.2% of their bands.
 - Proofs of the two lane mutants still argued equivalent (``in_store`` in the staging push, bank B's mask bit 0).
+- The scripts of the mutant proofs, of the PDR runs on the lane and of the k-induction on the bin channel's ``schedule`` are not in the repository, so none of these results can be repeated from a checkout.
 - The lane bench times the bad-command flag exactly only for a dropped word that finds ``bin_ready`` high behind it. Behind a held or paced request the flag is only bounded, by the edge after ``bin_ready`` is next high. The saturation flag is bounded at 40 edges, because the bin that causes it cannot be seen at the ports, and the tag flag is not timed.
 - The lane bench checks status bits 3 and 13 against ``ring_in_busy`` and ``stream_room`` one edge earlier, which catches a late bit but not one that shows a cycle early.
 - Revision A1's flat timing: in run a1_r5 (eco/README.rst) the ECO's wires beside the east column's clock nets clock lane 2 17.6 ps from the top's mean at SS, against 15 ps (signoff/pending, row ``flat_timing_a1``).
+- Revision A1 from a clean clone: the A1 part of clean run 4 did not finish, and A1's figures come from run a1_r5. Clean run 5 repeats the whole ``make signoff``.
 
 The model has no notion of cycles, so latency, stalls, hazards and resets are checked by the testbench's assertions alone.
