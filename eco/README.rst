@@ -473,7 +473,16 @@ Sign-off ran with ``--only parasitics,slack,clocks,electrical,routing,frozen,equ
 
 Each of the three checks failed only because signoff/pending still held a row under which nothing failed, and those rows are now gone. The whole A1 sign-off then ran on this database as ``make signoff-a1`` runs it, with ``--record`` and 4 jobs, into a folder of its own: ``SIGNOFF PASS livenza_cabac_a1``, 30 checks passed (antenna, rebuilt, faults and record not applicable), among them DRC, LVS, the bench (all 12 runs, the A1 run among them), gate-level simulation, mutants, coverage, power (123.4 mW), IR drop and the levels check. runs/signoff.csv holds its figures.
 
-Flat timing of A1 on this run's sign-off netlist and parasitics (``make flat-timing`` with the A1 files, as ``checks-a1-flat`` gives them): setup +41.5 ps at SS and hold +3.2 ps at FF pass, but the lanes are clocked +9.9, +2.2, +17.6 and +11.4 ps from the top's mean at SS, 2.6 to 5.0 ps later than in A0, and lane 2 misses the 15 ps target. In sign-off's extraction the ECO's wires add 2.0 fF to ``clknet_0_clk_core``, 1.9 fF to the ``clk_core`` port net, 1.3 fF to ``clknet_2_3_0_clk_core_regs`` and 0.7 fF to ``clknet_1_1_0_clk_core``, the clock nets of the east column that they run beside. The row ``flat_timing_a1`` in signoff/pending holds the miss; the next step is to keep the ECO's wires a track clear of the clock nets while it routes.
+Flat timing of A1 on this run's sign-off netlist and parasitics (``make flat-timing`` with the A1 files, as ``checks-a1-flat`` gives them): setup +41.5 ps at SS and hold +3.2 ps at FF pass, but the lanes are clocked +9.9, +2.2, +17.6 and +11.4 ps from the top's mean at SS, 2.6 to 5.0 ps later than in A0, and lane 2 misses the 15 ps target. In sign-off's extraction the ECO's wires add 2.0 fF to ``clknet_0_clk_core``, 1.9 fF to the ``clk_core`` port net, 1.3 fF to ``clknet_2_3_0_clk_core_regs`` and 0.7 fF to ``clknet_1_1_0_clk_core``, the clock nets of the east column that they run beside. The row ``flat_timing_a1`` in signoff/pending holds the miss. The cause and the guard tried against it follow.
+
+Clock-net guard, trial a1_g1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cause of the added clock load, read from sign-off's SS parasitics of run a1_r5 pair by pair. The 38 nets of the clock tree's trunk carry the tree's non-default rule (``CTS_NDR_*``), which doubles their spacing. While the ECO routes, every A0 net is held as special wiring, and a special wire has no such rule, so the router may place a new wire on the next track beside a trunk at the layer's own spacing. Three ECO wires run so on M5, 24 nm from a trunk wire: ``sbuf_level[15]`` beside ``clk_core`` for 26.3 um (2.87 fF of coupling between the two), ``eco_a1_request_3`` beside ``clknet_0_clk_core`` for 29.3 um (3.18 fF), and ``eco_a1_stall_none`` beside ``clknet_2_3_0_clk_core_regs`` for 15.9 um (1.75 fF).
+
+With ``ECO_CLOCK_GUARD=1`` (off by default, and never set for A0's routing ECO stage), ``eco_route.tcl`` holds each wire of such a net on M4 and above that runs longer than 2 um wider by the rule's extra spacing on every side (24 nm on M4 and M5, 32 nm on M6 and M7), so the router keeps the rule's spacing from it. The held shapes are set aside when the router ends, and the trunk wires do not change.
+
+Trial a1_g1 ran it on the A0 of top run r15 with 4 threads (``ECO_CLOCK_GUARD=1 make a1-final A1_VARIANT=a1_g1``, with the synthesis of run a1_r5). Check 0 found 13 errors at rerouted nets (run a1_r5: 10), all corner spacing on M2 and M3, and repair pass 1 left 7 (run a1_r5: 5). The machine was shut down during the next pass and the trial's files were lost with it, so it has no result: whether the loop clears the errors within its five passes, and what the lanes' clock offsets become, is not known. It was not run again, because the release run held the cores for the rest of the next session.
 
 Checked and not checked, A1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

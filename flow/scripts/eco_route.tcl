@@ -44,6 +44,26 @@ proc wire_shapes {net wire} {
   return $shapes
 }
 
+# The clock tree's trunk nets carry a non-default rule with double spacing, which a held special
+# wire loses, so a rerouted wire could run beside a trunk on the next track (run a1_r5: three wires of
+# 16 to 29 um on M5, 1.3 to 2.0 fF more on the trunk). With ECO_CLOCK_GUARD set to 1 (off by default,
+# and never set for A0's routing ECO stage), such a net's held wires on M4 and above that run longer
+# than 2 um are held wider by the rule's extra spacing on every side. The held shapes are set aside
+# once the router ends, so the wires themselves do not change.
+proc guard_box {net layer x_low y_low x_high y_high} {
+  set box [list $layer $x_low $y_low $x_high $y_high]
+  if {![info exists ::env(ECO_CLOCK_GUARD)] || $::env(ECO_CLOCK_GUARD) ne "1"} { return $box }
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$layer getType] ne "ROUTING"} { return $box }
+  if {[$layer getRoutingLevel] < [[[ord::get_db_tech] findLayer M4] getRoutingLevel]} { return $box }
+  if {max($x_high - $x_low, $y_high - $y_low) <= 2 * [[ord::get_db_block] getDefUnits]} { return $box }
+  set layer_rule [$rule getLayerRule $layer]
+  if {$layer_rule eq "NULL"} { return $box }
+  set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+  if {$extra <= 0} { return $box }
+  return [list $layer [expr {$x_low - $extra}] [expr {$y_low - $extra}] [expr {$x_high + $extra}] [expr {$y_high + $extra}]]
+}
+
 # Every net but those routed is held as special wiring for the router, with the exact shapes of its
 # wires, while its own wire and guides are set aside. The router clears the wires of special nets, so
 # the wire is detached until routing ends. With a window, only the shapes that reach into it are held.
@@ -64,7 +84,7 @@ proc hold_nets {regular {window {}}} {
         if {[lindex $shape 0] eq "via"} {
           odb::dbSBox_create $swire {*}[lrange $shape 1 3] NONE
         } else {
-          odb::dbSBox_create $swire {*}[lrange $shape 1 5] NONE
+          odb::dbSBox_create $swire {*}[guard_box $net {*}[lrange $shape 1 5]] NONE
         }
       }
       $wire detach
