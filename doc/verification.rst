@@ -188,11 +188,11 @@ The flow part of CI first passed at RTL commit 375852d (run ci_r1, runs/ci_r1.rs
 Sign-off checks
 ---------------
 
-``make signoff`` runs the sign-off command on both levels with every check and ``--record``, after the flow, and then the project's own scripts. Clean sign-off run 4, a clean clone of commit 1d8094e, gave SIGNOFF PASS for the lane and for revision A0 of the top. The lane passed 26 checks, among them its testbench, gate-level simulation, coverage, mutants (27 of 30 and 19 of 20), equivalence, crossings, slack in both modes at SS, TT and FF (setup +15.2 ps at SS, hold +15.0 ps at FF), port skew, clock slew, electrical rules, IR drop, DRC and LVS. Its surviving mutants are listed under Lane testbench. The top passed 28 checks, among them slack in both modes at every corner (setup +37.6 ps at SS, hold +3.2 ps at FF), port skew (55.4 ps at FF against 55.6 ps), electrical rules, routing, DRC, LVS, equivalence, crossings, the bench, gate-level simulation, mutants (30 of 30 and 19 of 20), coverage, the goals, power, IR drop and the levels check on the lane's verdict. At the top, lock, frozen, antenna, rebuilt, faults and record did not apply, and at both levels the lock check found no locked limits beside the clone to compare. The M3 spacing violation that stopped the top's routing in clean run 2 is cleared by the routing ECO stage of the top's flow.
+``make signoff`` runs the sign-off command on both levels with every check and ``--record``, after the flow, and then the project's own scripts. The release run, clean sign-off run 6 (runs/signoff_r6.rst), a clean clone of commit 5fa4955 beside the locked limits, gave SIGNOFF PASS for the lane and for revisions A0 and A1 of the top. The lane passed 27 checks, among them the lock check, its testbench, gate-level simulation, coverage, mutants (28 of 30 and 19 of 20; the survivors are three of the four listed under Lane testbench), equivalence, crossings, slack in both modes at SS, TT and FF (setup +15.2 ps at SS, hold +15.0 ps at FF), port skew, clock slew, electrical rules, IR drop, DRC and LVS. Its surviving mutants are listed under Lane testbench. The top's A0 passed 29 checks, among them the lock check, slack in both modes at every corner (setup +37.6 ps at SS, hold +3.2 ps at FF), port skew (55.4 ps at FF against 55.6 ps), electrical rules, routing, DRC, LVS, equivalence, crossings, the bench, gate-level simulation, mutants (30 of 30 and 19 of 20), coverage, the goals, power, IR drop and the levels check on the lane's verdict. At the top, frozen, antenna, rebuilt, faults and record did not apply. In clean run 4, whose clone had no locked limits beside it, the lock check did not apply and the counts were 26 and 28, with the same figures. The M3 spacing violation that stopped the top's routing in clean run 2 is cleared by the routing ECO stage of the top's flow.
 
 The two checks of the lane's mutants that these survivors led to (a run of 65,534 outstanding bits on lane 2, and ``STALL_COUNT0`` after a long drained run) are in ``+test=registers``.
 
-The A1 part of clean run 4 stopped in the ECO's fifth repair pass when the machine's session ended, so A1's sign-off, its scripts and the XOR did not run in it. Revision A1 gave SIGNOFF PASS with 30 checks in run a1_r5, the same ECO on the same A0 database (setup +32.4 ps, hold +3.2 ps, port skew 52.8 ps at FF).
+Revision A1 gave SIGNOFF PASS with 30 checks in the release run, with the frozen check (no cell added, removed, resized or moved), the bench's twelve runs with the A1 run among them, setup +32.4 ps, hold +3.2 ps and port skew 52.8 ps at FF, as in run a1_r5, the same ECO on the same A0 database. The A1 part of clean run 4 had stopped in the ECO's fifth repair pass when the machine's session ended.
 
 The project's own scripts
 -------------------------
@@ -224,7 +224,7 @@ The project's own scripts
      - fails on constraints with an 800 ps period and on a missing lane SPEF. On top run r10 with lane run r5 it failed the lane clock balance (lanes 0 and 3 at 19.9 and 25.8 ps from the top's mean at SS). On top run r12 with lane run r6 it first failed setup by 0.8 ps in the functional mode on ``scan_en``, which it timed as a live input while sign-off holds it at 0 in that mode. The script now holds ``scan_en`` at 0 in that mode too. In clean run 4 every session passes: setup +41.5 ps at SS, hold +26.0 ps at SS and +3.2 ps at FF, hold inside the lanes +35.5 and +15.0 ps, and the lanes' clock offsets from the top's mean at most +13.6 ps at SS (lane 2) and -11.4 ps at FF (lane 1).
    * - GDS XOR, ``scripts/gds_xor.py``
      - Two GDS files flattened and compared on every layer below M1, by the layer names of the platform's layer properties, with each layer's shape counts in the report and a layer absent from both listed as absent.
-     - passes on the top's GDS against itself and against rewritten copies, and fails on a copy with one inverter moved by one site (``make gds-xor-fails``) and on unreadable inputs. On A1 (runs a1_r3 and a1_r5 in eco/README.rst) it passes: 17 layers compared, none differs.
+     - passes on the top's GDS against itself and against rewritten copies, and fails on a copy with one inverter moved by one site (``make gds-xor-fails``) and on unreadable inputs. On A1 (runs a1_r3 and a1_r5 in eco/README.rst, and the release run) it passes: 17 layers compared, none differs.
    * - A1 cone proofs, ``eco/a1_spare_cones.tcl``
      - Each A1 change mapped onto spare cell types, proved equal to its reference function by Yosys, with its cells counted against the 30-gate limit.
      - passes (29 and 14 gates; the ECO adds one inverter to the first), and stops on a cone with one input moved
@@ -234,12 +234,11 @@ A script of the project is first seen to fail on a bad input before its result i
 Not done yet
 ------------
 
-- Utilization over both levels: 57.2% in clean run 4 against 54% (signoff/pending, row ``check_targets``). The lanes stand at 72.2% of their bands.
+- Utilization over both levels: 57.2% in the release run against 54% (signoff/pending, row ``check_targets``). The lanes stand at 72.2% of their bands.
 - Proofs of the two lane mutants still argued equivalent (``in_store`` in the staging push, bank B's mask bit 0).
 - The scripts of the mutant proofs, of the PDR runs on the lane and of the k-induction on the bin channel's ``schedule`` are not in the repository, so none of these results can be repeated from a checkout.
 - The lane bench times the bad-command flag exactly only for a dropped word that finds ``bin_ready`` high behind it. Behind a held or paced request the flag is only bounded, by the edge after ``bin_ready`` is next high. The saturation flag is bounded at 40 edges, because the bin that causes it cannot be seen at the ports, and the tag flag is not timed.
 - The lane bench checks status bits 3 and 13 against ``ring_in_busy`` and ``stream_room`` one edge earlier, which catches a late bit but not one that shows a cycle early.
-- Revision A1's flat timing: in run a1_r5 (eco/README.rst) the ECO's wires beside the east column's clock nets clock lane 2 17.6 ps from the top's mean at SS, against 15 ps (signoff/pending, row ``flat_timing_a1``).
-- Revision A1 from a clean clone: the A1 part of clean run 4 did not finish, and A1's figures come from run a1_r5. Clean run 5 repeats the whole ``make signoff``.
+- Revision A1's flat timing: in the release run, as in run a1_r5 (eco/README.rst), the ECO's wires beside the east column's clock nets clock lane 2 17.6 ps from the top's mean at SS, against 15 ps (signoff/pending, row ``flat_timing_a1``).
 
 The model has no notion of cycles, so latency, stalls, hazards and resets are checked by the testbench's assertions alone.

@@ -161,4 +161,4 @@ Lane, hold at FF, +15.0 ps::
 A1 part
 -------
 
-The A1 ECO started at 01:19, beside the top's sign-off, with 4 threads, on the database above. It takes the course of run a1_r5 on the same database, check for check: 10 errors at rerouted nets after the first routing pass and 5 after repair pass 1. Through repair pass 4 it matched run a1_r5 check for check (10, 5, 2, 9 and 6 errors at rerouted nets). The machine's session ended at 03:15, while the ECO was in repair pass 5, and every process of the run ended with it. A1's sign-off, its scripts and the XOR never ran, and ``make signoff`` never finished, so the run has no total time. Run a1_r5, the same ECO on the same database, gave SIGNOFF PASS for A1 with 30 checks and a clean XOR, and misses the lane clock offset in flat timing (eco/README.rst). Clean run 5 (runs/signoff_r5.rst) repeats the whole ``make signoff`` from a clean clone.
+The A1 ECO started at 01:19, beside the top's sign-off, with 4 threads, on the database above. It takes the course of run a1_r5 on the same database, check for check: 10 errors at rerouted nets after the first routing pass and 5 after repair pass 1. Through repair pass 4 it matched run a1_r5 check for check (10, 5, 2, 9 and 6 errors at rerouted nets). The machine's session ended at 03:15, while the ECO was in repair pass 5, and every process of the run ended with it. A1's sign-off, its scripts and the XOR never ran, and ``make signoff`` never finished, so the run has no total time. Run a1_r5, the same ECO on the same database, gave SIGNOFF PASS for A1 with 30 checks and a clean XOR, and misses the lane clock offset in flat timing (eco/README.rst). Clean run 6, the release run (runs/signoff_r6.rst), repeats the whole ``make signoff`` from a clean clone and completes it.
