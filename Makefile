@@ -45,7 +45,7 @@ include scripts/checks.mk
 include flow/a1.mk
 include flow/handoff.mk
 
-# full rebuild and sign-off of both levels, outside CI
+# full rebuild and sign-off of both levels and of revision A1, then the hand-off views of both revisions, outside CI
 # Every step runs even when one before it fails, so that one run lists every miss.
 .PHONY: signoff signoff-flow signoff-runs signoff-checks signoff-checks-a0 signoff-checks-a1 signoff-lane signoff-top
 SIGNOFF_RUN_JOBS ?= 10
@@ -68,6 +68,7 @@ signoff:
 	cat build/logs/signoff_a0.log; \
 	$(MAKE) --no-print-directory signoff-a1 || status=1; \
 	$(MAKE) --no-print-directory -k signoff-checks-a1 || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	echo "make signoff: exit $$status after $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	exit $$status
 

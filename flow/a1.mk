@@ -70,8 +70,7 @@ $(A1_RESULTS)/livenza_cabac.lef: $(A1_RESULTS)/6_final.gds
 	$(ORFS_A1) run RUN_SCRIPT=flow/scripts/views.tcl ABSTRACT_STAGE=6_final CORNERS=fast RUN_LOG_NAME_STEM=views_fast
 	$(ORFS_A1) run RUN_SCRIPT=flow/scripts/views.tcl ABSTRACT_STAGE=6_final CORNERS=typical RUN_LOG_NAME_STEM=views_typical
 
-handoff-a1: HANDOFF := $(A1_HANDOFF)
 handoff-a1: a1-views
-	$(call handoff_level,livenza_cabac,$(A1_RESULTS),$(A1_SIGNOFF))
+	$(call handoff_level,livenza_cabac,$(A1_RESULTS),$(A1_SIGNOFF),$(A1_HANDOFF))
 	cp $(A1_RESULTS)/eco_spares.csv $(A1_HANDOFF)/livenza_cabac/livenza_cabac_eco_spares.csv
 	$(MAKE) --no-print-directory handoff-sdc-a1

@@ -191,15 +191,15 @@ $(TOP_RESULTS)/6_final.odb: lane-abstract $(TOP_KLAYOUT_TECH)
 
 HANDOFF = build/handoff
 
-# $(call handoff_level,design,results,signoff folder)
+# $(call handoff_level,design,results,signoff folder,hand-off folder)
 define handoff_level
-	mkdir -p $(HANDOFF)/$(1)
-	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(2)/$(1).lef $(HANDOFF)/$(1)/$(1).lef
-	for corner in slow typical fast; do cp $(2)/$(1)_$$corner.lib $(HANDOFF)/$(1)/; done
-	for corner in SS TT FF; do cp $(3)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; done
-	CHECK_ODB=$(2)/6_final.odb SPARE_MAP=$(HANDOFF)/$(1)/$(1)_spares.csv $(OPENROAD) -exit -no_init flow/scripts/spare_map.tcl
+	mkdir -p $(4)/$(1)
+	cp $(2)/6_final.gds $(4)/$(1)/$(1).gds
+	cp $(2)/6_final.v $(4)/$(1)/$(1).v
+	cp $(2)/$(1).lef $(4)/$(1)/$(1).lef
+	for corner in slow typical fast; do cp $(2)/$(1)_$$corner.lib $(4)/$(1)/; done
+	for corner in SS TT FF; do cp $(3)/parasitics/$$corner.spef $(4)/$(1)/$(1)_$$corner.spef; done
+	CHECK_ODB=$(2)/6_final.odb SPARE_MAP=$(4)/$(1)/$(1)_spares.csv $(OPENROAD) -exit -no_init flow/scripts/spare_map.tcl
 endef
 
 # The parasitics are those that sign-off extracted for each corner, so the levels' sign-off runs come
@@ -207,6 +207,6 @@ endef
 handoff: handoff-a0 handoff-a1
 
 handoff-a0: lane-abstract top-views
-	$(call handoff_level,cabac_lane,$(LANE_RESULTS),build/signoff/cabac_lane)
-	$(call handoff_level,livenza_cabac,$(TOP_RESULTS),build/signoff/livenza_cabac)
+	$(call handoff_level,cabac_lane,$(LANE_RESULTS),build/signoff/cabac_lane,$(HANDOFF))
+	$(call handoff_level,livenza_cabac,$(TOP_RESULTS),build/signoff/livenza_cabac,$(HANDOFF))
 	$(MAKE) --no-print-directory handoff-sdc handoff-sdc-fails
