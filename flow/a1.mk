@@ -6,6 +6,9 @@ A1_RESULTS = $(FLOW_WORK)/results/asap7/livenza_cabac/$(A1_VARIANT)
 A1_SOURCE = build/a1
 A1_SIGNOFF = build/signoff/livenza_cabac_a1
 A1_HANDOFF = $(HANDOFF)/a1
+# The ECO's routing holds the clock trunk's wires wider by their rule's extra spacing (eco/README.rst,
+# section Clock-net guard); 0 routes as the ECO of clean run 6 did.
+A1_CLOCK_GUARD ?= 1
 # The ECO runs beside the top's sign-off in make signoff, on 4 threads, and repeats exactly only at one count.
 A1_THREADS ?= 4
 ORFS_A1 = $(ORFS_TOP) FLOW_VARIANT=$(A1_VARIANT) NUM_CORES=$(A1_THREADS)
@@ -43,7 +46,7 @@ a1-eco: $(A1_RESULTS)/6_1_fill.odb
 
 # The ECO maps the cones of the A1 synthesis, so it runs again when that changes.
 $(A1_RESULTS)/6_1_fill.odb: $(A1_ECO_SCRIPTS) $(A1_RESULTS)/1_2_yosys.v | $(A1_A0)/6_final.odb
-	$(ORFS_A1) run RUN_SCRIPT=flow/scripts/eco_a1.tcl RUN_LOG_NAME_STEM=eco_a1 ECO_A0=$(A1_A0)
+	$(ORFS_A1) run RUN_SCRIPT=flow/scripts/eco_a1.tcl RUN_LOG_NAME_STEM=eco_a1 ECO_A0=$(A1_A0) ECO_CLOCK_GUARD=$(A1_CLOCK_GUARD)
 
 a1-final: $(A1_RESULTS)/6_final.gds
 

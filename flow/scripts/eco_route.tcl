@@ -46,8 +46,8 @@ proc wire_shapes {net wire} {
 
 # The clock tree's trunk nets carry a non-default rule with double spacing, which a held special
 # wire loses, so a rerouted wire could run beside a trunk on the next track (run a1_r5: three wires of
-# 16 to 29 um on M5, 1.3 to 2.0 fF more on the trunk). With ECO_CLOCK_GUARD set to 1 (off by default,
-# and never set for A0's routing ECO stage), such a net's held wires on M4 and above that run longer
+# 16 to 29 um on M5, 1.3 to 2.0 fF more on the trunk). With ECO_CLOCK_GUARD set to 1 (as the A1 ECO
+# sets it, and never for A0's routing ECO stage), such a net's held wires on M4 and above that run longer
 # than 2 um are held wider by the rule's extra spacing on every side. The held shapes are set aside
 # once the router ends, so the wires themselves do not change.
 proc guard_box {net layer x_low y_low x_high y_high} {
