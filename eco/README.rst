@@ -473,16 +473,25 @@ Sign-off ran with ``--only parasitics,slack,clocks,electrical,routing,frozen,equ
 
 Each of the three checks failed only because signoff/pending still held a row under which nothing failed, and those rows are now gone. The whole A1 sign-off then ran on this database as ``make signoff-a1`` runs it, with ``--record`` and 4 jobs, into a folder of its own: ``SIGNOFF PASS livenza_cabac_a1``, 30 checks passed (antenna, rebuilt, faults and record not applicable), among them DRC, LVS, the bench (all 12 runs, the A1 run among them), gate-level simulation, mutants, coverage, power (123.4 mW), IR drop and the levels check. runs/signoff.csv holds its figures.
 
-Flat timing of A1 on this run's sign-off netlist and parasitics (``make flat-timing`` with the A1 files, as ``checks-a1-flat`` gives them): setup +41.5 ps at SS and hold +3.2 ps at FF pass, but the lanes are clocked +9.9, +2.2, +17.6 and +11.4 ps from the top's mean at SS, 2.6 to 5.0 ps later than in A0, and lane 2 misses the 15 ps target. In sign-off's extraction the ECO's wires add 2.0 fF to ``clknet_0_clk_core``, 1.9 fF to the ``clk_core`` port net, 1.3 fF to ``clknet_2_3_0_clk_core_regs`` and 0.7 fF to ``clknet_1_1_0_clk_core``, the clock nets of the east column that they run beside. The row ``flat_timing_a1`` in signoff/pending holds the miss. The cause and the guard tried against it follow.
+Flat timing of A1 on this run's sign-off netlist and parasitics (``make flat-timing`` with the A1 files, as ``checks-a1-flat`` gives them): setup +41.5 ps at SS and hold +3.2 ps at FF pass, but the lanes are clocked +9.9, +2.2, +17.6 and +11.4 ps from the top's mean at SS, 2.6 to 5.0 ps later than in A0, and lane 2 misses the 15 ps target. In sign-off's extraction the ECO's wires add 2.0 fF to ``clknet_0_clk_core``, 1.9 fF to the ``clk_core`` port net, 1.3 fF to ``clknet_2_3_0_clk_core_regs`` and 0.7 fF to ``clknet_1_1_0_clk_core``, the clock nets of the east column that they run beside. The row ``flat_timing_a1`` in signoff/pending held the miss until the guard below.
 
 Clock-net guard, trial a1_g1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The cause of the added clock load, read from sign-off's SS parasitics of run a1_r5 pair by pair. The 38 nets of the clock tree's trunk carry the tree's non-default rule (``CTS_NDR_*``), which doubles their spacing. While the ECO routes, every A0 net is held as special wiring, and a special wire has no such rule, so the router may place a new wire on the next track beside a trunk at the layer's own spacing. Three ECO wires run so on M5, 24 nm from a trunk wire: ``sbuf_level[15]`` beside ``clk_core`` for 26.3 um (2.87 fF of coupling between the two), ``eco_a1_request_3`` beside ``clknet_0_clk_core`` for 29.3 um (3.18 fF), and ``eco_a1_stall_none`` beside ``clknet_2_3_0_clk_core_regs`` for 15.9 um (1.75 fF).
 
-With ``ECO_CLOCK_GUARD=1`` (off by default, and never set for A0's routing ECO stage), ``eco_route.tcl`` holds each wire of such a net on M4 and above that runs longer than 2 um wider by the rule's extra spacing on every side (24 nm on M4 and M5, 32 nm on M6 and M7), so the router keeps the rule's spacing from it. The held shapes are set aside when the router ends, and the trunk wires do not change.
+With ``ECO_CLOCK_GUARD=1``, ``eco_route.tcl`` holds each wire of such a net on M4 and above that runs longer than 2 um wider by the rule's extra spacing on every side (24 nm on M4 and M5, 32 nm on M6 and M7), so the router keeps the rule's spacing from it. The held shapes are set aside when the router ends, and the trunk wires do not change. ``flow/a1.mk`` sets it for the A1 ECO (``A1_CLOCK_GUARD``, 1 by default; 0 routes as runs a1_r5 and clean run 6 did). A0's routing ECO stage never sets it.
 
-Trial a1_g1 ran it on the A0 of top run r15 with 4 threads (``ECO_CLOCK_GUARD=1 make a1-final A1_VARIANT=a1_g1``, with the synthesis of run a1_r5). Check 0 found 13 errors at rerouted nets (run a1_r5: 10), all corner spacing on M2 and M3, and repair pass 1 left 7 (run a1_r5: 5). The machine was shut down during the next pass and the trial's files were lost with it, so it has no result: whether the loop clears the errors within its five passes, and what the lanes' clock offsets become, is not known. It was not run again, because the release run held the cores for the rest of the next session.
+Trial a1_g1 ran the guard on the routed A0 of clean run 6, which equals that of top run r15, with 4 threads and the A1 synthesis of that run: ``make a1-final``'s two flow commands with ``ECO_CLOCK_GUARD=1`` and ``A1_VARIANT=a1_g1``. A first start in the session before was cut off by the machine's shutdown after repair pass 1, with the same counts so far.
+
+- The choice of spares is that of run a1_r5, spare for spare (the same ``eco_spares.csv``), with 30 and 14 gates.
+- Checks: 13, 7, 4, 9, 2 and 0 errors at rerouted nets after the first pass and repair passes 1 to 5 (run a1_r5: 10, 5, 2, 9, 6 and 0), all on M2 and M3 and all corner spacing but one metal spacing in check 3, as in run a1_r5, with no antenna error. Check 0 holds the errors of run a1_r5's check 0, net for net, and three more on M2, one of them at ``eco_a1_low_none``. The loop ends clean in its five passes.
+- The flow's final report reads +44.8 ps of setup at SS (run a1_r5: +37.1 ps).
+- Sign-off, ``--only parasitics,slack,clocks,electrical,routing,frozen`` at 4 jobs without ``--record``: all six pass; setup +37.4 ps at SS (run a1_r5: +32.4 ps), hold +3.2 ps at FF, port skew at FF 54.8 ps against 55.6 ps (run a1_r5: 52.8 ps; the register nearest the limit is again ``u_ring_wrap.stage1_data[60]``).
+- The whole A1 sign-off then ran on it at 6 jobs without ``--record``: ``SIGNOFF PASS livenza_cabac_a1``, 31 checks passed (antenna, rebuilt and faults not applicable), DRC, LVS, the bench's twelve runs, gate-level simulation, mutants and the record check against runs/signoff.csv among them.
+- Flat timing (``make flat-timing`` on that sign-off's netlist and parasitics, with the lane's of clean run 6): every session passes, setup +41.5 ps at SS, hold +26.9 ps at SS and +3.2 ps at FF. The lanes stand at +7.1, -0.7, +13.9 and +8.0 ps from the top's mean at SS and -1.3, -11.4, +0.8 and -0.2 ps at FF, within 0.2 to 1.6 ps of A0's at SS (+7.3, -0.5, +13.6, +6.4 ps), against run a1_r5's +9.9, +2.2, +17.6 and +11.4 ps.
+
+Guarded, A1's setup and lane offsets come nearer A0's, and its port skew at FF stands 2.0 ps nearer the limit than in run a1_r5, with 0.8 ps left. The row ``flat_timing_a1`` is therefore gone from signoff/pending, and the release run routes A1 with the guard (runs/signoff_r8.rst).
 
 Checked and not checked, A1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
-Clean sign-off run 6, the release run
-=====================================
+Clean sign-off run 6
+====================
 
-The sixth ``make signoff`` from a clean clone, and the release run of release 1.0: commit 5fa4955, cloned beside the locked limits with its own empty build folder and an empty home, 8 flow threads and 4 for the A1 ECO, on a newly started machine with nothing else running until the A1 ECO began::
+The sixth ``make signoff`` from a clean clone, started as the release run of commit 5fa4955, cloned beside the locked limits with its own empty build folder and an empty home, 8 flow threads and 4 for the A1 ECO, on a newly started machine with nothing else running until the A1 ECO began::
 
     git clone /work/main release_run6
     cd release_run6 && git checkout 5fa4955
@@ -102,4 +102,10 @@ The project's scripts on A1 (``build/logs`` and the make's output):
 Hand-off
 --------
 
-After ``make signoff`` ended, ``make handoff`` ran in the same clone and environment. Its result is given below.
+After ``make signoff`` ended, ``make handoff`` ran in the same clone and environment, and stopped after 247 s with exit status 2. It had written A0's views of both levels: GDS, netlist, LEF, Liberty at SS, TT and FF, parasitics by corner, the spare maps (357 cells in the lane, 285 in the top) and the resolved constraints of both modes at each corner, of which every one passed the endpoint check against the project's own SDC (lane: 5,335 setup and hold endpoints in ``func``; top: 5,800 setup and 5,128 hold endpoints), while the copy without one output delay failed (``hold endpoints differ, 1 lost``). For A1 it wrote the views and then stopped at the copy of the ECO's spare map::
+
+    cp: cannot create regular file 'build/handoff/a1/a1/livenza_cabac/livenza_cabac_eco_spares.csv': No such file or directory
+
+The target ``handoff-a1`` set ``HANDOFF`` to A1's folder for its recipe, while ``A1_HANDOFF`` itself is defined from ``HANDOFF``, so the copy went to ``build/handoff/a1/a1``. Commit 54a0295 passes the folder to the macro that writes a level's views instead, and makes ``make signoff`` end with ``make handoff``. With that commit's two make files copied into this clone, ``make handoff`` ran through in 239 s: A1's resolved constraints passed the endpoint check in both modes at all three corners (5,805 setup and 5,133 hold endpoints in ``func``), and ``build/handoff/a1/livenza_cabac`` held A1's GDS, netlist, LEF, Liberty, parasitics, constraints, spare map and ``livenza_cabac_eco_spares.csv``. The two files were then restored in the clone.
+
+Since the release commit's ``make handoff`` must build both revisions, release 1.0 moved on. Clean run 7, at commit 54a0295, was stopped 38 minutes in, in the top's flow, when the clock-net guard of trial a1_g1 had closed A1's lane offsets (eco/README.rst); the release run is clean run 8 (runs/signoff_r8.rst).
