@@ -571,7 +571,7 @@ Lane clock insertion
 
 The port budgets of each level count from its mean clock arrival. A lane whose registers are clocked later or earlier than the top's moves all its port paths by the difference. The insertion to a lane's registers is therefore kept within 15 ps of the top's mean arrival, at SS and at FF. This leaves 60 - 15 = 45 ps at the west edge against the 25 to 38 ps needed. Flat timing of both levels with the extracted parasitics checks the rule at both corners.
 
-The flow reaches it in three steps, each against the lane's own mean arrival from its views. After the tree, buffers go in front of each lane's clock pin (placement parasitics); after global routing the last of them takes the size that brings the slow corner nearest. After detailed routing, with extracted parasitics at each corner, each lane's buffers (and the tree buffer above them where it drives them alone) take the threshold flavor, LVT, RVT or SLVT, whose worse corner lies nearest the mean. The flavors share one footprint, so no wire moves. The estimate reads lanes early against flat timing, by about 11 ps at SS and 4 ps at FF in clean sign-off run 2, most likely because the views are written with an ideal clock edge at the lane's pin, while the buffer in front of it gives a slower one. In clean run 4 flat timing finds every lane within the limit, at most +13.6 ps at SS (lane 2) and -11.4 ps at FF (lane 1). The A1 ECO moves lane 2 past the limit (section Late-change readiness).
+The flow reaches it in three steps, each against the lane's own mean arrival from its views. After the tree, buffers go in front of each lane's clock pin (placement parasitics); after global routing the last of them takes the size that brings the slow corner nearest. After detailed routing, with extracted parasitics at each corner, each lane's buffers (and the tree buffer above them where it drives them alone) take the threshold flavor, LVT, RVT or SLVT, whose worse corner lies nearest the mean. The flavors share one footprint, so no wire moves. The estimate reads lanes early against flat timing, by about 11 ps at SS and 4 ps at FF in clean sign-off run 2, most likely because the views are written with an ideal clock edge at the lane's pin, while the buffer in front of it gives a slower one. In clean run 4 flat timing finds every lane within the limit, at most +13.6 ps at SS (lane 2) and -11.4 ps at FF (lane 1). Revision A1 keeps every lane within it in the release run, at most +13.9 ps at SS (lane 2), since its ECO keeps the clock trunk's spacing (section Late-change readiness).
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -668,4 +668,4 @@ The planned size is corrected to the synthesized count of 59,875 cells. The plan
 Late-change readiness
 ---------------------
 
-The two A1 changes are in the top. The arbiter's request vector is the one signal ``u_stream_out.request``, which a few gates can mask, and each lane's ``sbuf_level`` reaches the arbiter, so the three-quarters rule fits in spares there. ``STATUS`` bit 24 reads 0, and each lane's ``stall_full`` reaches the status logic, so the sticky bit is an OR of flags that are already there, held in three spare flops on its way to the register file. Spare groups of both clock domains stand near the arbiter, the register file and both links. In run a1_r5 the ECO took 30 and 14 gates and gave SIGNOFF PASS for A1 with 30 checks (setup +32.4 ps, hold +3.2 ps, port skew 52.8 ps at FF), with no difference below M1 in the GDS XOR against A0. Its wires beside the east column's clock nets clock lane 2 17.6 ps from the top's mean at SS in flat timing, against 15 ps, and that miss stays open in signoff/pending. The A1 rules and the register bits that they use are given in the Interface chapter, section Revision A1, and the RTL changes stand in eco/ as a patch against the frozen files.
+The two A1 changes are in the top. The arbiter's request vector is the one signal ``u_stream_out.request``, which a few gates can mask, and each lane's ``sbuf_level`` reaches the arbiter, so the three-quarters rule fits in spares there. ``STATUS`` bit 24 reads 0, and each lane's ``stall_full`` reaches the status logic, so the sticky bit is an OR of flags that are already there, held in three spare flops on its way to the register file. Spare groups of both clock domains stand near the arbiter, the register file and both links. In the release run (runs/signoff_r8.rst) the ECO took 30 and 14 gates and gave SIGNOFF PASS for A1 with 30 checks (setup +37.4 ps, hold +3.2 ps, port skew 54.8 ps at FF), with no difference below M1 in the GDS XOR against A0. Without the clock-net guard its wires ran beside the east column's clock nets and clocked lane 2 17.6 ps from the top's mean at SS (run a1_r5, clean run 6); with it, flat timing finds lane 2 at +13.9 ps. The A1 rules and the register bits that they use are given in the Interface chapter, section Revision A1, and the RTL changes stand in eco/ as a patch against the frozen files.

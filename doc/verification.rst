@@ -188,11 +188,11 @@ The flow part of CI first passed at RTL commit 375852d (run ci_r1, runs/ci_r1.rs
 Sign-off checks
 ---------------
 
-``make signoff`` runs the sign-off command on both levels with every check and ``--record``, after the flow, and then the project's own scripts. The release run, clean sign-off run 6 (runs/signoff_r6.rst), a clean clone of commit 5fa4955 beside the locked limits, gave SIGNOFF PASS for the lane and for revisions A0 and A1 of the top. The lane passed 27 checks, among them the lock check, its testbench, gate-level simulation, coverage, mutants (28 of 30 and 19 of 20; the survivors are three of the four listed under Lane testbench), equivalence, crossings, slack in both modes at SS, TT and FF (setup +15.2 ps at SS, hold +15.0 ps at FF), port skew, clock slew, electrical rules, IR drop, DRC and LVS. Its surviving mutants are listed under Lane testbench. The top's A0 passed 29 checks, among them the lock check, slack in both modes at every corner (setup +37.6 ps at SS, hold +3.2 ps at FF), port skew (55.4 ps at FF against 55.6 ps), electrical rules, routing, DRC, LVS, equivalence, crossings, the bench, gate-level simulation, mutants (30 of 30 and 19 of 20), coverage, the goals, power, IR drop and the levels check on the lane's verdict. At the top, frozen, antenna, rebuilt, faults and record did not apply. In clean run 4, whose clone had no locked limits beside it, the lock check did not apply and the counts were 26 and 28, with the same figures. The M3 spacing violation that stopped the top's routing in clean run 2 is cleared by the routing ECO stage of the top's flow.
+``make signoff`` runs the sign-off command on both levels with every check and ``--record``, after the flow, and then the project's own scripts. The release run, clean sign-off run 8 (runs/signoff_r8.rst), a clean clone of commit d9bbd6c beside the locked limits, gave SIGNOFF PASS for the lane and for revisions A0 and A1 of the top. The lane passed 27 checks, among them the lock check, its testbench, gate-level simulation, coverage, mutants (28 of 30 and 19 of 20; the survivors are three of the four listed under Lane testbench), equivalence, crossings, slack in both modes at SS, TT and FF (setup +15.2 ps at SS, hold +15.0 ps at FF), port skew, clock slew, electrical rules, IR drop, DRC and LVS. Its surviving mutants are listed under Lane testbench. The top's A0 passed 29 checks, among them the lock check, slack in both modes at every corner (setup +37.6 ps at SS, hold +3.2 ps at FF), port skew (55.4 ps at FF against 55.6 ps), electrical rules, routing, DRC, LVS, equivalence, crossings, the bench, gate-level simulation, mutants (30 of 30 and 19 of 20), coverage, the goals, power, IR drop and the levels check on the lane's verdict. At the top, frozen, antenna, rebuilt, faults and record did not apply. In clean run 4, whose clone had no locked limits beside it, the lock check did not apply and the counts were 26 and 28, with the same figures. The M3 spacing violation that stopped the top's routing in clean run 2 is cleared by the routing ECO stage of the top's flow.
 
 The two checks of the lane's mutants that these survivors led to (a run of 65,534 outstanding bits on lane 2, and ``STALL_COUNT0`` after a long drained run) are in ``+test=registers``.
 
-Revision A1 gave SIGNOFF PASS with 30 checks in the release run, with the frozen check (no cell added, removed, resized or moved), the bench's twelve runs with the A1 run among them, setup +32.4 ps, hold +3.2 ps and port skew 52.8 ps at FF, as in run a1_r5, the same ECO on the same A0 database. The A1 part of clean run 4 had stopped in the ECO's fifth repair pass when the machine's session ended.
+Revision A1 gave SIGNOFF PASS with 30 checks in the release run, with the frozen check (no cell added, removed, resized or moved), the bench's twelve runs with the A1 run among them, setup +37.4 ps, hold +3.2 ps and port skew 54.8 ps at FF, the ECO with the clock-net guard (trial a1_g1 in eco/README.rst). The A1 part of clean run 4 had stopped in the ECO's fifth repair pass when the machine's session ended.
 
 The project's own scripts
 -------------------------
@@ -239,6 +239,6 @@ Not done yet
 - The scripts of the mutant proofs, of the PDR runs on the lane and of the k-induction on the bin channel's ``schedule`` are not in the repository, so none of these results can be repeated from a checkout.
 - The lane bench times the bad-command flag exactly only for a dropped word that finds ``bin_ready`` high behind it. Behind a held or paced request the flag is only bounded, by the edge after ``bin_ready`` is next high. The saturation flag is bounded at 40 edges, because the bin that causes it cannot be seen at the ports, and the tag flag is not timed.
 - The lane bench checks status bits 3 and 13 against ``ring_in_busy`` and ``stream_room`` one edge earlier, which catches a late bit but not one that shows a cycle early.
-- Revision A1's flat timing: in the release run, as in run a1_r5 (eco/README.rst), the ECO's wires beside the east column's clock nets clock lane 2 17.6 ps from the top's mean at SS, against 15 ps (signoff/pending, row ``flat_timing_a1``).
+- Revision A1's port skew at FF: 54.8 ps against 55.6 ps in the release run, 0.8 ps inside the limit.
 
 The model has no notion of cycles, so latency, stalls, hazards and resets are checked by the testbench's assertions alone.

@@ -27,6 +27,7 @@ a1_r2,livenza_cabac_a1,3d58d87 with eco/a1_rtl.patch,6_final (ECO on top_r15),-6
 a1_r3,livenza_cabac_a1,3d58d87 with eco/a1_rtl.patch,6_final (ECO on top_r15),-62.5,,3.1,not run,0 router violations after 5 repair passes; sign-off drc passed,,eco/README.rst
 lane_r7,cabac_lane,3d58d87,5_2_route,,,,0 at global route,0 router violations; the hook after detailed routing stopped the stage before the database was written,,runs/signoff_r3.rst
 a1_r5,livenza_cabac_a1,3d58d87 with eco/a1_rtl.patch,6_final (ECO on top_r15),37.1,0.0,3.2,not run,0 router violations after 5 repair passes; sign-off drc passed,1272.7,eco/README.rst
-signoff_r6 lane,cabac_lane,3d58d87 (commit 5fa4955),6_final,15.2,0.0,15.0,0 at global route,0 router violations; sign-off drc passed,2014.5,runs/signoff_r6.rst
-signoff_r6 A0,livenza_cabac,3d58d87 (commit 5fa4955),6_final,37.6,0.0,3.2,0 at global route,0 router violations after the routing ECO stage; sign-off drc passed,1272.7,runs/signoff_r6.rst
+signoff_r6 and r8 lane,cabac_lane,3d58d87 (commits 5fa4955 and d9bbd6c),6_final,15.2,0.0,15.0,0 at global route,0 router violations; sign-off drc passed,2014.5,runs/signoff_r6.rst
+signoff_r6 and r8 A0,livenza_cabac,3d58d87 (commits 5fa4955 and d9bbd6c),6_final,37.6,0.0,3.2,0 at global route,0 router violations after the routing ECO stage; sign-off drc passed,1272.7,runs/signoff_r6.rst
 signoff_r6 A1,livenza_cabac_a1,3d58d87 with eco/a1_rtl.patch (commit 5fa4955),6_final (ECO on the A0 above),32.4,0.0,3.2,not run,0 router violations after 5 repair passes; sign-off drc passed,1272.7,runs/signoff_r6.rst
+signoff_r8 A1,livenza_cabac_a1,3d58d87 with eco/a1_rtl.patch (commit d9bbd6c),6_final (guarded ECO on the A0 of clean run 8),37.4,0.0,3.2,not run,0 router violations after 5 repair passes; sign-off drc passed,1272.7,runs/signoff_r8.rst

@@ -35,11 +35,11 @@ livenza_cabac_a1,core_area_um2,31660.8
 livenza_cabac_a1,die_area_um2,32481.9
 livenza_cabac_a1,excepted_endpoints,2516
 livenza_cabac_a1,exceptions,15
-livenza_cabac_a1,hold_slack_ns,0.003153
+livenza_cabac_a1,hold_slack_ns,0.003155
 livenza_cabac_a1,max_delays_ns,13.611
 livenza_cabac_a1,period_ns,1.111
-livenza_cabac_a1,power_mw,123.408
-livenza_cabac_a1,setup_slack_ns,0.032381
+livenza_cabac_a1,power_mw,123.407
+livenza_cabac_a1,setup_slack_ns,0.037424
 livenza_cabac_a1,synth_cells,6571
 livenza_cabac_a1,timed_endpoints,10059
-livenza_cabac_a1,wire_length_um,153771
+livenza_cabac_a1,wire_length_um,153775

@@ -8,44 +8,44 @@ The picture is the top level's GDS with the four lanes merged (top run r15, whos
 
 ## Release 1.0
 
-Release 1.0 is commit **5fa4955**. Its release run is clean run 6 (runs/signoff_r6.rst): `make signoff` from a clean clone of that commit beside the locked limits, with an empty build folder and an empty home, started at 04:16 and ended after **135 minutes**. In it the lane, revision A0 and revision A1 each gave SIGNOFF PASS with `--record`, and the GDS XOR of A0 against A1 below M1 is clean. The make exits with status 1 because two of the project's own checks miss, both listed under Open below: utilization over both levels, and lane 2's clock offset in flat timing of A1. `make handoff` then wrote the hand-off views of both revisions in the same clone. The commits after 5fa4955 change only documents, run records, signoff/pending and an ECO routing option that is off by default (`ECO_CLOCK_GUARD`, eco/README.rst), so `make signoff` on them builds what the release run built.
+Release 1.0 is commit **d9bbd6c**. Its release run is clean run 8 (runs/signoff_r8.rst): `make signoff` from a clean clone of that commit beside the locked limits, with an empty build folder and an empty home, started at 07:26 and ended after **137 minutes**, hand-off views included. In it the lane, revision A0 and revision A1 each gave SIGNOFF PASS with `--record`, the GDS XOR of A0 against A1 below M1 is clean, and `make handoff` wrote the views of both revisions with every resolved constraint file checked against the project's own. The make exits with status 1 because one of the project's own checks misses on both revisions: utilization over both levels, listed under Open below. The commits after d9bbd6c change only documents and run records.
 
 ## Targets and results
 
-Every figure below comes from the release run at commit 5fa4955 but the cell count, which is that of the first synthesis. The RTL is frozen at commit 3d58d87. runs/signoff.csv holds the recorded figures, which the release run left unchanged: they equal those of clean run 4 (runs/signoff_r4.rst), lane run r6, top run r15 and run a1_r5, whose databases the release run rebuilt.
+Every figure below comes from the release run at commit d9bbd6c but the cell count, which is that of the first synthesis. The RTL is frozen at commit 3d58d87. runs/signoff.csv holds the recorded figures. The lane and A0 figures equal those of clean runs 4 and 6, lane run r6 and top run r15, whose databases the release run rebuilt; A1's are those of trial a1_g1, the ECO with the clock-net guard (eco/README.rst).
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| setup | 900 MHz (1,111 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | sign-off with extracted parasitics: lane +15.2 ps, top +37.6 ps (A1 +32.4 ps); flat timing of both levels +41.5 ps (A0 and A1) | 5fa4955, signoff_r6 |
-| hold | met at SS and FF, 8 ps uncertainty | sign-off: lane +15.0 ps, top +3.2 ps (A1 +3.2 ps); flat timing of A0 +26.0 ps (SS) and +3.2 ps (FF) (A1 +26.9 and +3.2 ps), inside the lanes +35.5 and +15.0 ps | 5fa4955, signoff_r6 |
-| lane clock insertion | lanes' registers within 15 ps of the top's mean arrival | A0, flat timing: +7.3, -0.5, +13.6 and +6.4 ps at SS, -1.3, -11.4, +0.7 and -1.5 ps at FF; A1: +9.9, +2.2, +17.6 and +11.4 ps at SS, lane 2 a miss, and +0.6, -9.5, +3.6 and +2.3 ps at FF | 5fa4955, signoff_r6 |
-| encode rate | 1.4 bins per lane-cycle | 1.734 (A0 and A1) | 5fa4955, signoff_r6, bench run workload |
-| encode rate, four lanes | 5.0 Gbins/s | 6.244 Gbins/s | 5fa4955, signoff_r6, bench run workload |
-| decode rate | 1.1 bins per lane-cycle | 1.21 | 5fa4955, signoff_r6, bench run decode_rate |
+| setup | 900 MHz (1,111 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | sign-off with extracted parasitics: lane +15.2 ps, top +37.6 ps (A1 +37.4 ps); flat timing of both levels +41.5 ps (A0 and A1) | d9bbd6c, signoff_r8 |
+| hold | met at SS and FF, 8 ps uncertainty | sign-off: lane +15.0 ps, top +3.2 ps (A1 +3.2 ps); flat timing of A0 +26.0 ps (SS) and +3.2 ps (FF) (A1 +26.9 and +3.2 ps), inside the lanes +35.5 and +15.0 ps | d9bbd6c, signoff_r8 |
+| lane clock insertion | lanes' registers within 15 ps of the top's mean arrival | A0, flat timing: +7.3, -0.5, +13.6 and +6.4 ps at SS, -1.3, -11.4, +0.7 and -1.5 ps at FF; A1: +7.1, -0.7, +13.9 and +8.0 ps at SS, -1.3, -11.4, +0.8 and -0.2 ps at FF | d9bbd6c, signoff_r8 |
+| encode rate | 1.4 bins per lane-cycle | 1.734 (A0 and A1) | d9bbd6c, signoff_r8, bench run workload |
+| encode rate, four lanes | 5.0 Gbins/s | 6.244 Gbins/s | d9bbd6c, signoff_r8, bench run workload |
+| decode rate | 1.1 bins per lane-cycle | 1.21 | d9bbd6c, signoff_r8, bench run decode_rate |
 | cells | 59,875 at synthesis (corrected from the plan's 48,000, see the specification) | 59,875 at first synthesis (lane 13,322, top 6,587) | 897b121, first_synthesis |
-| utilization | 54% including spares | 57.2% over both levels, routed, a miss (the check allows 3 points): the lanes alone stand at 72.2% of their bands | 5fa4955, signoff_r6 |
-| die | 2:1, long side west, 32,000 to 33,600 um2 | 127.44 x 254.88 um (32,482 um2) | 5fa4955, signoff_r6 |
-| SLVT cells | at most 32% of cells | 19.9% over both levels, routed | 5fa4955, signoff_r6 |
-| spares | 2 to 3% of cell area, every cell within 25 um of a group, spare flops on existing leaves and chains | lane 2.30%, top 2.51% routed, every cell within 23.3 um of a group, all 13 of the top's spare flops on leaves shared with working flops | 5fa4955, signoff_r6 |
-| keep-out | 25 x 25 um at the south-east corner, no cells, no routing below M6 | blocked, no cell and no wire below M6 (A0 and A1) | 5fa4955, signoff_r6 |
-| signal layers | M1 to M7 | lane M2 to M6, top M2 to M7 | 5fa4955, signoff_r6 |
-| IR drop | 2.5% per rail over both levels (lane 1.0%, top 1.5%) | lane 0.74%, top 1.14%, 1.87% over both (A1 1.88%) | 5fa4955, signoff_r6 |
-| power | (no limit) | lane 28.55 mW, top with its four lanes 123.4 mW (A1 123.41 mW), from the workload's activity | 5fa4955, signoff_r6 |
-| mutants | 26 of 30, and 14 of 20 in control logic | lane 28 of 30 and 19 of 20; top 30 of 30 and 19 of 20 (A0 and A1) | 5fa4955, signoff_r6 |
-| coverage | 90% of lines and branches | lane 99.3% and 99.5%, top 99.5% and 99.1% | 5fa4955, signoff_r6 |
-| sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks (frozen, antenna, rebuilt, levels, goals, faults and record not applicable) | 5fa4955, signoff_r6 |
-| sign-off of the top, A0 | SIGNOFF PASS | SIGNOFF PASS, 29 checks (frozen, antenna, rebuilt, faults and record not applicable) | 5fa4955, signoff_r6 |
-| sign-off of the top, A1 | SIGNOFF PASS, XOR below M1 clean | SIGNOFF PASS, 30 checks (antenna, rebuilt, faults and record not applicable): no cell added, moved, removed or resized, 125 nets routed again, port skew 52.8 ps at FF; XOR clean on 17 layers; A1's changes take 30 and 14 gates | 5fa4955, signoff_r6 |
+| utilization | 54% including spares | 57.2% over both levels, routed, a miss (the check allows 3 points): the lanes alone stand at 72.2% of their bands | d9bbd6c, signoff_r8 |
+| die | 2:1, long side west, 32,000 to 33,600 um2 | 127.44 x 254.88 um (32,482 um2) | d9bbd6c, signoff_r8 |
+| SLVT cells | at most 32% of cells | 19.9% over both levels, routed | d9bbd6c, signoff_r8 |
+| spares | 2 to 3% of cell area, every cell within 25 um of a group, spare flops on existing leaves and chains | lane 2.30%, top 2.51% routed, every cell within 23.3 um of a group, all 13 of the top's spare flops on leaves shared with working flops | d9bbd6c, signoff_r8 |
+| keep-out | 25 x 25 um at the south-east corner, no cells, no routing below M6 | blocked, no cell and no wire below M6 (A0 and A1) | d9bbd6c, signoff_r8 |
+| signal layers | M1 to M7 | lane M2 to M6, top M2 to M7 | d9bbd6c, signoff_r8 |
+| IR drop | 2.5% per rail over both levels (lane 1.0%, top 1.5%) | lane 0.74%, top 1.14%, 1.87% over both (A1 1.88%) | d9bbd6c, signoff_r8 |
+| power | (no limit) | lane 28.55 mW, top with its four lanes 123.4 mW (A1 123.41 mW), from the workload's activity | d9bbd6c, signoff_r8 |
+| mutants | 26 of 30, and 14 of 20 in control logic | lane 28 of 30 and 19 of 20; top 30 of 30 and 19 of 20 (A0 and A1) | d9bbd6c, signoff_r8 |
+| coverage | 90% of lines and branches | lane 99.3% and 99.5%, top 99.5% and 99.1% | d9bbd6c, signoff_r8 |
+| sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks (frozen, antenna, rebuilt, levels, goals, faults and record not applicable) | d9bbd6c, signoff_r8 |
+| sign-off of the top, A0 | SIGNOFF PASS | SIGNOFF PASS, 29 checks (frozen, antenna, rebuilt, faults and record not applicable) | d9bbd6c, signoff_r8 |
+| sign-off of the top, A1 | SIGNOFF PASS, XOR below M1 clean | SIGNOFF PASS, 30 checks (antenna, rebuilt, faults and record not applicable): no cell added, moved, removed or resized, port skew 54.8 ps at FF against 55.6 ps; XOR clean on 17 layers; A1's changes take 30 and 14 gates | d9bbd6c, signoff_r8 |
 
 The first clean run (runs/signoff_r1.rst, top-only commits pulled in while it ran) had left the ring wrap's data slew, a spare flop's clock slew, port skew 0.04 ps over, the levels check and utilization open. Commit 7ad3756 answered them at their causes (runs/top_r13.rst).
 
 ## Status
 
-Closed: the specification (doc/), the reference model and its vectors, the RTL of both levels (frozen at 3d58d87), the top-level testbench with all eleven runs passing, the lane's own testbench, the constraints of both levels in both modes, both levels through scan insertion, clock tree, routing and GDS (the top with the four lanes merged), the A1 changes as patches with their testbench run, and, from the release run: the sign-off of the lane, of revision A0 and of revision A1 (each SIGNOFF PASS), the GDS XOR of A0 against A1 below M1 (clean), and the project's own scripts on both revisions: four-state reset simulation, scan shift simulation of all 18 chains, flat timing (all but lane 2's offset on A1), the IR share, and the target checks but utilization, each seen to fail on a bad input. The top's flow reroutes the nets in the detailed router's last errors with every other net held, and trims the lanes' clock buffers at both corners, as a stage of its own (runs/top_r15.rst).
+Closed: the specification (doc/), the reference model and its vectors, the RTL of both levels (frozen at 3d58d87), the top-level testbench with all eleven runs passing, the lane's own testbench, the constraints of both levels in both modes, both levels through scan insertion, clock tree, routing and GDS (the top with the four lanes merged), the A1 changes as patches with their testbench run, and, from the release run: the sign-off of the lane, of revision A0 and of revision A1 (each SIGNOFF PASS), the GDS XOR of A0 against A1 below M1 (clean), and the project's own scripts on both revisions: four-state reset simulation, scan shift simulation of all 18 chains, flat timing, the IR share, and the target checks but utilization, each seen to fail on a bad input, and the hand-off views of both revisions with their resolved constraints checked endpoint by endpoint. The top's flow reroutes the nets in the detailed router's last errors with every other net held, and trims the lanes' clock buffers at both corners, as a stage of its own (runs/top_r15.rst).
 
 Open:
 - utilization, 57.2% over both levels against the plan's 54% with 3 points allowed (signoff/pending, row check_targets); the lanes stand at 72.2% of their bands.
-- revision A1, flat timing (signoff/pending, row flat_timing_a1): the ECO's wires run beside the east column's clock trunk on the next M5 track, because a trunk net held as a special wire during the ECO's routing loses its rule of double spacing. Against the top's mean at SS they clock the lanes 2.6 to 5.0 ps later in A1 than in A0, and lane 2 stands 17.6 ps from it, against 15 ps. Setup and hold pass in flat timing and A1's sign-off passes. A guard that holds the trunk's wires wider while the ECO routes is in eco/README.rst with its trial.
+- revision A1's port skew at FF stands 0.8 ps inside its limit (54.8 ps against 55.6 ps), 2.0 ps nearer it than without the clock-net guard, with the register nearest the limit in the ring wrap, as in A0 (55.4 ps).
 
 The cell count is 25% over the plan's 48,000, because ASAP7 cells are smaller than the plan assumed (0.118 against 0.15 um2 a cell at first synthesis) while the area is as planned. Three lanes would come nearer that count but cannot reach 5.0 Gbins/s, so four lanes stand (specification, section Number of lanes).
 
@@ -57,7 +57,7 @@ The test command, which CI runs, is
 
 It takes about 13 to 16 minutes on 15 cores (789 s in CI's run at commit 5fa4955) and runs the reference model's tests, the four-state reset simulation, `signoff run --only lock,design,bench,mutants,coverage` on both configurations (the locked limits, the design description, every testbench run on the RTL, the mutants and coverage, for the top with the top-level testbench and for the lane with its own), the lane flow through global placement with its checks of constraints, macros and supplies, `signoff run --early` on both levels, and the floorplan and scan target check with its failing cases.
 
-`make signoff` rebuilds both levels and revision A1 from the checkout and signs them off. It builds the lane to GDS with its views, then the top, with the lane's sign-off and A1's synthesis beside the top's flow. The top's flow ends with the routing ECO stage (flow/scripts/route_eco.tcl) before fill. Then the top's sign-off and the project's scripts on A0 run beside the A1 ECO, and last A1's sign-off, its scripts and the GDS XOR of A0 against A1. Every `signoff run` has `--record`. The project's scripts are the four-state reset simulation, the scan shift simulation of the routed netlists, flat timing, the target checks on the routed databases and the GDS XOR below M1, each with its failing case. It continues past a failed step so that one run lists every miss, and it prints its run time: 135 minutes in the release run (runs/signoff_r6.rst). `make handoff` collects, for each level and for A1's top, the GDS, netlist, LEF, Liberty at SS, TT and FF, the parasitics that sign-off extracted for each corner, the constraints of both modes written out resolved for each corner and checked endpoint by endpoint against the project's own, and a spare map, in build/handoff/ (doc/integration.rst, section Hand-off views). The A1 targets (`make a1-eco a1-final signoff-a1 gds-xor handoff-a1`) are described in eco/README.rst. Other targets: `make lane-final`, `make top-final`, `make flat-timing`, `make check-targets`, `make scan-shift`, `make cases` (the vectors in tests/cases/ from model/gen_cases.py) and `make mutants`.
+`make signoff` rebuilds both levels and revision A1 from the checkout and signs them off. It builds the lane to GDS with its views, then the top, with the lane's sign-off and A1's synthesis beside the top's flow. The top's flow ends with the routing ECO stage (flow/scripts/route_eco.tcl) before fill. Then the top's sign-off and the project's scripts on A0 run beside the A1 ECO, then A1's sign-off, its scripts and the GDS XOR of A0 against A1, and last `make handoff`. Every `signoff run` has `--record`. The project's scripts are the four-state reset simulation, the scan shift simulation of the routed netlists, flat timing, the target checks on the routed databases and the GDS XOR below M1, each with its failing case. It continues past a failed step so that one run lists every miss, and it prints its run time: 137 minutes in the release run (runs/signoff_r8.rst). `make handoff` collects, for each level and for A1's top, the GDS, netlist, LEF, Liberty at SS, TT and FF, the parasitics that sign-off extracted for each corner, the constraints of both modes written out resolved for each corner and checked endpoint by endpoint against the project's own, and a spare map, in build/handoff/ (doc/integration.rst, section Hand-off views). The A1 targets (`make a1-eco a1-final signoff-a1 gds-xor handoff-a1`) are described in eco/README.rst. Other targets: `make lane-final`, `make top-final`, `make flat-timing`, `make check-targets`, `make scan-shift`, `make cases` (the vectors in tests/cases/ from model/gen_cases.py) and `make mutants`.
 
 The project needs these installed tools: `signoff` (the project's sign-off command; only SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform in $FLOW_HOME, OpenSTA (`sta`), Yosys, Verilator 5, Icarus Verilog, KLayout and Python 3 with pytest (CI installs pytest).
 
