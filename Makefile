@@ -44,9 +44,13 @@ include flow/flow.mk
 include scripts/checks.mk
 include flow/a1.mk
 include flow/handoff.mk
+include flow/growth.mk
+include scripts/reset_time.mk
 
 # full rebuild and sign-off of both levels and of revision A1, then the hand-off views of both revisions, outside CI
-# Every step runs even when one before it fails, so that one run lists every miss.
+# Every step runs even when one before it fails, so that one run lists every miss. The steps that need
+# the lane's views stop when the lane's flow fails, since each would start the lane's flow again in the
+# same folder.
 .PHONY: signoff signoff-flow signoff-runs signoff-checks signoff-checks-a0 signoff-checks-a1 signoff-lane signoff-top
 SIGNOFF_RUN_JOBS ?= 10
 
@@ -55,7 +59,14 @@ SIGNOFF_RUN_JOBS ?= 10
 signoff:
 	@mkdir -p build/logs
 	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory lane-abstract || status=1; \
+	if ! $(MAKE) --no-print-directory lane-abstract; then \
+	  status=1; \
+	  echo "make signoff: the lane's flow failed, so the top's flow and sign-off, A1 and the hand-off were not run"; \
+	  $(MAKE) --no-print-directory signoff-lane SIGNOFF_RUN_JOBS=6 || true; \
+	  $(MAKE) --no-print-directory -k reset-x reset-x-fails || true; \
+	  echo "make signoff: exit $$status after $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	  exit $$status; \
+	fi; \
 	$(MAKE) --no-print-directory signoff-lane SIGNOFF_RUN_JOBS=6 > build/logs/signoff_lane.log 2>&1 & lane_pid=$$!; \
 	$(MAKE) --no-print-directory a1-synth > build/logs/a1_synth.log 2>&1 & synth_pid=$$!; \
 	$(MAKE) --no-print-directory top-final || status=1; \

@@ -31,7 +31,7 @@ Clocks and resets
      - held high
      - the AHB bus reset, released in step with ``clk_fabric``
 
-The two resets are independent and can be asserted and released in either order. At power-up both must be asserted while both clocks run for at least three cycles of each. After the release of ``ahb_hresetn`` the slave takes the first transfer. A core-side access (``TABLE_DATA``, ``CTRL`` and the clears) is carried out only after a clearing handshake between the two sides, and ``STATUS`` bit 0 shows when it has completed. In simulation of the RTL the bit returned 18 to 20 ns after the release of either reset.
+The two resets are independent and can be asserted and released in either order. At power-up both must be asserted while both clocks run for at least three cycles of each. After the release of ``ahb_hresetn`` the slave takes the first transfer. A core-side access (``TABLE_DATA``, ``CTRL`` and the clears) is carried out only after a clearing handshake between the two sides, and ``STATUS`` bit 0 shows when it has completed. In run reset_time_1 (simulation of the RTL, block idle) the bit returned 9.9 to 22.4 ns after the later release of the two resets, or after the release of either reset alone when a core reset was held for at least 10 ns. A core reset alone must be held for at least four ``clk_fabric`` cycles (10 ns). A shorter one can end before the fabric side has seen it, and ``STATUS`` bit 0 can then read 1 before the handshake has run (run reset_time_1, target ``reset-time-short``, a listed miss).
 
 A core reset alone ends every substream but keeps the register values and the table, so a codec core can be reset without reloading the table. While the core side is in reset, a ``TABLE_DATA`` access ends with an ERROR response, a ``CTRL`` write completes and is kept, and a write to ``ERROR`` or to the counter clear completes and is dropped. The core registers read 0 until the first status snapshot after the clear. A fabric reset alone clears the lane enables and leaves running substreams to finish, and an access made during the clear waits for it.
 

@@ -326,7 +326,7 @@ The clearing handshake runs after a reset of either side, before any hold regist
      - ``core_ready`` 1
      - reset
 
-The core side sets every lane enable to 0 at the first sight of a clear request. ``STATUS`` bit 0 is the fabric side in UP with the core side seen ready. It was seen to return 18 to 20 ns after the release of either reset in simulation of the RTL.
+The core side sets every lane enable to 0 at the first sight of a clear request. ``STATUS`` bit 0 is the fabric side in UP with the core side seen ready. In run reset_time_1, a simulation of the RTL with the block idle, it returned 9.9 to 22.4 ns after the later release of the two resets, or after the release of either reset alone when a core reset was held for at least 10 ns.
 
 The paths from a hold register to the flops that capture it are bounded by a maximum delay of one period of the capturing clock. The data is sampled at least two capturing edges after it was last changed, because the request crosses two synchronizer stages after the data is stable.
 

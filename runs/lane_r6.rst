@@ -3,7 +3,7 @@ Lane run r6
 
 The lane at RTL commit 3d58d87 placed, clocked, routed and finished with the scripts of commit 8f59b0a, 8 threads, as flow variant r6, then signed off without the function checks::
 
-    make -f /opt/orfs/flow/Makefile WORK_HOME=build/orfs NUM_CORES=8 DESIGN_CONFIG=flow/cabac_lane/config.mk FLOW_VARIANT=r6 finish
+    make -f $FLOW_HOME/Makefile WORK_HOME=build/orfs NUM_CORES=8 DESIGN_CONFIG=flow/cabac_lane/config.mk FLOW_VARIANT=r6 finish
     signoff run signoff/cabac_lane.toml -j 5 -D lane=build/orfs/results/asap7/cabac_lane/r6 --only (all but bench, coverage and mutants) --out build/signoff/lane_r6
 
 The flow took 58 minutes with synthesis, on a machine shared with the top's runs. Its views then became the lane views of top run r11.

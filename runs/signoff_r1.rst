@@ -3,7 +3,7 @@ Clean sign-off run 1
 
 The first ``make signoff`` from a clean clone, with its own empty build folder, 8 flow threads::
 
-    git clone /work/main release_run
+    git clone <repository> release_run
     cd release_run && HOME=<empty folder> make signoff
 
 It started at 05:25 at commit 5c1e5a2. Two fixes of the top's scripts were pulled into its checkout while its lane was being built, so that the top's stages would run with them: commit 5e3508b (the top's hold margin back to 10 ps, after run r12 stopped at 2,293 hold buffers) at 05:52, during the lane's global routing, and commit 2b4632c (the ring wrap's branch buffers fed two levels up the tree) at 06:01, during the lane's detailed routing. Neither changes an input of the lane's stages, and the lane's netlist and DEF came out identical to those of lane run r6, whose sign-off passed. It is therefore not strictly one run from one commit.

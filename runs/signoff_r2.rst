@@ -3,8 +3,8 @@ Clean sign-off run 2
 
 The second ``make signoff`` from a clean clone, with its own empty build folder and an empty home, 8 flow threads, at commit 0889a2a, which carries the fixes of top run r13 (runs/top_r13.rst)::
 
-    git clone /work/main release_run2
-    cd release_run2 && env -i PATH=$PATH HOME=<empty folder> FLOW_HOME=/opt/orfs/flow make signoff
+    git clone <repository> release_run2
+    cd release_run2 && env -i PATH=$PATH HOME=<empty folder> make signoff
 
 It started at 11:47. Nothing was changed in its checkout while it ran. Its verdicts: lane SIGNOFF PASS, top SIGNOFF FAIL on one router violation alone.
 

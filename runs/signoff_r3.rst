@@ -3,8 +3,8 @@ Clean sign-off run 3 (stopped)
 
 The third ``make signoff`` from a clean clone, with its own empty build folder and an empty home, 8 flow threads, at commit f0980cb::
 
-    git clone /work/main release_run3
-    cd release_run3 && env -i PATH=$PATH HOME=<empty folder> FLOW_HOME=/opt/orfs/flow make signoff
+    git clone <repository> release_run3
+    cd release_run3 && env -i PATH=$PATH HOME=<empty folder> make signoff
 
 It started at 21:46. At 22:38, while the lane was in detailed routing, commit 5697aa6 was pulled into its checkout; that commit changes only ``flow/scripts/eco_a1.tcl`` and ``eco/a1_spare_cones.v``, which no step before the A1 ECO reads. The run gave no verdict and was stopped at 23:09.
 

@@ -3,8 +3,8 @@ Clean sign-off run 4
 
 The fourth ``make signoff`` from a clean clone, with its own empty build folder and an empty home, 8 flow threads and 4 for the A1 ECO, at commit 1d8094e, which drops the lane's old routing hook that stopped clean run 3 (runs/signoff_r3.rst)::
 
-    git clone /work/main release_run4
-    cd release_run4 && env -i PATH=$PATH HOME=<empty folder> FLOW_HOME=/opt/orfs/flow make signoff
+    git clone <repository> release_run4
+    cd release_run4 && env -i PATH=$PATH HOME=<empty folder> make signoff
 
 It started at 23:10. Three later commits entered its checkout while it ran (``git pull``), each before any step that reads what it changes:
 

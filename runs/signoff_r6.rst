@@ -3,9 +3,9 @@ Clean sign-off run 6
 
 The sixth ``make signoff`` from a clean clone, started as the release run of commit 5fa4955, cloned beside the locked limits with its own empty build folder and an empty home, 8 flow threads and 4 for the A1 ECO, on a newly started machine with nothing else running until the A1 ECO began::
 
-    git clone /work/main release_run6
+    git clone <repository> release_run6
     cd release_run6 && git checkout 5fa4955
-    env -i PATH=$PATH HOME=<empty folder> FLOW_HOME=/opt/orfs/flow make signoff
+    env -i PATH=$PATH HOME=<empty folder> make signoff
 
 It started at 04:16:53 and ended at 06:32:50. Its last line reads ``make signoff: exit 1 after 135 minutes``. The exit status is 1 because two of the project's own checks miss, both listed in signoff/pending: utilization over both levels on A0 and on A1 (57.2% against 54%), and lane 2's clock offset in flat timing of A1 (17.6 ps against 15 ps). Every sign-off run gave SIGNOFF PASS and the GDS XOR is clean. Nothing entered the checkout while it ran, and ``git status`` in the clone was clean at the end: sign-off's ``--record`` wrote ``runs/signoff.csv`` with the figures that it already held.
 

@@ -3,8 +3,9 @@ Clean sign-off run 8, the release run
 
 The eighth ``make signoff`` from a clean clone, and the release run of release 1.0: commit d9bbd6c, cloned beside the locked limits with its own empty build folder and an empty home, 8 flow threads and 4 for the A1 ECO::
 
-    git clone /work/main release_run8
-    cd release_run8 && env -i PATH=$PATH HOME=<empty folder> FLOW_HOME=/opt/orfs/flow make signoff
+    git clone <repository> release_run8
+    cd release_run8 && git checkout d9bbd6c
+    env -i PATH=$PATH HOME=<empty folder> make signoff
 
 It started at 07:26:27 and ended at 09:44:11. Its last line reads ``make signoff: exit 1 after 137 minutes``. The exit status is 1 because one of the project's own checks misses on both revisions, utilization over both levels (57.2% against 54%, signoff/pending, row ``check_targets``). Every sign-off run gave SIGNOFF PASS, the GDS XOR is clean, flat timing passes on both revisions, and ``make handoff``, the last step of ``make signoff`` since commit 54a0295, wrote the views of both revisions. Nothing entered the checkout while it ran. Sign-off's ``--record`` changed A1's rows of ``runs/signoff.csv`` (setup, hold, power and wire length, those of the guarded ECO), and the file was copied back.
 
