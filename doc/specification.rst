@@ -534,6 +534,33 @@ Hold
 
 Hold is checked at SS and FF with 8 ps of uncertainty. An SRAM input needs 50 ps of hold from the typical view. A path into an SRAM must therefore be at least (50 + 8) / 0.95 = 61 ps under the 5% early derate, plus any clock lead of the launching flop over the macro's clock pin. This figure is an estimate. The hold misses of lane_r2 at the SRAM data inputs and of top_r3 at the AHB inputs are repaired in the flow. In clean run 4 the lane's worst hold path still ends at a snapshot SRAM data input, so the lane's hold figure in the table above rests on the typical-only view and is an estimate.
 
+Hold margins
+~~~~~~~~~~~~
+
+The flow repairs hold after the clock tree and again after global routing, each time to a margin above zero. The margin must cover two losses: the hold lost between the flow's last repair and sign-off's extraction, and the hold that a path inside a lane loses in flat timing of the top. Both were measured on the databases of release 1.0 (commit d9bbd6c, rebuilt from a clean checkout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 42
+
+   * - loss
+     - ps
+     - measured
+   * - lane, last repair to sign-off at FF
+     - 5.0
+     - repaired to 20 ps, signed off at +15.0 ps
+   * - lane, flat timing against the lane alone, paths inside the lane
+     - 0.0
+     - ``make hold-gap``, FF, every lane (register to D, scan, SRAM pins)
+   * - lane, flat timing against the lane alone, west inputs
+     - 2.8
+     - ``make hold-gap``, FF, lane 0
+   * - top, last repair to sign-off at FF
+     - 6.8
+     - repaired to 10 ps, signed off at +3.2 ps
+
+Inside a lane the flat gap is removed by clock reconvergence pessimism removal, because launch and capture share the lane's clock port. Only the west inputs read worse flat, by at most 2.8 ps, and paths from the ring and the east inputs read 40 to 230 ps better, because the lane's constraints bound those inputs by a minimum delay of 0. The lane's margin is therefore 5.0 + 2.8 = 7.8 ps, rounded up to 8 ps (it was 20 ps). The top keeps 10 ps, because its loss alone is 6.8 ps.
+
 Lane port budgets
 ~~~~~~~~~~~~~~~~~
 

@@ -28,6 +28,8 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ASAP7_USE_VT = LVT RVT SLVT
 override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 export DONT_USE_CELLS
+# delay cells, freed for the hold repair after the tree only (flow/scripts/post_cts.tcl)
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # synthesis
 export ABC_CLOCK_PERIOD_IN_PS = 1111
@@ -67,6 +69,11 @@ export CTS_CLUSTER_DIAMETER = 20
 export PRE_CTS_TCL = flow/scripts/pre_cts.tcl
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# 5.0 ps lost from the last repair to sign-off and 2.8 ps more in flat timing, at the west inputs
+export HOLD_REPAIR_MARGIN = 8
+export MEMORY_CLOCK_HOLD = 1
+# scan chains stitched again after the tree, a leaf at a time (flow/scripts/post_cts.tcl)
+export SCAN_BY_LEAF = 1
 
 # routing
 export MIN_ROUTING_LAYER = M2

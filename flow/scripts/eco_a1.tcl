@@ -858,7 +858,10 @@ exec {*}$::env(OPENROAD_CMD) -no_splash [file join $script_dir eco_drc.tcl] >@ s
 set markers [eco_marker_count $::env(ECO_MARKERS)]
 puts $summary "check 0: $markers errors at rerouted nets"
 puts "eco: check 0 finds $markers errors at rerouted nets"
-set markers [eco_repair_passes $::env(ECO_MARKERS) $::env(REPORTS_DIR)/eco 5 $summary]
+# Release 1.0's ECO needed all five of its passes (13, 7, 4, 9, 2 and 0 errors), so it now has eight,
+# and a pass that leaves more errors than the best is undone.
+set passes 8
+set markers [eco_repair_passes $::env(ECO_MARKERS) $::env(REPORTS_DIR)/eco $passes $summary]
 close $summary
-if {$markers} { puts "eco: $markers errors at rerouted nets are left after 5 repair passes" }
+if {$markers} { puts "eco: $markers errors at rerouted nets are left after $passes repair passes" }
 puts "eco: [expr {[clock seconds] - $eco_start}] s"

@@ -16,6 +16,10 @@ proc eco_repair_passes {markers prefix passes summary} {
   set script_dir $::eco_script_dir
   set seen [dict create]
   set count [eco_marker_count $markers]
+  set best_count $count
+  set best_pass 0
+  set best_markers $markers
+  file copy -force $::env(ECO_ODB) ${prefix}_best.odb
   for {set pass 1} {$pass <= $passes && $count > 0} {incr pass} {
     set channel [open $markers]
     foreach line [split [string trim [read $channel]] "\n"] {
@@ -40,6 +44,26 @@ proc eco_repair_passes {markers prefix passes summary} {
     if {![string is integer -strict $antennas]} { error "eco: no antenna count in $::env(ECO_ANTENNAS)" }
     puts $summary "pass $pass: $count errors at rerouted nets in the checker's windows, $antennas nets over the antenna rules"
     puts "eco: pass $pass leaves $count errors at rerouted nets, $antennas nets over the antenna rules"
+
+    # A pass that leaves more errors than the best one so far is undone: the next pass starts again
+    # from the best database and its errors, with this pass's errors blocked as well.
+    if {$count < $best_count || ($count == 0 && $antennas == 0)} {
+      set best_count $count
+      set best_pass $pass
+      set best_markers $markers
+      file copy -force $::env(ECO_ODB) ${prefix}_best.odb
+    } elseif {$count > $best_count} {
+      set channel [open $markers]
+      foreach line [split [string trim [read $channel]] "\n"] {
+        if {$line ne ""} { dict set seen [lindex $line 0] $line }
+      }
+      close $channel
+      file copy -force ${prefix}_best.odb $::env(ECO_ODB)
+      set markers $best_markers
+      puts $summary "pass $pass: undone, pass $best_pass's database and its $best_count errors kept"
+      puts "eco: pass $pass undone, pass $best_pass's database kept"
+      set count $best_count
+    }
   }
   if {$count} {
     puts $summary "left: $count errors after $passes passes, listed in [file tail $markers]"

@@ -318,6 +318,61 @@ if {[info exists ::env(MEMORY_CLOCK_BALANCE)]} {
   }
 }
 
+# memory clocks ahead of the hold bound
+# The memories' views ask 50 ps of hold on every input, and a memory clocked from its leaf's parent
+# took about five BUFx2 on each write-data and address input (lane, clean run 8). A memory whose
+# inputs have setup slack to spare takes its clock from higher up the tree: each level is tried, and
+# the one that leaves the least hold to repair wins, as long as the inputs' setup stays at the repair
+# margin or at the first level's slack, whichever is lower.
+proc memory_inputs {pins} {
+  set cell [get_cells -of_objects [get_pins [lindex $pins 0]]]
+  set inputs {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_full_name $pin] ni $pins} { lappend inputs $pin }
+  }
+  return $inputs
+}
+
+proc memory_slacks {inputs margin} {
+  set setup inf
+  set deficit 0.0
+  foreach pin $inputs {
+    set late [get_property $pin slack_max]
+    set early [get_property $pin slack_min]
+    if {$late ne "" && $late < $setup} { set setup $late }
+    if {$early ne "" && $early < $margin} { set deficit [expr {$deficit + $margin - $early}] }
+  }
+  return [list $setup $deficit]
+}
+
+if {[info exists ::env(MEMORY_CLOCK_HOLD)]} {
+  set margin [expr {[info exists ::env(HOLD_REPAIR_MARGIN)] ? $::env(HOLD_REPAIR_MARGIN) : 20}]
+  foreach entry $::memory_buffers {
+    lassign $entry name pins
+    set buffer [$block findInst $name]
+    set inputs [memory_inputs $pins]
+    set chain [feed_chain $buffer 4]
+    set best_level 0
+    for {set level 0} {$level < [llength $chain]} {incr level} {
+      [input_net $buffer] connect [lindex $chain $level]
+      estimate_parasitics -placement
+      lassign [memory_slacks $inputs $margin] setup deficit
+      puts [format "clock: %s fed %d levels up, setup %.1f ps, hold short by %.0f ps over %d inputs" \
+        $name $level $setup $deficit [llength $inputs]]
+      if {$level == 0} {
+        set floor [expr {min($setup, 15.0)}]
+        set best_deficit $deficit
+      } elseif {$setup >= $floor && $deficit < $best_deficit} {
+        set best_level $level
+        set best_deficit $deficit
+      }
+    }
+    [input_net $buffer] connect [lindex $chain $best_level]
+    estimate_parasitics -placement
+    puts "clock: $name fed $best_level levels up"
+  }
+}
+
 # late leaves
 # A leaf whose registers arrive more than LATE_LEAF_PS after the mean takes its input one level up
 # when that brings it nearer the mean. In run r12's clean rebuild a core link leaf was 0.04 ps over
@@ -361,9 +416,39 @@ if {[info exists ::env(LANE_CLOCK_FILE)]} {
   balance_lane_clocks -placement
 }
 
+# chains again, a clock leaf at a time
+# Stitched by place before the tree, three links in four joined flops on different leaves, and hold
+# repair gave them about 1,000 buffers a lane. The bands and the walk now follow the leaves.
+if {[info exists ::env(SCAN_BY_LEAF)]} {
+  set ::scan_by_leaf 1
+  source [file join [file dirname [info script]] scan_stitch.tcl]
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # repair from the tree on
-# Hold gets a margin because the lane's hold reads 4 to 6 ps worse in flat timing than alone.
-repair_timing_helper -setup_margin 15 -hold_margin [expr {[info exists ::env(HOLD_REPAIR_MARGIN)] ? $::env(HOLD_REPAIR_MARGIN) : 20}]
+# The hold margin covers the loss from this repair to sign-off and the hold that a level loses in
+# flat timing (doc/specification.rst, section Hold margins).
+set hold_margin [expr {[info exists ::env(HOLD_REPAIR_MARGIN)] ? $::env(HOLD_REPAIR_MARGIN) : 20}]
+
+# delay cells inside the level
+# The platform's bar on *xp* cells also bars its delay cells, and hold chains of BUFx2 took about
+# 11% of the lane's cell area. HB4xp67 gives 2.6 times the delay of BUFx2 for 1.4 times its area.
+# Paths from and to the ports are left to BUFx2: on a ring input with its 70% budget one HB4xp67
+# cost 102 ps at the slow corner, and the lane's setup ended 3.1 ps short at sign-off. The
+# exceptions are the session's own, and the lane's constraints hold none of their own.
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  repair_timing_helper -setup -setup_margin 15
+  set_false_path -hold -from [all_inputs -no_clocks]
+  set_false_path -hold -to [all_outputs]
+  unset_dont_use $::env(HOLD_DELAY_CELLS)
+  repair_timing_helper -hold -setup_margin 15 -hold_margin $hold_margin
+  set_dont_use $::env(HOLD_DELAY_CELLS)
+  unset_path_exceptions -hold -from [all_inputs -no_clocks]
+  unset_path_exceptions -hold -to [all_outputs]
+}
+
+repair_timing_helper -setup_margin 15 -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

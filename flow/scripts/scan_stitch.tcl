@@ -10,10 +10,10 @@ proc clock_source {net} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return "" }
     set inst [$driver getInst]
-    set next [[$inst findITerm CLK] getNet]
-    if {$next eq "NULL"} {
-      set next [[$inst findITerm A] getNet]
-    }
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} { set input [$inst findITerm A] }
+    if {$input eq "NULL"} { return "" }
+    set next [$input getNet]
     if {$next eq "NULL"} { return "" }
     set net $next
   }
@@ -157,7 +157,44 @@ proc gate_order {band} {
   return $order
 }
 
+# Flops by the mean height of their clock leaf, so that each chain's band takes whole leaves and
+# only the leaves at a band's edge are split between two chains.
+proc leaf_sort {placed} {
+  set rows [dict create]
+  foreach entry $placed {
+    dict lappend rows [[[[lindex $entry 0] findITerm CLK] getNet] getName] [lindex $entry 2]
+  }
+  set keyed {}
+  foreach entry $placed {
+    set leaf [[[[lindex $entry 0] findITerm CLK] getNet] getName]
+    set heights [dict get $rows $leaf]
+    lappend keyed [list [expr {[tcl::mathop::+ {*}$heights] / double([llength $heights])}] $leaf $entry]
+  }
+  return [lmap item [lsort -real -index 0 [lsort -index 1 $keyed]] {lindex $item 2}]
+}
+
+# Buffers left driving nothing once the scan inputs behind them have moved, removed up their chain
+proc remove_idle_buffers {names} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {[llength $names]} {
+    set net [$block findNet [lindex $names 0]]
+    set names [lrange $names 1 end]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} continue
+    set driver [lindex [$net getITerms] 0]
+    set inst [$driver getInst]
+    if {![$driver isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    if {$input ne "NULL"} { lappend names [$input getName] }
+    incr removed
+  }
+  puts "scan: $removed buffers removed with no load left"
+}
+
 # scan flops by clock
+set old_nets {}
 set flops_of_clock [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -183,6 +220,7 @@ dict for {clock chains} $chains_of_clock {
     lappend placed [list $flop $x $y]
   }
   set placed [lsort -integer -index 2 $placed]
+  if {[info exists ::scan_by_leaf]} { set placed [leaf_sort $placed] }
   set total [llength $placed]
   set count [llength $chains]
   for {set chain 0} {$chain < $count} {incr chain} {
@@ -193,13 +231,14 @@ dict for {clock chains} $chains_of_clock {
     set outward [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$middle - 1}]]]
     set inward [lsort -integer -increasing -index 1 [lrange $band $middle end]]
     set order [concat $outward $inward]
-    if {[info exists ::env(SCAN_BY_GATE)]} { set order [gate_order $band] }
+    if {[info exists ::env(SCAN_BY_GATE)] || [info exists ::scan_by_leaf]} { set order [gate_order $band] }
     lassign [lindex $chains $chain] scan_in scan_out
 
     set previous [inside_net $scan_in]
     foreach entry $order {
       set flop [lindex $entry 0]
       set scan_input [$flop findITerm SI]
+      if {[$scan_input getNet] ne "NULL"} { lappend old_nets [[$scan_input getNet] getName] }
       $scan_input disconnect
       $scan_input connect $previous
       set previous [output_net $flop]
@@ -208,6 +247,8 @@ dict for {clock chains} $chains_of_clock {
     puts "scan: chain $scan_in to $scan_out on $clock has [llength $band] flops"
   }
 }
+
+if {[info exists ::scan_by_leaf]} { remove_idle_buffers [lsort -unique $old_nets] }
 
 # supplies of the chain ends' output buffers
 global_connect
