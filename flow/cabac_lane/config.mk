@@ -71,7 +71,6 @@ export POST_CTS_TCL = flow/scripts/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # 5.0 ps lost from the last repair to sign-off and 2.8 ps more in flat timing, at the west inputs
 export HOLD_REPAIR_MARGIN = 8
-export MEMORY_CLOCK_HOLD = 1
 # scan chains stitched again after the tree, a leaf at a time (flow/scripts/post_cts.tcl)
 export SCAN_BY_LEAF = 1
 

@@ -318,61 +318,6 @@ if {[info exists ::env(MEMORY_CLOCK_BALANCE)]} {
   }
 }
 
-# memory clocks ahead of the hold bound
-# The memories' views ask 50 ps of hold on every input, and a memory clocked from its leaf's parent
-# took about five BUFx2 on each write-data and address input (lane, clean run 8). A memory whose
-# inputs have setup slack to spare takes its clock from higher up the tree: each level is tried, and
-# the one that leaves the least hold to repair wins, as long as the inputs' setup stays at the repair
-# margin or at the first level's slack, whichever is lower.
-proc memory_inputs {pins} {
-  set cell [get_cells -of_objects [get_pins [lindex $pins 0]]]
-  set inputs {}
-  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-    if {[get_full_name $pin] ni $pins} { lappend inputs $pin }
-  }
-  return $inputs
-}
-
-proc memory_slacks {inputs margin} {
-  set setup inf
-  set deficit 0.0
-  foreach pin $inputs {
-    set late [get_property $pin slack_max]
-    set early [get_property $pin slack_min]
-    if {$late ne "" && $late < $setup} { set setup $late }
-    if {$early ne "" && $early < $margin} { set deficit [expr {$deficit + $margin - $early}] }
-  }
-  return [list $setup $deficit]
-}
-
-if {[info exists ::env(MEMORY_CLOCK_HOLD)]} {
-  set margin [expr {[info exists ::env(HOLD_REPAIR_MARGIN)] ? $::env(HOLD_REPAIR_MARGIN) : 20}]
-  foreach entry $::memory_buffers {
-    lassign $entry name pins
-    set buffer [$block findInst $name]
-    set inputs [memory_inputs $pins]
-    set chain [feed_chain $buffer 4]
-    set best_level 0
-    for {set level 0} {$level < [llength $chain]} {incr level} {
-      [input_net $buffer] connect [lindex $chain $level]
-      estimate_parasitics -placement
-      lassign [memory_slacks $inputs $margin] setup deficit
-      puts [format "clock: %s fed %d levels up, setup %.1f ps, hold short by %.0f ps over %d inputs" \
-        $name $level $setup $deficit [llength $inputs]]
-      if {$level == 0} {
-        set floor [expr {min($setup, 15.0)}]
-        set best_deficit $deficit
-      } elseif {$setup >= $floor && $deficit < $best_deficit} {
-        set best_level $level
-        set best_deficit $deficit
-      }
-    }
-    [input_net $buffer] connect [lindex $chain $best_level]
-    estimate_parasitics -placement
-    puts "clock: $name fed $best_level levels up"
-  }
-}
-
 # late leaves
 # A leaf whose registers arrive more than LATE_LEAF_PS after the mean takes its input one level up
 # when that brings it nearer the mean. In run r12's clean rebuild a core link leaf was 0.04 ps over
