@@ -45,6 +45,7 @@ include scripts/checks.mk
 include flow/a1.mk
 include flow/handoff.mk
 include flow/growth.mk
+include scripts/proofs.mk
 include scripts/reset_time.mk
 
 # full rebuild and sign-off of both levels and of revision A1, then the hand-off views of both revisions, outside CI

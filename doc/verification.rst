@@ -105,15 +105,15 @@ With this bench the lane's mutants check caught 27 of 30 over all modules and 19
    * - surviving mutant
      - status
    * - ``record_valid`` stuck at 1 in the bit resolver's ``record_done``
-     - Proved equivalent: a Yosys induction (equiv_make, equiv_simple, equiv_induct) of ``lane_bit_resolver`` against the changed copy proves all 442 points.
-   * - the lane control's drop term stuck at 1
-     - Proved to change no port: a PDR run on the whole lane proves that no head word waits while the lane loads or saves (1,880 latches, memory outputs free). The same setup finds a counterexample to a false property.
+     - Proved equivalent by ``make proofs`` (section Formal proofs). The mutants check now marks it equivalent by its own proof (run proofs_mutants_lane).
+   * - the lane control's drop term (``idle_like || encoding``) stuck at 1
+     - Proved to change no port by ``make proofs``, which shows that no head word waits while the lane loads or saves, so the mutated term never acts.
    * - ``in_store`` stuck at 1 in the stream buffer's staging push
-     - Argued, not proved: the staging register holds at most one word while decoding. PDR did not decide the invariant in 1,935 s.
+     - Argued, not proved: the staging register holds at most one word while decoding. PDR does not decide the invariant in 600 s (``make proofs-open``).
    * - bit 0 of bank B's write mask stuck at 1
-     - Argued, not proved: every half-word write carries the current value of the other half. PDR did not decide in 1,406 s.
+     - Argued, not proved: every half-word write carries the current value of the other half. PDR does not decide the invariant in 600 s (``make proofs-open``).
 
-The scripts of these proofs and PDR runs are not in the repository, so their results cannot be repeated from a checkout. Two lines stay uncovered: the ``default`` state of ``lane_control.v``, which a PDR run showed unreachable, and a pipeline hold in ``lane_context_stage.v`` in the cycle after the last whole-word write, which no test reaches and which is not shown unreachable.
+Two lines stay uncovered: the ``default`` state of ``lane_control.v``, which ``make proofs`` shows unreachable, and a pipeline hold in ``lane_context_stage.v`` in the cycle after the last whole-word write, which no test reaches and which is not shown unreachable.
 
 Throughput runs
 ~~~~~~~~~~~~~~~
@@ -180,10 +180,82 @@ The sign-off checks run beside the flow. At commit 7fdf9bb the mutants check cau
      - The register that holds a ``TABLE_DATA`` read misses the read and follows the SRAM output in every other cycle, so a pass that starts during the read overwrites the word before the fabric side takes it.
      - ``+test=init``: 12 table reads with a table START released 2 to 24 core cycles into each, each read returning its own word, and at least four reads overlapping a pass (Interface, Registers and Meeting requests)
    * - a reset value of the bin channel's ``schedule`` (2 for 0)
-     - Nothing. The schedule counts down to 0 in the first two edges after the release, before ``ports_enable`` lets any word in, and it is read only while the channel is open. A k-induction proof of the bin channel alone with free inputs finds no difference, and finds one for a reset value of 7.
+     - Nothing. The schedule counts down to 0 in the first two edges after the release, before ``ports_enable`` lets any word in, and it is read only while the channel is open. ``make proofs`` proves by k-induction of the bin channel alone, with free inputs, that no port differs, and finds a difference for a reset value of 7 (section Formal proofs).
      - none; the sign-off command lists it as a survivor
 
 The flow part of CI first passed at RTL commit 375852d (run ci_r1, runs/ci_r1.rst), and the whole of ``make ci`` passed on a clean clone at commit 38d9929 and again at commit 78a47dc, in 14 minutes, at commit 5baaf5e in 31 minutes on a machine busy with a sign-off run, and at commit 5fa4955 in 789 s. The early sign-off judges constraints and taps only. The full rebuild to GDS and the complete sign-off of both levels run outside CI.
+
+Formal proofs
+-------------
+
+The mutants that the benches do not catch, and the unreachable state of the lane control, are settled by proofs. Each proof is a script in ``proofs/`` with targets in ``scripts/proofs.mk``. ``make proofs`` runs the four proofs that are decided and fails unless each is proved. ``make proofs-open`` runs the two invariants that PDR does not decide, with 600 s each, prints UNDECIDED for each one left open and then fails. Every proof has a twin on a bad input, a changed copy of the RTL that must give a difference or a counterexample, and both targets also fail when a twin does not. A mutant or a twin's change is made by sed on a copy of one RTL file under ``build/proofs/rtl``, and the make target stops when the change matches nothing. The places and changes of the lane's mutants are those of the mutants list of a lane mutants run on this RTL (run proofs_mutants_lane, three jobs).
+
+The lane runs read the RTL through the file list of the lane's sign-off configuration and run SymbiYosys with ``multiclock on``. The outputs of the four memories are free in every cycle. The clock gate is modelled as a latch and an AND gate, so the registers on ``clk_active`` hold while the lane is idle. Each property holds from the first reset on, with every input free. The lane model has 1,935 latches after the AIGER mapping (1,934 for the state property). For the bank proof each context bank keeps one word, at an address chosen freely at the start, and returns a free value for every other read and for a read of the word being written (2,479 latches).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 18 12
+
+   * - target
+     - property and method
+     - result
+     - time
+   * - ``proof-resolver_record_valid``
+     - ``lane_bit_resolver`` against its copy with ``record_valid`` stuck at 1 in ``record_done``, by Yosys equiv_make, equiv_simple and equiv_induct. ``record_done`` itself is not paired, because it differs while ``record_valid`` is 0 and nothing then reads it.
+     - proved, 442 of 442 points
+     - 0 s
+   * - ``twin-resolver_record_valid``
+     - The same on a copy with ``record_valid`` stuck at 1 in ``hold_run``, then a Yosys sat run of the two copies from a start of zeros.
+     - 1 point unproven, ports differ within 10 cycles
+     - 2 s
+   * - ``proof-lane_drop``
+     - No head word waits while the lane loads or saves, and the drop term with ``idle_like || encoding`` at 1 equals the lane's own. PDR on the whole lane.
+     - proved
+     - 30 s
+   * - ``twin-lane_drop``
+     - The same on a lane whose bin channel ignores ``channel_blocked``.
+     - counterexample at step 21
+     - 56 s
+   * - ``proof-lane_default_state``
+     - ``state`` of the lane control never holds code 6 or 7, so its ``default`` branch is unreachable. PDR on the whole lane.
+     - proved
+     - 29 s
+   * - ``twin-lane_default_state``
+     - The same on a lane control whose END leads to code 6.
+     - counterexample at step 27
+     - 76 s
+   * - ``proof-bin_channel_schedule``
+     - ``lane_bin_channel`` against its copy with ``schedule`` reset to 2, from one arbitrary start state shared by both copies, with free inputs and reset. k-induction to depth 10 (SymbiYosys, Yices).
+     - proved
+     - 7 s
+   * - ``twin-bin_channel_schedule``
+     - The same with a reset value of 7, on the ports alone.
+     - ``bin_ready`` differs at step 6
+     - 3 s
+   * - ``proof-stream_staging``
+     - The staging register holds at most one word while decoding. PDR on the whole lane.
+     - undecided
+     - 602 s
+   * - ``twin-stream_staging``
+     - The same on a stream buffer whose ``in_ready`` ignores the staged words.
+     - counterexample at step 23
+     - 90 s
+   * - ``proof-bank_mask``
+     - Every write of one half of a context word carries the stored value of the other half, in both banks. PDR on the whole lane.
+     - undecided
+     - 602 s
+   * - ``twin-bank_mask``
+     - The same on a lane whose write register inverts bit 0 of the word that a bin writes back. BMC to depth 80, because PDR finds no counterexample in 600 s.
+     - counterexample at step 33
+     - 114 s
+
+The figures are those of one run of ``make -j2 proofs`` and one of ``make -j2 proofs-open`` on the RTL of commit b5b8202. A clock cycle takes at least two steps of the lane models. In an earlier run of ``make -j2 proofs``, SymbiYosys stopped with an error while it replayed the counterexample of ``twin-lane_default_state`` after PDR had found it, and the target failed. The same twin passed when it was run again.
+
+The k-induction of the bin channel did not reproduce as first stated. In a run of the same proof with only the ports as properties, induction failed at depth 20 (UNKNOWN after 115 s), because the two copies can hold different words in their entries, unseen at the ports, for any number of cycles. The proof therefore also asserts that every register of the two copies but ``schedule`` is equal, and that their ``schedule`` values differ only in the two edges after a reset, as 2 and then 1 against 0. The twin runs without these assertions, so that its counterexample is a difference at the ports.
+
+The two open invariants leave the ``in_store`` and write-mask mutants argued and not proved, and both stay survivors of the mutants check. The earlier figures (1,880 latches in the drop-term run, and no decision in 1,935 s and 1,406 s for these two) came from scripts that were not kept, and are replaced by those above.
+
+Neither level's constraints hold a multicycle path or a false path within one clock. Their false paths cover hold alone, between the two asynchronous clocks and from the asynchronous ``rst_core_n``, so no timing exception needs a proof or a testbench assertion.
 
 Sign-off checks
 ---------------
@@ -225,6 +297,9 @@ The project's own scripts
    * - GDS XOR, ``scripts/gds_xor.py``
      - Two GDS files flattened and compared on every layer below M1, by the layer names of the platform's layer properties, with each layer's shape counts in the report and a layer absent from both listed as absent.
      - passes on the top's GDS against itself and against rewritten copies, and fails on a copy with one inverter moved by one site (``make gds-xor-fails``) and on unreadable inputs. On A1 (runs a1_r3 and a1_r5 in eco/README.rst, and the release run) it passes: 17 layers compared, none differs.
+   * - formal proofs, ``scripts/proofs.mk`` and ``proofs/``
+     - The lane's surviving mutants, the unreachable state of the lane control and the bin channel's ``schedule`` mutant, by Yosys equivalence, PDR and k-induction (section Formal proofs).
+     - ``make proofs`` passes, and fails on each of its four twins. ``make proofs-open`` fails with two invariants undecided in 600 s each. Not in CI
    * - A1 cone proofs, ``eco/a1_spare_cones.tcl``
      - Each A1 change mapped onto spare cell types, proved equal to its reference function by Yosys, with its cells counted against the 30-gate limit.
      - passes (29 and 14 gates; the ECO adds one inverter to the first), and stops on a cone with one input moved
@@ -235,8 +310,7 @@ Not done yet
 ------------
 
 - Utilization over both levels: 57.2% in the release run against 54% (signoff/pending, row ``check_targets``). The lanes stand at 72.2% of their bands.
-- Proofs of the two lane mutants still argued equivalent (``in_store`` in the staging push, bank B's mask bit 0).
-- The scripts of the mutant proofs, of the PDR runs on the lane and of the k-induction on the bin channel's ``schedule`` are not in the repository, so none of these results can be repeated from a checkout.
+- Proofs of the two lane mutants still argued equivalent (``in_store`` in the staging push, bank B's mask bit 0). PDR decides neither invariant in 600 s, and ``make proofs-open`` fails with UNDECIDED for both.
 - The lane bench times the bad-command flag exactly only for a dropped word that finds ``bin_ready`` high behind it. Behind a held or paced request the flag is only bounded, by the edge after ``bin_ready`` is next high. The saturation flag is bounded at 40 edges, because the bin that causes it cannot be seen at the ports, and the tag flag is not timed.
 - The lane bench checks status bits 3 and 13 against ``ring_in_busy`` and ``stream_room`` one edge earlier, which catches a late bit but not one that shows a cycle early.
 - Revision A1's port skew at FF: 54.8 ps against 55.6 ps in the release run, 0.8 ps inside the limit.

@@ -1,0 +1,10 @@
+// Read data is left undriven, so the formal flow gives it a free value in every cycle.
+module fakeram_256x64 (
+  input         clk,
+  input         ce_in,
+  input         we_in,
+  input  [7:0]  addr_in,
+  input  [63:0] wd_in,
+  output [63:0] rd_out
+);
+endmodule
