@@ -553,13 +553,13 @@ The flow repairs hold after the clock tree and again after global routing, each 
      - 0.0
      - ``make hold-gap``, FF, every lane (register to D, scan, SRAM pins)
    * - lane, flat timing against the lane alone, west inputs
-     - 2.8
-     - ``make hold-gap``, FF, lane 0
+     - 4.8
+     - ``make hold-gap``, FF, lane 2
    * - top, last repair to sign-off at FF
      - 6.8
      - repaired to 10 ps, signed off at +3.2 ps
 
-Inside a lane the flat gap is removed by clock reconvergence pessimism removal, because launch and capture share the lane's clock port. Only the west inputs read worse flat, by at most 2.8 ps, and paths from the ring and the east inputs read 40 to 230 ps better, because the lane's constraints bound those inputs by a minimum delay of 0. The lane's margin is therefore 5.0 + 2.8 = 7.8 ps, rounded up to 8 ps (it was 20 ps). The top keeps 10 ps, because its loss alone is 6.8 ps.
+Inside a lane the flat gap is removed by clock reconvergence pessimism removal, because launch and capture share the lane's clock port. Only the west inputs read worse flat, by the lane's clock offset plus about 4 ps, so at most 4.8 ps in lane 2 at FF. Paths from the ring, the east inputs and the scan inputs read at least 25.9, 36.0 and 15.9 ps better flat, because the lane's constraints bound those inputs by a minimum delay of 0 at the mean clock arrival, while the real launch adds clock-to-output and the wires of the top. The lane's margin is therefore 5.0 + 4.8 = 9.8 ps, rounded up to 10 ps (it was 20 ps). Paths inside the lane would need only the 5.0 ps, but the flow repairs a level to one margin after global routing. The top keeps 10 ps, because its loss alone is 6.8 ps.
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~

@@ -69,8 +69,8 @@ export CTS_CLUSTER_DIAMETER = 20
 export PRE_CTS_TCL = flow/scripts/pre_cts.tcl
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# 5.0 ps lost from the last repair to sign-off and 2.8 ps more in flat timing, at the west inputs
-export HOLD_REPAIR_MARGIN = 8
+# 5.0 ps lost from the last repair to sign-off and 4.8 ps more in flat timing, at lane 2's west inputs
+export HOLD_REPAIR_MARGIN = 10
 # scan chains stitched again after the tree, a leaf at a time (flow/scripts/post_cts.tcl)
 export SCAN_BY_LEAF = 1
 
