@@ -45,6 +45,7 @@ include scripts/checks.mk
 include flow/a1.mk
 include flow/handoff.mk
 include flow/growth.mk
+include scripts/hold_gap.mk
 include scripts/proofs.mk
 include scripts/reset_time.mk
 

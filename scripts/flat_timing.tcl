@@ -31,27 +31,6 @@ proc ps {value} {
   format %.1f $value
 }
 
-proc lane_of {name} {
-  foreach lane $::lane_names {
-    if {[string first "$lane$::divider" $name] == 0} { return $lane }
-  }
-  return top
-}
-
-proc capture {script} {
-  sta::redirect_string_begin
-  set status [catch {uplevel 1 $script} message]
-  set text [sta::redirect_string_end]
-  if {$status} { error $message }
-  return $text
-}
-
-proc write_text {file text} {
-  set channel [open $file w]
-  puts -nonewline $channel $text
-  close $channel
-}
-
 proc holds_path {file} {
   if {![file readable $file]} { return 0 }
   set channel [open $file]
@@ -60,7 +39,11 @@ proc holds_path {file} {
   regexp -line {^\s*-?[0-9.]+\s+slack \((MET|VIOLATED)\)} $text
 }
 
+set script_name flat_timing
+
 if {[catch {
+
+source [file join [file dirname [info script]] sta_load.tcl]
 
 # settings
 set missing_settings {}
@@ -85,184 +68,7 @@ set threads [expr {[info exists ::env(FLAT_THREADS)] ? $::env(FLAT_THREADS) : 1}
 file mkdir $out_dir
 sta::set_thread_count $threads
 
-# libraries of the corner
-# The files are those of the platform's WC and BC lists. Standard cells are read first, because
-# the first library sets the units (ps, fF) in which the constraints are written.
-set libs {}
-foreach vt {RVT LVT SLVT} {
-  foreach pattern {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                   SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-    lappend libs $lib_dir/asap7sc7p5t_[format $pattern $vt $flat_corner]
-  }
-}
-foreach macro {fakeram7_256x32 fakeregfile_128x64 fakeram_256x64} {
-  lappend libs $lib_dir/$macro.lib
-}
-
-# inputs present
-set missing_files {}
-foreach file [concat $libs [list $top_netlist $lane_netlist $sdc_file $top_spef] $lane_spefs] {
-  if {![file readable $file]} { lappend missing_files $file }
-}
-if {[llength $missing_files]} { stop "missing [join [lsort -unique $missing_files] {, }]" }
-
-# SPEF headers
-proc spef_header {file} {
-  set channel [open $file]
-  set header [read $channel 4096]
-  close $channel
-  if {![regexp -line {^\*DESIGN\s+"([^"]*)"} $header -> design] || ![regexp -line {^\*DIVIDER\s+(\S)} $header -> divider]} {
-    error "no SPEF header in $file"
-  }
-  return [list $design $divider]
-}
-lassign [spef_header $top_spef] design divider
-if {$design ne "livenza_cabac"} { stop "$top_spef is the SPEF of $design" }
-foreach file [lsort -unique $lane_spefs] {
-  lassign [spef_header $file] design
-  if {$design ne "cabac_lane"} { stop "$file is the SPEF of $design" }
-}
-
-# The kit's clock gate has a falling arc whose condition disables its default arc, so a gate held open
-# passes no rising edge. Sign-off reads the SEQ libraries without that condition, and so does this run.
-file mkdir $out_dir/liberty
-suppress_msg 1212
-foreach lib $libs {
-  if {[string match *_SEQ_* $lib]} {
-    set channel [open $lib]
-    set text [read $channel]
-    close $channel
-    set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-    if {!$count} { stop "no clock gate arc to mend in $lib" }
-    set lib $out_dir/liberty/[file tail $lib]
-    write_text $lib $text
-  }
-  read_liberty $lib
-}
-
-# hierarchy
-set text [capture {
-  read_verilog $lane_netlist
-  read_verilog $top_netlist
-  link_design livenza_cabac
-}]
-write_text $out_dir/link.rpt $text
-set link_warnings [regexp -all -line {^Warning} $text]
-if {$link_warnings} {
-  regexp -line {^Warning.*$} $text first
-  miss "$link_warnings warnings while linking, first: $first"
-}
-set divider /
-
-set lanes {}
-set children [[sta::top_instance] child_iterator]
-while {[$children has_next]} {
-  set child [$children next]
-  if {[[$child cell] name] eq "cabac_lane"} { lappend lanes [list [sta::get_full_name $child] $child] }
-}
-$children finish
-set lanes [lsort -dictionary -index 0 $lanes]
-set lane_names [lmap lane $lanes { lindex $lane 0 }]
-if {![llength $lanes]} { stop "$top_netlist has no instance of cabac_lane" }
-foreach lane $lanes {
-  if {[[lindex $lane 1] is_leaf]} { stop "cabac_lane of [lindex $lane 0] is not defined by $lane_netlist" }
-}
-figure lanes [llength $lanes]
-
-set unlinked {}
-set leaf_count 0
-foreach instance [sta::network_leaf_instances] {
-  incr leaf_count
-  if {[$instance liberty_cell] eq "NULL"} { lappend unlinked "[sta::get_full_name $instance] [[$instance cell] name]" }
-}
-write_text $out_dir/unlinked.rpt [join $unlinked \n]\n
-if {[llength $unlinked]} { miss "[llength $unlinked] instances without a cell in the libraries, first [lindex $unlinked 0]" }
-figure cells $leaf_count
-
-# parasitics
-# Each level's netlist is flat, and a name holds its module path (u_stream/_123_). The netlist reader
-# escapes that '/', but the SPEF files leave it bare under the divider '/' or '|', and read_spef would
-# find none of those names. Each SPEF is therefore read from a copy in which every '/' is escaped.
-if {[llength $lane_spefs] == 1} {
-  set lane_spefs [lrepeat [llength $lanes] [lindex $lane_spefs 0]]
-}
-if {[llength $lane_spefs] != [llength $lanes]} {
-  stop "[llength $lane_spefs] lane SPEF files for [llength $lanes] lanes"
-}
-file mkdir $out_dir/spef
-set copies {}
-proc spef_copy {file} {
-  if {[dict exists $::copies $file]} { return [dict get $::copies $file] }
-  lassign [spef_header $file] design divider
-  set copy $::out_dir/spef/[dict size $::copies].spef
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  set text [string map [list / \\/ $divider /] $text]
-  regsub -line {^\*DIVIDER\s.*$} $text {*DIVIDER /} text
-  write_text $copy $text
-  dict set ::copies $file $copy
-  return $copy
-}
-
-proc read_parasitics {file args} {
-  set text [capture { read_spef {*}$args [spef_copy $file] }]
-  set lost [regexp -all -line {^Warning.*not found} $text]
-  if {$lost} {
-    regexp -line {^Warning.*not found.*$} $text first
-    miss "$lost names of $file not found in the netlist, first: $first"
-  }
-}
-
-read_parasitics $top_spef
-foreach lane $lanes file $lane_spefs {
-  read_parasitics $file -path [lindex $lane 0]
-}
-foreach copy [dict values $copies] { file delete $copy }
-
-# constraints
-# The top's port budgets count from the mean clock arrival at its own registers, as in its sign-off,
-# where the lanes are macros. The lanes' registers are hidden from the SDC's helper while it measures.
-set ::clock_tree_built 1
-rename ::sta::all_registers ::sta::flat_all_registers
-proc ::sta::all_registers {args} {
-  lmap object [flat_all_registers {*}$args] {
-    if {[lane_of [sta::get_full_name $object]] ne "top"} continue
-    set object
-  }
-}
-set sdc_status [catch { read_sdc $sdc_file } sdc_message]
-rename ::sta::all_registers {}
-rename ::sta::flat_all_registers ::sta::all_registers
-if {$sdc_status} { stop "$sdc_file: $sdc_message" }
-
-# The flow's functional constraints leave the scan enable free so that shift paths get hold repair.
-# In functional use it is held low, as the sign-off configuration's inserted-logic entry holds it,
-# and the shift sessions time it.
-if {$flat_mode eq "func"} {
-  set_case_analysis 0 [get_ports scan_en]
-}
-
-foreach clock [all_clocks] {
-  if {[$clock is_virtual]} continue
-  set_propagated_clock $clock
-  set reference [lsearch -inline -glob [array names ::clock_arrival::chosen] "[sta::get_name $clock],*"]
-  if {$reference eq ""} {
-    miss "port budgets of [sta::get_name $clock] do not count from a register"
-  } else {
-    puts "flat_timing: [sta::get_name $clock] budgets count from [lindex [split $reference ,] 1]"
-  }
-}
-sta::set_analysis_type_cmd on_chip_variation
-sta::set_recovery_removal_checks_enabled 1
-sta::set_gated_clk_checks_enabled 1
-
-# The lane's SRAM views are typical only. The lane's own constraints double their derate, and the top's
-# constraints name only the table SRAMs, so the lane's share is set here.
-set lane_srams [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
-if {[llength $lane_srams] != 2} { stop "lane SRAM cells not found in the libraries" }
-set_timing_derate -early 0.90 -cell_delay $lane_srams
-set_timing_derate -late 1.10 -cell_delay $lane_srams
+source [file join [file dirname [info script]] flat_load.tcl]
 
 # slack
 foreach {side kind} {max setup min hold} {
@@ -387,49 +193,7 @@ if {![dict exists $arrivals clk_core]} {
 write_text $out_dir/insertion.rpt $insertion_text
 puts -nonewline $insertion_text
 
-# annotation
-set text [capture { report_parasitic_annotation -report_unannotated }]
-write_text $out_dir/parasitics.rpt $text
-if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated_count]
-    || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial_count]} {
-  miss "cannot read report_parasitic_annotation"
-} else {
-  # A driver whose net has no load has no D_NET in the SPEF, and the report lists it too.
-  set floating {}
-  foreach instance [concat [list [sta::top_instance]] [sta::network_leaf_instances]] {
-    set pins [$instance pin_iterator]
-    while {[$pins has_next]} {
-      set pin [$pins next]
-      set drives [expr {[$pin is_top_level_port] ? {input bidirect} : {output tristate bidirect}}]
-      if {[sta::pin_direction $pin] ni $drives} continue
-      set edges [[lindex [$pin vertices] end] out_edge_iterator]
-      set loaded 0
-      while {[$edges has_next]} {
-        if {[[$edges next] role] eq "wire"} { set loaded 1; break }
-      }
-      $edges finish
-      if {!$loaded} { dict set floating [string map {\\ {}} [sta::get_full_name $pin]] 1 }
-    }
-    $pins finish
-  }
-  set listed 0
-  set unannotated {}
-  set in_list 0
-  foreach line [split $text \n] {
-    if {[regexp {^Found \d+ unannotated} $line]} { set in_list 1; continue }
-    if {[regexp {^Found \d+ partially} $line]} { break }
-    set name [string map {\\ {}} [string trim $line]]
-    if {!$in_list || $name eq ""} continue
-    incr listed
-    if {![dict exists $floating $name]} { lappend unannotated $name }
-  }
-  if {$listed != $unannotated_count} { miss "report_parasitic_annotation lists $listed of $unannotated_count unannotated drivers" }
-  write_text $out_dir/unannotated.rpt [join $unannotated \n]\n
-  figure unannotated [llength $unannotated]
-  figure partially_annotated $partial_count
-  if {[llength $unannotated]} { miss "[llength $unannotated] loaded nets without parasitics, first [lindex $unannotated 0]" }
-  if {$partial_count} { miss "$partial_count partially annotated nets" }
-}
+check_annotation $out_dir
 
 # constraint coverage
 # Port delays are left to the top's sign-off, which bounds rst_core_n by set_max_delay alone.
