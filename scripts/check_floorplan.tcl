@@ -475,7 +475,7 @@ proc next_flop {net} {
     set master_name [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master_name]} {
       lappend found $inst
-    } elseif {[string match BUF* $master_name] && [$iterm isInputSignal]} {
+    } elseif {[regexp {^(BUF|HB)} $master_name] && [$iterm isInputSignal]} {
       lappend found {*}[next_flop [[$inst findITerm Y] getNet]]
     }
   }
@@ -488,7 +488,7 @@ proc reaches_port {net port} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
       if {[reaches_port [[$inst findITerm Y] getNet] $port]} { return 1 }
     }
   }

@@ -16,7 +16,7 @@ if {[info exists ::env(SCAN_LANE_CHAINS)] && $::env(SCAN_LANE_CHAINS) ne ""} {
   close $file
 }
 
-# The stops that a shift reaches from a net through buffers and inverters are the SI pins of scan
+# The stops that a shift reaches from a net through buffers, delay cells and inverters are the SI pins of scan
 # flops, the scan inputs of lanes and the scan output ports. A chain must have exactly one.
 proc next_stops {net inversions} {
   set stops {}
@@ -35,7 +35,7 @@ proc next_stops {net inversions} {
       lappend stops [list flop $inst $inversions]
     } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
       lappend stops [list lane [list $inst $bit] $inversions]
-    } elseif {[string match BUF* $master_name]} {
+    } elseif {[regexp {^(BUF|HB)} $master_name]} {
       lappend stops {*}[next_stops [[$inst findITerm Y] getNet] $inversions]
     } elseif {[string match INV* $master_name]} {
       lappend stops {*}[next_stops [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
