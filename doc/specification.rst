@@ -484,9 +484,17 @@ As built, the band is 97.2 x 58.32 um, the west strip, the channels and the sout
    * - utilization over both levels, routed
      - 54%
      - 57.2%
-     - clean sign-off run 4
+     - clean sign-off run 4 (release 1.0)
+   * - lane band utilization, routed
+     - 67%
+     - 69.7%
+     - clean sign-off run 11, runs/signoff_r11.rst
+   * - utilization over both levels, routed
+     - 54%
+     - 55.6%
+     - clean sign-off run 11, runs/signoff_r11.rst
 
-The placed cell count is 30% over the plan's 48,000, but the mean cell is about 0.13 um2, so the area fits the core at 53.4% before the clock tree and repair. The clock tree and timing repair raise it past the 3 points that the target check allows, and the miss stands in signoff/pending.
+The placed cell count is 30% over the plan's 48,000, but the mean cell is about 0.13 um2, so the area fits the core at 53.4% before the clock tree and repair. In release 1.0 the clock tree and timing repair raised it to 57.2%, past the 3 points that the target check allows, and hold buffers were 11% of each lane's cells. The flow of clean run 11 stitches the lanes' scan chains by clock leaf, repairs hold inside the lane with delay cells and to a measured margin (section Hold margins), and reaches 55.6%. The rest of the way to 54% is mostly the lanes' hold buffers behind their input ports, whose constraints bound every input by a minimum delay of 0 at the mean clock arrival (runs/area_r1.rst).
 
 A 256x64 SRAM is 42 um tall. Flush with one edge of the band it leaves 57.78 - 42 - 1.08 = 14.7 um of rows after the halo. The four macros of a lane take 50.16 um of the core's 96.12 um width, which leaves room for two columns of rows, as the Floorplan record derives.
 

@@ -297,6 +297,15 @@ The project's own scripts
    * - GDS XOR, ``scripts/gds_xor.py``
      - Two GDS files flattened and compared on every layer below M1, by the layer names of the platform's layer properties, with each layer's shape counts in the report and a layer absent from both listed as absent.
      - passes on the top's GDS against itself and against rewritten copies, and fails on a copy with one inverter moved by one site (``make gds-xor-fails``) and on unreadable inputs. On A1 (runs a1_r3 and a1_r5 in eco/README.rst, and the release run) it passes: 17 layers compared, none differs.
+   * - reset timing, ``scripts/reset_time.v`` and ``scripts/reset_time_case.v``
+     - 168 Icarus simulations of the top's RTL, idle, with the two resets released in both orders and at several offsets and clock phases, against a bound of eight core and six fabric cycles for ``STATUS`` bit 0 (run reset_time_1, runs/reset_time_1.rst).
+     - passes (9.9 to 22.4 ns), and fails on synchronizers of three stages (``make reset-time-fails``). ``make reset-time-short`` fails on a core reset of 1.5 ns, a listed miss. Not in CI
+   * - growth table, ``flow/scripts/growth_table.tcl``
+     - Each level's cell count and area by class at placement, after the tree, after global routing and routed, where hold chains end, and the scan links by clock leaf. A report, not a pass or fail on the design.
+     - fails on a folder without databases and on a cell that no class knows (``make growth-table-fails``). Not in CI
+   * - hold gap, ``scripts/hold_gap.tcl``
+     - Each lane timed alone and inside the flat top at SS and FF in both modes, every endpoint matched, and the gap by path class (specification, section Hold margins).
+     - fails on a missing lane SPEF, a session that did not load and an endpoint left out (``make hold-gap-fails``). Not in CI
    * - formal proofs, ``scripts/proofs.mk`` and ``proofs/``
      - The lane's surviving mutants, the unreachable state of the lane control and the bin channel's ``schedule`` mutant, by Yosys equivalence, PDR and k-induction (section Formal proofs).
      - ``make proofs`` passes, and fails on each of its four twins. ``make proofs-open`` fails with two invariants undecided in 600 s each. Not in CI
@@ -309,10 +318,13 @@ A script of the project is first seen to fail on a bad input before its result i
 Not done yet
 ------------
 
-- Utilization over both levels: 57.2% in the release run against 54% (signoff/pending, row ``check_targets``). The lanes stand at 72.2% of their bands.
+- Utilization over both levels: 57.2% in release 1.0 against 54%. The flow on main reaches 55.6% (clean run 11), within the check's 3 points.
+- Port skew at SS at the top in clean run 11: 63.2 ps (A1 63.6 ps) against 55.6 ps, and lanes 0 and 1 clocked 18.4 and 16.9 ps after the top's mean at SS in flat timing, against 15 ps (signoff/pending).
+- In clean run 11 the scan shift check and the target checks stopped at the lanes' delay cells. They were corrected after the run and pass on its databases, but no ``make signoff`` has run them yet.
+- A core reset of 1.5 ns can end before the fabric side sees it (``make reset-time-short``, a listed miss). The integration notes ask for four ``clk_fabric`` cycles.
 - Proofs of the two lane mutants still argued equivalent (``in_store`` in the staging push, bank B's mask bit 0). PDR decides neither invariant in 600 s, and ``make proofs-open`` fails with UNDECIDED for both.
 - The lane bench times the bad-command flag exactly only for a dropped word that finds ``bin_ready`` high behind it. Behind a held or paced request the flag is only bounded, by the edge after ``bin_ready`` is next high. The saturation flag is bounded at 40 edges, because the bin that causes it cannot be seen at the ports, and the tag flag is not timed.
 - The lane bench checks status bits 3 and 13 against ``ring_in_busy`` and ``stream_room`` one edge earlier, which catches a late bit but not one that shows a cycle early.
-- Revision A1's port skew at FF: 54.8 ps against 55.6 ps in the release run, 0.8 ps inside the limit.
+- Revision A1's port skew at FF: 54.8 ps against 55.6 ps in release 1.0, 0.8 ps inside the limit (43.0 ps in clean run 11).
 
 The model has no notion of cycles, so latency, stalls, hazards and resets are checked by the testbench's assertions alone.

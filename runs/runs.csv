@@ -31,3 +31,6 @@ signoff_r6 and r8 lane,cabac_lane,3d58d87 (commits 5fa4955 and d9bbd6c),6_final,
 signoff_r6 and r8 A0,livenza_cabac,3d58d87 (commits 5fa4955 and d9bbd6c),6_final,37.6,0.0,3.2,0 at global route,0 router violations after the routing ECO stage; sign-off drc passed,1272.7,runs/signoff_r6.rst
 signoff_r6 A1,livenza_cabac_a1,3d58d87 with eco/a1_rtl.patch (commit 5fa4955),6_final (ECO on the A0 above),32.4,0.0,3.2,not run,0 router violations after 5 repair passes; sign-off drc passed,1272.7,runs/signoff_r6.rst
 signoff_r8 A1,livenza_cabac_a1,3d58d87 with eco/a1_rtl.patch (commit d9bbd6c),6_final (guarded ECO on the A0 of clean run 8),37.4,0.0,3.2,not run,0 router violations after 5 repair passes; sign-off drc passed,1272.7,runs/signoff_r8.rst
+signoff_r11 lane,cabac_lane,3d58d87 (commit 6aee191),6_final,19.9,0.0,9.6,0 at global route,0 router violations; sign-off drc passed,1877.9,runs/signoff_r11.rst
+signoff_r11 A0,livenza_cabac,3d58d87 (commit 6aee191),6_final,32.9,0.0,9.1,0 at global route,0 router violations after the routing ECO stage; sign-off drc passed,1306.3,runs/signoff_r11.rst
+signoff_r11 A1,livenza_cabac_a1,3d58d87 with eco/a1_rtl.patch (commit 6aee191),6_final (guarded ECO on the A0 of clean run 11),31.7,0.0,9.1,not run,0 router violations after 3 repair passes; sign-off drc passed,1306.3,runs/signoff_r11.rst

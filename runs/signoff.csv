@@ -1,45 +1,45 @@
 name,figure,value
-cabac_lane,cell_area_um2,2014.5
+cabac_lane,cell_area_um2,1877.86
 cabac_lane,core_area_um2,5553.81
 cabac_lane,die_area_um2,5668.7
 cabac_lane,excepted_endpoints,0
 cabac_lane,exceptions,3
-cabac_lane,hold_slack_ns,0.014974
+cabac_lane,hold_slack_ns,0.009593
 cabac_lane,period_ns,1.111
-cabac_lane,power_mw,28.5487
-cabac_lane,setup_slack_ns,0.015207
+cabac_lane,power_mw,28.3326
+cabac_lane,setup_slack_ns,0.019864
 cabac_lane,synth_cells,13739
 cabac_lane,timed_endpoints,9096
-cabac_lane,wire_length_um,96615
+cabac_lane,wire_length_um,88947.7
 livenza_cabac,bench_dec_bins_per_lane_cycle,1.21
 livenza_cabac,bench_enc_bins_per_lane_cycle,1.734
 livenza_cabac,bench_enc_gbins_per_s,6.244
-livenza_cabac,cell_area_um2,1272.69
+livenza_cabac,cell_area_um2,1306.34
 livenza_cabac,core_area_um2,31660.8
 livenza_cabac,die_area_um2,32481.9
 livenza_cabac,excepted_endpoints,2510
 livenza_cabac,exceptions,15
-livenza_cabac,hold_slack_ns,0.003153
+livenza_cabac,hold_slack_ns,0.009097
 livenza_cabac,max_delays_ns,13.611
 livenza_cabac,period_ns,1.111
-livenza_cabac,power_mw,123.403
-livenza_cabac,setup_slack_ns,0.037567
+livenza_cabac,power_mw,122.537
+livenza_cabac,setup_slack_ns,0.032865
 livenza_cabac,synth_cells,6675
-livenza_cabac,timed_endpoints,10049
-livenza_cabac,wire_length_um,150752
+livenza_cabac,timed_endpoints,10043
+livenza_cabac,wire_length_um,150244
 livenza_cabac_a1,bench_dec_bins_per_lane_cycle,1.21
 livenza_cabac_a1,bench_enc_bins_per_lane_cycle,1.734
 livenza_cabac_a1,bench_enc_gbins_per_s,6.244
-livenza_cabac_a1,cell_area_um2,1272.69
+livenza_cabac_a1,cell_area_um2,1306.34
 livenza_cabac_a1,core_area_um2,31660.8
 livenza_cabac_a1,die_area_um2,32481.9
 livenza_cabac_a1,excepted_endpoints,2516
 livenza_cabac_a1,exceptions,15
-livenza_cabac_a1,hold_slack_ns,0.003155
+livenza_cabac_a1,hold_slack_ns,0.009143
 livenza_cabac_a1,max_delays_ns,13.611
 livenza_cabac_a1,period_ns,1.111
-livenza_cabac_a1,power_mw,123.407
-livenza_cabac_a1,setup_slack_ns,0.037424
+livenza_cabac_a1,power_mw,122.541
+livenza_cabac_a1,setup_slack_ns,0.031707
 livenza_cabac_a1,synth_cells,6571
-livenza_cabac_a1,timed_endpoints,10059
-livenza_cabac_a1,wire_length_um,153775
+livenza_cabac_a1,timed_endpoints,10053
+livenza_cabac_a1,wire_length_um,153061

@@ -10,6 +10,22 @@ The picture is the top level's GDS with the four lanes merged (top run r15, whos
 
 Release 1.0 is commit **d9bbd6c**. Its release run is clean run 8 (runs/signoff_r8.rst): `make signoff` from a clean clone of that commit beside the locked limits, with an empty build folder and an empty home, started at 07:26 and ended after **137 minutes**, hand-off views included. In it the lane, revision A0 and revision A1 each gave SIGNOFF PASS with `--record`, the GDS XOR of A0 against A1 below M1 is clean, and `make handoff` wrote the views of both revisions with every resolved constraint file checked against the project's own. The make exits with status 1 because one of the project's own checks misses on both revisions: utilization over both levels, listed under Open below. The commits after d9bbd6c change only documents and run records.
 
+## Toward release 1.1
+
+Release 1.1 is meant to recover the area that release 1.0 lost to hold repair in the lanes, so that utilization over both levels meets the specification. It is not yet released. Its lane flow (runs/area_r1.rst) stitches the scan chains again after the clock tree a clock leaf at a time, repairs hold inside the lane with the platform's delay cells, and repairs to a hold margin of 10 ps that was measured rather than chosen (specification, section Hold margins). Clean run 11 (commit 6aee191, runs/signoff_r11.rst, 102 minutes) is the first `make signoff` of that flow:
+
+| target | clean run 11 | release 1.0 |
+|---|---|---|
+| utilization over both levels | 55.6%, met (with the scan trace corrected in commit 59e41b3) | 57.2%, a miss |
+| lane cells, routed | 1,905.7 um2, 1,105 hold buffers | 2,042.4 um2, 3,098 hold buffers |
+| lane sign-off | SIGNOFF PASS, setup +19.9 ps, hold +9.6 ps | SIGNOFF PASS, +15.2 and +15.0 ps |
+| A0 sign-off | SIGNOFF FAIL on port skew at SS, 63.2 ps against 55.6 ps; setup +32.9 ps, hold +9.1 ps | SIGNOFF PASS, +37.6 and +3.2 ps |
+| A1 sign-off | SIGNOFF FAIL on the same port skew (63.6 ps); port skew at FF 43.0 ps; XOR clean | SIGNOFF PASS; port skew at FF 54.8 ps |
+| A1 ECO repair passes | 15, 6, 2, 0 errors | 13, 7, 4, 9, 2, 0 |
+| lane clock insertion, flat timing at SS | lanes 0 and 1 at +18.4 and +16.9 ps, a miss against 15 ps | +13.6 ps at worst |
+
+The two top-level misses are in the top's clock balance, which the lanes' new views moved (signoff/pending). Until a clean run of a later commit passes, release 1.0 stays the release for hand-off.
+
 ## Targets and results
 
 Every figure below comes from the release run at commit d9bbd6c but the cell count, which is that of the first synthesis. The RTL is frozen at commit 3d58d87. runs/signoff.csv holds the recorded figures. The lane and A0 figures equal those of clean runs 4 and 6, lane run r6 and top run r15, whose databases the release run rebuilt; A1's are those of trial a1_g1, the ECO with the clock-net guard (eco/README.rst).
@@ -43,9 +59,14 @@ The first clean run (runs/signoff_r1.rst, top-only commits pulled in while it ra
 
 Closed: the specification (doc/), the reference model and its vectors, the RTL of both levels (frozen at 3d58d87), the top-level testbench with all eleven runs passing, the lane's own testbench, the constraints of both levels in both modes, both levels through scan insertion, clock tree, routing and GDS (the top with the four lanes merged), the A1 changes as patches with their testbench run, and, from the release run: the sign-off of the lane, of revision A0 and of revision A1 (each SIGNOFF PASS), the GDS XOR of A0 against A1 below M1 (clean), and the project's own scripts on both revisions: four-state reset simulation, scan shift simulation of all 18 chains, flat timing, the IR share, and the target checks but utilization, each seen to fail on a bad input, and the hand-off views of both revisions with their resolved constraints checked endpoint by endpoint. The top's flow reroutes the nets in the detailed router's last errors with every other net held, and trims the lanes' clock buffers at both corners, as a stage of its own (runs/top_r15.rst).
 
-Open:
-- utilization, 57.2% over both levels against the plan's 54% with 3 points allowed (signoff/pending, row check_targets); the lanes stand at 72.2% of their bands.
-- revision A1's port skew at FF stands 0.8 ps inside its limit (54.8 ps against 55.6 ps), 2.0 ps nearer it than without the clock-net guard, with the register nearest the limit in the ring wrap, as in A0 (55.4 ps).
+Open, for release 1.0:
+- utilization, 57.2% over both levels against the plan's 54% with 3 points allowed; the lanes stand at 72.2% of their bands. The flow on main meets it (55.6% in clean run 11).
+- revision A1's port skew at FF stands 0.8 ps inside its limit (54.8 ps against 55.6 ps), with the register nearest the limit in the ring wrap, as in A0 (55.4 ps).
+
+Open, for the flow on main (clean run 11, signoff/pending):
+- port skew at SS at the top, 63.2 ps (A1 63.6 ps) against 55.6 ps, at the stream input's skid register, on a leaf that the tree reaches early.
+- lanes 0 and 1 clocked 18.4 and 16.9 ps after the top's mean at SS in flat timing, against 15 ps.
+- the top's hold buffers rose from 911 to 1,472, on its paths into the lanes, whose views now ask more hold at their inputs.
 
 The cell count is 25% over the plan's 48,000, because ASAP7 cells are smaller than the plan assumed (0.118 against 0.15 um2 a cell at first synthesis) while the area is as planned. Three lanes would come nearer that count but cannot reach 5.0 Gbins/s, so four lanes stand (specification, section Number of lanes).
 
@@ -57,7 +78,7 @@ The test command, which CI runs, is
 
 It takes about 13 to 16 minutes on 15 cores (789 s in CI's run at commit 5fa4955) and runs the reference model's tests, the four-state reset simulation, `signoff run --only lock,design,bench,mutants,coverage` on both configurations (the locked limits, the design description, every testbench run on the RTL, the mutants and coverage, for the top with the top-level testbench and for the lane with its own), the lane flow through global placement with its checks of constraints, macros and supplies, `signoff run --early` on both levels, and the floorplan and scan target check with its failing cases.
 
-`make signoff` rebuilds both levels and revision A1 from the checkout and signs them off. It builds the lane to GDS with its views, then the top, with the lane's sign-off and A1's synthesis beside the top's flow. The top's flow ends with the routing ECO stage (flow/scripts/route_eco.tcl) before fill. Then the top's sign-off and the project's scripts on A0 run beside the A1 ECO, then A1's sign-off, its scripts and the GDS XOR of A0 against A1, and last `make handoff`. Every `signoff run` has `--record`. The project's scripts are the four-state reset simulation, the scan shift simulation of the routed netlists, flat timing, the target checks on the routed databases and the GDS XOR below M1, each with its failing case. It continues past a failed step so that one run lists every miss, and it prints its run time: 137 minutes in the release run (runs/signoff_r8.rst). `make handoff` collects, for each level and for A1's top, the GDS, netlist, LEF, Liberty at SS, TT and FF, the parasitics that sign-off extracted for each corner, the constraints of both modes written out resolved for each corner and checked endpoint by endpoint against the project's own, and a spare map, in build/handoff/ (doc/integration.rst, section Hand-off views). The A1 targets (`make a1-eco a1-final signoff-a1 gds-xor handoff-a1`) are described in eco/README.rst. Other targets: `make lane-final`, `make top-final`, `make flat-timing`, `make check-targets`, `make scan-shift`, `make cases` (the vectors in tests/cases/ from model/gen_cases.py) and `make mutants`.
+`make signoff` rebuilds both levels and revision A1 from the checkout and signs them off. It builds the lane to GDS with its views, then the top, with the lane's sign-off and A1's synthesis beside the top's flow. The top's flow ends with the routing ECO stage (flow/scripts/route_eco.tcl) before fill. Then the top's sign-off and the project's scripts on A0 run beside the A1 ECO, then A1's sign-off, its scripts and the GDS XOR of A0 against A1, and last `make handoff`. Every `signoff run` has `--record`. The project's scripts are the four-state reset simulation, the scan shift simulation of the routed netlists, flat timing, the target checks on the routed databases and the GDS XOR below M1, each with its failing case. It continues past a failed step so that one run lists every miss, except that the steps that need the lane's views are left out when the lane's flow fails, and it prints its run time: 137 minutes in the release run (runs/signoff_r8.rst). `make handoff` collects, for each level and for A1's top, the GDS, netlist, LEF, Liberty at SS, TT and FF, the parasitics that sign-off extracted for each corner, the constraints of both modes written out resolved for each corner and checked endpoint by endpoint against the project's own, and a spare map, in build/handoff/ (doc/integration.rst, section Hand-off views). The A1 targets (`make a1-eco a1-final signoff-a1 gds-xor handoff-a1`) are described in eco/README.rst. Other targets: `make lane-final`, `make top-final`, `make flat-timing`, `make check-targets`, `make scan-shift`, `make cases` (the vectors in tests/cases/ from model/gen_cases.py), `make mutants`, `make growth-table` (each level's cell area by class at four stages of the flow), `make hold-gap` (each lane's hold alone against flat timing, by path class), `make proofs` and `make proofs-open` (the formal proofs of the verification plan) and `make reset-time` (STATUS bit 0 after the resets, run reset_time_1).
 
 The project needs these installed tools: `signoff` (the project's sign-off command; only SIGNOFF PASS is signed off), OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform in $FLOW_HOME, OpenSTA (`sta`), Yosys, Verilator 5, Icarus Verilog, KLayout and Python 3 with pytest (CI installs pytest).
 
@@ -71,8 +92,9 @@ The project needs these installed tools: `signoff` (the project's sign-off comma
 | model | the reference model, its tests, and the generator of tests/cases |
 | constraints | SDC by level and mode |
 | flow | ORFS configurations and the project's Tcl hooks |
-| scripts | the project's own checks: floorplan and targets, placement, scan shift, four-state reset, flat timing, IR share, GDS XOR of the layers below M1 |
+| scripts | the project's own checks: floorplan and targets, placement, scan shift, four-state reset, reset timing, flat timing and the hold gap, IR share, GDS XOR of the layers below M1 |
 | signoff | sign-off configurations, the locked limits and the pending list |
 | doc | the specification, interface, partition, integration notes, design review and verification plan |
 | runs | run records, the run table, the sign-off figures and layout pictures |
+| proofs | formal proofs of the lane's surviving mutants and unreachable states, run by scripts/proofs.mk |
 | eco | the A1 changes: RTL and testbench patches, the mapping onto spare cells, and the notes of the ECO stage (flow/a1.mk, flow/scripts/eco_*) |
