@@ -357,6 +357,42 @@ if {[info exists ::env(LATE_LEAF_PS)]} {
   puts "clock: [llength $late] leaves over $::env(LATE_LEAF_PS) ps after the mean"
 }
 
+# early leaves
+# With the lanes of the delay-cell flow, the stream input's skid register arrived 63 ps before the
+# mean at sign-off and broke the port skew limit at SS (clean run 11). A leaf whose registers arrive
+# more than EARLY_LEAF_PS before the mean gets a buffer ahead of its leaf buffer, which is always
+# less than twice that.
+if {[info exists ::env(EARLY_LEAF_PS)]} {
+  set target [mean_register_arrival clk_core]
+  set early {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[register_sink $iterm]} { lappend pins "[[$iterm getInst] getName]/CLK" }
+    }
+    if {![llength $pins]} continue
+    if {[lsearch [get_full_name [get_property [get_pins [lindex $pins 0]] clocks]] clk_core] < 0} continue
+    set gap [expr {[pin_mean $pins] - $target}]
+    if {$gap < -$::env(EARLY_LEAF_PS)} { lappend early [list $net $pins $gap] }
+  }
+  set count 0
+  foreach entry $early {
+    lassign $entry net pins gap
+    set leaf_buffer [[net_driver $net] getInst]
+    lassign [$leaf_buffer getLocation] x y
+    set inserted [insert_buffer -buffer_cell $::env(EARLY_LEAF_CELL) -load_pins [get_pins [$leaf_buffer getName]/A] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clkearly_$count]
+    estimate_parasitics -placement
+    set moved [expr {[pin_mean $pins] - $target}]
+    puts [format "clock: %s %.1f ps before the mean, %.1f ps with %s" [$net getName] [expr {-$gap}] [expr {-$moved}] [get_full_name $inserted]]
+    incr count
+  }
+  puts "clock: $count leaves over $::env(EARLY_LEAF_PS) ps before the mean, each with a buffer ahead"
+}
+
 if {[info exists ::env(LANE_CLOCK_FILE)]} {
   balance_lane_clocks -placement
 }
