@@ -76,6 +76,33 @@ Clock balance at the top
 
 The lanes' mean register arrival in their views moved from 216.6 to 212.8 ps at SS, and the top's tree came out differently. The top flow's own estimate put the lanes -3.7, -1.6, +1.9 and -10.4 ps from the top's mean after the tree, and flat timing at sign-off read +18.4, +16.9 and less for lanes 0 and 1. The skid register of the stream input sits on a leaf that the tree reaches early, and release 1.0 already stood at 50.1 ps of port skew at SS on another early register. Neither miss is fixed in this run.
 
+Trial top_e1
+------------
+
+Commit 006d925 gives every leaf of the top that the tree reaches more than 35 ps before the mean a BUFx4 ahead of its leaf buffer. Trial top_e1 built the top again with it on this run's lanes (``make top-final``, then ``signoff run --only timing,clocks`` and ``make flat-timing``). The tree step moved 14 leaves, from 44 to 75 ps before the mean to 29 to 48 ps before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - run 11
+     - top_e1
+   * - port skew at SS
+     - 63.2 ps, miss
+     - 47.0 ps
+   * - port skew at FF
+     - 43.3 ps
+     - 44.6 ps
+   * - setup, hold
+     - +32.9, +9.1 ps
+     - +23.5, +9.0 ps
+   * - lanes' clock offsets in flat timing at SS, worst
+     - lanes 0 and 1, 18.4 and 16.9 ps
+     - lanes 1 and 3, 15.4 and 19.3 ps
+
+The offsets stay a miss. The flow's trim stage read lane 3 at -13.4 ps at SS, from the lane's views and its own parasitics, where flat timing reads +19.3 ps. The views' clock insertion comes from the lane alone, where the clock enters with a slew of 39.7 ps at SS, against about 54 ps in the flat top (``make hold-gap``). A1's ECO and the rest of sign-off have not run on trial top_e1.
+
 Not checked
 -----------
 

@@ -64,8 +64,8 @@ Open, for release 1.0:
 - revision A1's port skew at FF stands 0.8 ps inside its limit (54.8 ps against 55.6 ps), with the register nearest the limit in the ring wrap, as in A0 (55.4 ps).
 
 Open, for the flow on main (clean run 11, signoff/pending):
-- port skew at SS at the top, 63.2 ps (A1 63.6 ps) against 55.6 ps, at the stream input's skid register, on a leaf that the tree reaches early.
-- lanes 0 and 1 clocked 18.4 and 16.9 ps after the top's mean at SS in flat timing, against 15 ps.
+- port skew at SS at the top, 63.2 ps (A1 63.6 ps) against 55.6 ps, at the stream input's skid register, on a leaf that the tree reaches early. Commit 006d925 delays such leaves, and trial top_e1 read 47.0 ps; no clean run has signed it off yet.
+- lanes 0 and 1 clocked 18.4 and 16.9 ps after the top's mean at SS in flat timing, against 15 ps (lanes 1 and 3 at 15.4 and 19.3 ps in trial top_e1). The flow balances the lanes on an insertion from their views that differs from flat timing by up to 33 ps.
 - the top's hold buffers rose from 911 to 1,472, on its paths into the lanes, whose views now ask more hold at their inputs.
 
 The cell count is 25% over the plan's 48,000, because ASAP7 cells are smaller than the plan assumed (0.118 against 0.15 um2 a cell at first synthesis) while the area is as planned. Three lanes would come nearer that count but cannot reach 5.0 Gbins/s, so four lanes stand (specification, section Number of lanes).
