@@ -1,7 +1,7 @@
 Lane area trials
 ================
 
-Release 1.0 missed one target, utilization over both levels (57.2% routed against 54%, with 3 points allowed). This record finds where the area grows, measures the hold margin that drove most of the growth, and gives the trials that led to the lane flow of release 1.1. The release run itself is in runs/signoff_r11.rst.
+Release 1.0 missed one target, utilization over both levels (57.2% routed against 54%, with 3 points allowed). This record finds where the area grows, measures the hold margin that drove most of the growth, and gives the trials that led to the lane flow of clean run 11 (runs/signoff_r11.rst).
 
 Where the area grows
 --------------------
@@ -96,7 +96,7 @@ Each trial started from the rebuild's placed lane (3_place), so that only the st
      - 1,900.7 um2, 1,041 hold buffers
      - sign-off setup +19.8 ps, hold +6.2 ps, port skew 36.8 ps
 
-In trial area_t4 the memories' buffers hung on nets two levels up the tree and loaded them, and a bin channel register arrived 24 ps later than in release 1.0. Its memory move was dropped. The flow of trial area_t5 with a margin of 10 ps is that of release 1.1.
+In trial area_t4 the memories' buffers hung on nets two levels up the tree and loaded them, and a bin channel register arrived 24 ps later than in release 1.0. Its memory move was dropped. The flow of trial area_t5 with a margin of 10 ps is that of clean run 11.
 
 In trial area_t5 1,490 of the 1,570 scan links join flops on one leaf, and none of them carries a hold buffer. The 80 links between leaves carry 18. The remaining hold buffers end mostly at port buffers (166 chains, 478 buffers) and in logic behind the ports: the lane's constraints bound every input by a minimum delay of 0 at the mean clock arrival, and flat timing shows the ring and east inputs 25.9 to 36.0 ps better than that bound. A hold budget at those ports from the top's real launch would remove most of them. This changes the lane's interface budgets and was not done.
 
