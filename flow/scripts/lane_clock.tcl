@@ -16,16 +16,42 @@ proc mean_register_arrival {clock} {
   return [expr {$total / $count}]
 }
 
-proc lane_clock_gap {pin target insertion} {
-  return [expr {$target - [get_property $pin arrival_max_rise] - $insertion}]
+# The lane's views give its mean register arrival for a list of slews at its clock port
+# (flow/scripts/views.tcl); the gap takes it at the slew that the top delivers, by linear interpolation
+# between the two nearest entries, or from the last two past either end.
+proc read_lane_insertion {file} {
+  set channel [open $file]
+  set table {}
+  foreach line [split [read $channel] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 0]] || ![string is double -strict [lindex $line 1]]} {
+      error "lane clock: unread line in $file: $line"
+    }
+    lappend table $line
+  }
+  close $channel
+  if {[llength $table] < 2} { error "lane clock: $file gives fewer than two slews" }
+  return [lsort -real -index 0 $table]
+}
+
+proc lane_insertion {table slew} {
+  set index 0
+  while {$index < [llength $table] - 2 && $slew > [lindex $table $index+1 0]} { incr index }
+  lassign [lindex $table $index] low_slew low
+  lassign [lindex $table $index+1] high_slew high
+  return [expr {$low + ($high - $low) * ($slew - $low_slew) / ($high_slew - $low_slew)}]
+}
+
+proc lane_clock_gap {pin target table} {
+  set slew [get_property $pin slew_max_rise]
+  return [expr {$target - [get_property $pin arrival_max_rise] - [lane_insertion $table $slew]}]
 }
 
 # After global routing only the size of each lane's last buffer changes, since a buffer inserted or
 # removed there left the parasitics inconsistent (EST-0104).
 proc resize_lane_clocks {} {
-  set channel [open $::env(LANE_CLOCK_FILE)]
-  set insertion [string trim [read $channel]]
-  close $channel
+  set insertion [read_lane_insertion $::env(LANE_CLOCK_FILE)]
 
   estimate_parasitics -global_routing
   set target [mean_register_arrival clk_core]
@@ -59,9 +85,7 @@ proc resize_lane_clocks {} {
 }
 
 proc balance_lane_clocks {parasitics} {
-  set channel [open $::env(LANE_CLOCK_FILE)]
-  set insertion [string trim [read $channel]]
-  close $channel
+  set insertion [read_lane_insertion $::env(LANE_CLOCK_FILE)]
   set cells $::env(LANE_CLOCK_DELAY_CELLS)
 
   estimate_parasitics $parasitics

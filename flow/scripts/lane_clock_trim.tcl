@@ -54,9 +54,7 @@ if {$::env(TRIM_STEP) eq "measure"} {
   read_spef $spef
   set_propagated_clock [all_clocks]
 
-  set channel [open $::env(TRIM_INSERTION)]
-  set insertion [string trim [read $channel]]
-  close $channel
+  set insertion [read_lane_insertion $::env(TRIM_INSERTION)]
   set target [mean_register_arrival clk_core]
   set table [open $::env(TRIM_TABLE) w]
   foreach inst [[ord::get_db_block] getInsts] {
