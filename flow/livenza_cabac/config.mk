@@ -82,6 +82,10 @@ export MEMORY_CLOCK_BALANCE = 1
 export SPARE_LEAF_DRIVER = 1
 export STRAY_SINK_UM = 25
 export LANE_CLOCK_FILE = $(LANE_VIEWS)/cabac_lane_clock_slow.txt
+# With LVT delay buffers the lanes stand 9 to 11 ps earlier against the top's mean at FF than at SS
+# (trial top_e2, extracted after detailed routing), so the tree step aims midway, 5 ps after the mean
+# at SS, and the routing ECO stage's flavors take it from there at both corners.
+export LANE_CLOCK_AIM_PS = 5
 export LANE_CLOCK_DELAY_CELLS = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
 # routing

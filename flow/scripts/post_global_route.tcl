@@ -1,10 +1,6 @@
-# lanes onto the top's mean again, with the parasitics of the global routes
-source [file join [file dirname [info script]] lane_clock.tcl]
-resize_lane_clocks
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-global_connect
+# The lanes' clock buffers keep the sizes of the tree step: global routing's parasitics read every
+# lane 21 to 25 ps earlier than the extracted ones after detailed routing (trials top_e1 and top_e2),
+# and the routing ECO stage sets their flavors from the extracted parasitics (lane_clock_trim.tcl).
 estimate_parasitics -global_routing
 
 puts "clock: after global routing"
