@@ -606,7 +606,7 @@ Lane clock insertion
 
 The port budgets of each level count from its mean clock arrival. A lane whose registers are clocked later or earlier than the top's moves all its port paths by the difference. The insertion to a lane's registers is therefore kept within 15 ps of the top's mean arrival, at SS and at FF. This leaves 60 - 15 = 45 ps at the west edge against the 25 to 38 ps needed. Flat timing of both levels with the extracted parasitics checks the rule at both corners.
 
-The flow reaches it in three steps, each against the lane's own mean arrival from its views. After the tree, buffers go in front of each lane's clock pin (placement parasitics); after global routing the last of them takes the size that brings the slow corner nearest. After detailed routing, with extracted parasitics at each corner, each lane's buffers (and the tree buffer above them where it drives them alone) take the threshold flavor, LVT, RVT or SLVT, whose worse corner lies nearest the mean. The flavors share one footprint, so no wire moves. The estimate reads lanes early against flat timing, by about 11 ps at SS and 4 ps at FF in clean sign-off run 2, most likely because the views are written with an ideal clock edge at the lane's pin, while the buffer in front of it gives a slower one. In clean run 4 flat timing finds every lane within the limit, at most +13.6 ps at SS (lane 2) and -11.4 ps at FF (lane 1). Revision A1 keeps every lane within it in the release run, at most +13.9 ps at SS (lane 2), since its ECO keeps the clock trunk's spacing (section Late-change readiness).
+The flow reaches it in two steps, each against the lane's own mean register arrival from its views. The views give that arrival as a table over the slew at the lane's clock pin, from 0 to 120 ps, and each step reads it at the slew that the top's tree delivers there, 48 to 59 ps at SS. After the tree, buffers go in front of each lane's clock pin, and the last two take the sizes that bring the lane nearest an aim of 5 ps after the top's mean at SS (placement parasitics). The aim lies midway between the corners, because with LVT buffers the lanes stand 9 to 11 ps earlier against the top's mean at FF than at SS. After detailed routing, with extracted parasitics at each corner, each lane's buffers (and the tree buffer above them where it drives them alone) take the threshold flavor, LVT, RVT or SLVT, whose worse corner lies nearest the mean. The flavors share one footprint, so no wire moves. This last estimate reads the lanes within 3 ps of flat timing at SS and 1.1 ps at FF (trials top_e2 and top_e4, runs/lane_clock_r1.rst); it counts late arrivals, where flat timing takes the midpoint of early and late. Until commit 537ecbe the views gave one figure, taken with an ideal edge at the pin, and the estimate read the lanes 10.4 to 12.8 ps early at SS and about 4 ps early at FF (clean sign-off run 2, trial top_e1). A third step, after global routing, was dropped, because global routing's parasitics read every lane 21 to 25 ps earlier than the extracted ones. In trial top_e4 flat timing finds the lanes at +2.0 to +4.4 ps at SS and -5.6 to -8.1 ps at FF.
 
 Static IR drop
 ~~~~~~~~~~~~~~
