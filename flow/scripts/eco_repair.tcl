@@ -104,6 +104,7 @@ foreach error $errors {
   foreach name $nets {
     set net [$block findNet $name]
     if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
+    if {$net eq "NULL"} { set net [net_by_plain_name $name] }
     if {$net eq "NULL"} { error "eco: no net $name in the database" }
     lappend named $net
   }

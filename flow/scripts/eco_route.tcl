@@ -173,6 +173,17 @@ proc check_wires {} {
   if {[llength $unrouted]} { error "eco: [llength $unrouted] nets have no wire: [lrange $unrouted 0 9]" }
 }
 
+# a net by its name as the router's reports print it, without the database's escapes: the tree
+# builder names a leaf net after a clock with a module path, as clknet_leaf_10_u_fabric_link\/copy_clk
+proc net_by_plain_name {name} {
+  if {![info exists ::plain_nets]} {
+    set ::plain_nets [dict create]
+    foreach net [[ord::get_db_block] getNets] { dict set ::plain_nets [plain [$net getName]] $net }
+  }
+  if {[dict exists $::plain_nets $name]} { return [dict get $::plain_nets $name] }
+  return NULL
+}
+
 proc read_net_list {path} {
   set nets [dict create]
   foreach net [[ord::get_db_block] getNets] { set by_name([plain [$net getName]]) $net }
