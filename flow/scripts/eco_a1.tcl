@@ -692,6 +692,36 @@ proc slew_excess {} {
   return $sum
 }
 
+# A net between two channels of the lanes' column runs over a lane on M7 or around it, which the
+# placement parasitics do not see: in trial top_e4's A1 the arbiter's command_taken took a spare in
+# the channel between lanes 2 and 3 and command_sum one north of lane 3, and the net between them read
+# 274.4 ps of slew with placement parasitics and 357.7 ps routed at SS, against 320. Each cone net
+# whose pins west of the east column lie in more than one channel costs as much as 100 ps of slew.
+set lane_tops [lsort -integer [lmap inst $lanes {[$inst getBBox] yMax}]]
+proc channel_of {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} { return "" }
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { lassign [$inst getLocation] x y }
+  if {$x >= $::lanes_east} { return "" }
+  set band 0
+  foreach top $::lane_tops { if {$y >= $top} { incr band } }
+  return $band
+}
+
+proc channel_crossings {} {
+  set sum 0.0
+  foreach net $::cone_nets {
+    set bands [dict create]
+    foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+      set band [channel_of $iterm]
+      if {$band ne ""} { dict set bands $band 1 }
+    }
+    if {[dict size $bands] > 1} { set sum [expr {$sum + 100.0 * 100.0 * 100.0 * ([dict size $bands] - 1)}] }
+  }
+  return $sum
+}
+
 proc worst_cone_slew {} {
   set worst 0.0
   foreach pin [get_pins -of_objects $::cone_nets] {
@@ -734,7 +764,8 @@ proc swap_cells {first second} {
 estimate_parasitics -placement
 set cone_ends [cone_endpoints [dict values $chosen]]
 set cone_nets [slew_nets [dict values $chosen]]
-set cost [expr {[shortfall] + [slew_excess]}]
+set cost [expr {[shortfall] + [slew_excess] + [channel_crossings]}]
+puts [format "eco: %d cone nets cross between channels of the lanes' column" [expr {round([channel_crossings] / 1e6)}]]
 puts [format "eco: %d cone endpoints, worst setup slack %.1f ps, hold slack %.1f ps and slew %.1f ps with placement parasitics" \
   [llength $cone_ends] [worst_cone_slack] [worst_cone_slack slack_min] [worst_cone_slew]]
 for {set pass 1} {$pass <= 8} {incr pass} {
@@ -754,7 +785,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
         set pull_after [expr {$pull_after + [pull_cost $other $mine]}]
       }
       swap_cells $mine $inst
-      set trial [expr {[shortfall] + [slew_excess]}]
+      set trial [expr {[shortfall] + [slew_excess] + [channel_crossings]}]
       if {$trial > $cost + 1e-3 || ($trial > $cost - 1e-3 && $pull_after >= $pull_before - 1e-3)} {
         swap_cells $mine $inst
         continue
@@ -771,8 +802,8 @@ for {set pass 1} {$pass <= 8} {incr pass} {
       dict set taken [$inst getName] $key
     }
   }
-  puts [format "eco: timing pass %d, %d changes, worst setup slack %.1f ps, worst hold slack %.1f ps, worst slew %.1f ps" \
-    $pass $changes [worst_cone_slack] [worst_cone_slack slack_min] [worst_cone_slew]]
+  puts [format "eco: timing pass %d, %d changes, worst setup slack %.1f ps, worst hold slack %.1f ps, worst slew %.1f ps, %d nets between channels" \
+    $pass $changes [worst_cone_slack] [worst_cone_slack slack_min] [worst_cone_slew] [expr {round([channel_crossings] / 1e6)}]]
   if {$changes == 0} break
 }
 dict for {iterm net} $original {
