@@ -493,8 +493,16 @@ As built, the band is 97.2 x 58.32 um, the west strip, the channels and the sout
      - 54%
      - 55.6%
      - clean sign-off run 11, runs/signoff_r11.rst
+   * - lane band utilization, routed
+     - 67%
+     - 69.7%
+     - clean sign-off run 15 (release 1.1), runs/signoff_r15.rst
+   * - utilization over both levels, routed
+     - 54%
+     - 55.6%
+     - clean sign-off run 15 (release 1.1), runs/signoff_r15.rst
 
-The placed cell count is 30% over the plan's 48,000, but the mean cell is about 0.13 um2, so the area fits the core at 53.4% before the clock tree and repair. In release 1.0 the clock tree and timing repair raised it to 57.2%, past the 3 points that the target check allows, and hold buffers were 11% of each lane's cells. The flow of clean run 11 stitches the lanes' scan chains by clock leaf, repairs hold inside the lane with delay cells and to a measured margin (section Hold margins), and reaches 55.6%. The rest of the way to 54% is mostly the lanes' hold buffers behind their input ports, whose constraints bound every input by a minimum delay of 0 at the mean clock arrival (runs/area_r1.rst).
+The placed cell count is 30% over the plan's 48,000, but the mean cell is about 0.13 um2, so the area fits the core at 53.4% before the clock tree and repair. In release 1.0 the clock tree and timing repair raised it to 57.2%, past the 3 points that the target check allows, and hold buffers were 11% of each lane's cells. The flow of clean run 11 stitches the lanes' scan chains by clock leaf, repairs hold inside the lane with delay cells and to a measured margin (section Hold margins), and reaches 55.6%, as does release 1.1 (clean run 15). The rest of the way to 54% is mostly the lanes' hold buffers behind their input ports, whose constraints bound every input by a minimum delay of 0 at the mean clock arrival (runs/area_r1.rst).
 
 A 256x64 SRAM is 42 um tall. Flush with one edge of the band it leaves 57.78 - 42 - 1.08 = 14.7 um of rows after the halo. The four macros of a lane take 50.16 um of the core's 96.12 um width, which leaves room for two columns of rows, as the Floorplan record derives.
 
@@ -534,8 +542,18 @@ The C2 update path needs LVT or SLVT cells. An unplaced timing of the lane at co
      - +3.2 ps
      - 3d58d87
      - clean sign-off run 4
+   * - ``cabac_lane``
+     - +19.9 ps
+     - +9.6 ps
+     - 3d58d87
+     - clean sign-off run 15 (release 1.1)
+   * - ``livenza_cabac``
+     - +20.4 ps
+     - +9.0 ps
+     - 3d58d87
+     - clean sign-off run 15 (release 1.1)
 
-The first two rows are estimates after detailed placement, with ideal clocks, placement parasitics and the typical-only SRAM views, before hold repair. The lane figure there predates the C2 stage of commit f0d0aa3. The last two rows are sign-off's, with the clock trees, hold repair and extracted parasitics, setup at SS and hold at FF.
+The first two rows are estimates after detailed placement, with ideal clocks, placement parasitics and the typical-only SRAM views, before hold repair. The lane figure there predates the C2 stage of commit f0d0aa3. The last four rows are sign-off's, with the clock trees, hold repair and extracted parasitics, setup at SS and hold at FF: release 1.0 (clean run 4) and release 1.1 (clean run 15, runs/signoff_r15.rst).
 
 Hold
 ~~~~
@@ -606,7 +624,7 @@ Lane clock insertion
 
 The port budgets of each level count from its mean clock arrival. A lane whose registers are clocked later or earlier than the top's moves all its port paths by the difference. The insertion to a lane's registers is therefore kept within 15 ps of the top's mean arrival, at SS and at FF. This leaves 60 - 15 = 45 ps at the west edge against the 25 to 38 ps needed. Flat timing of both levels with the extracted parasitics checks the rule at both corners.
 
-The flow reaches it in two steps, each against the lane's own mean register arrival from its views. The views give that arrival as a table over the slew at the lane's clock pin, from 0 to 120 ps, and each step reads it at the slew that the top's tree delivers there, 48 to 59 ps at SS. After the tree, buffers go in front of each lane's clock pin, and the last two take the sizes that bring the lane nearest an aim of 5 ps after the top's mean at SS (placement parasitics). The aim lies midway between the corners, because with LVT buffers the lanes stand 9 to 11 ps earlier against the top's mean at FF than at SS. After detailed routing, with extracted parasitics at each corner, each lane's buffers (and the tree buffer above them where it drives them alone) take the threshold flavor, LVT, RVT or SLVT, whose worse corner lies nearest the mean. The flavors share one footprint, so no wire moves. This last estimate reads the lanes within 3 ps of flat timing at SS and 1.1 ps at FF (trials top_e2 and top_e4, runs/lane_clock_r1.rst); it counts late arrivals, where flat timing takes the midpoint of early and late. Until commit 537ecbe the views gave one figure, taken with an ideal edge at the pin, and the estimate read the lanes 10.4 to 12.8 ps early at SS and about 4 ps early at FF (clean sign-off run 2, trial top_e1). A third step, after global routing, was dropped, because global routing's parasitics read every lane 21 to 25 ps earlier than the extracted ones. In trial top_e4 flat timing finds the lanes at +2.0 to +4.4 ps at SS and -5.6 to -8.1 ps at FF.
+The flow reaches it in two steps, each against the lane's own mean register arrival from its views. The views give that arrival as a table over the slew at the lane's clock pin, from 0 to 120 ps, and each step reads it at the slew that the top's tree delivers there, 48 to 59 ps at SS. After the tree, buffers go in front of each lane's clock pin, and the last two take the sizes that bring the lane nearest an aim of 5 ps after the top's mean at SS (placement parasitics). The aim lies midway between the corners, because with LVT buffers the lanes stand 9 to 11 ps earlier against the top's mean at FF than at SS. After detailed routing, with extracted parasitics at each corner, each lane's buffers (and the tree buffer above them where it drives them alone) take the threshold flavor, LVT, RVT or SLVT, whose worse corner lies nearest the mean. The flavors share one footprint, so no wire moves. This last estimate reads the lanes within 3 ps of flat timing at SS and 1.1 ps at FF (trials top_e2 and top_e4, runs/lane_clock_r1.rst); it counts late arrivals, where flat timing takes the midpoint of early and late. Until commit 537ecbe the views gave one figure, taken with an ideal edge at the pin, and the estimate read the lanes 10.4 to 12.8 ps early at SS and about 4 ps early at FF (clean sign-off run 2, trial top_e1). A third step, after global routing, was dropped, because global routing's parasitics read every lane 21 to 25 ps earlier than the extracted ones. In release 1.1 (clean run 15) flat timing finds the lanes at +2.0 to +4.4 ps at SS and -5.6 to -8.1 ps at FF, and in revision A1 at +0.2 to +2.9 ps and -7.1 to -9.2 ps.
 
 Static IR drop
 ~~~~~~~~~~~~~~

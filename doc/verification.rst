@@ -318,13 +318,11 @@ A script of the project is first seen to fail on a bad input before its result i
 Not done yet
 ------------
 
-- Utilization over both levels: 57.2% in release 1.0 against 54%. The flow on main reaches 55.6% (clean run 11), within the check's 3 points.
-- Port skew at SS at the top in clean run 11: 63.2 ps (A1 63.6 ps) against 55.6 ps, and lanes 0 and 1 clocked 18.4 and 16.9 ps after the top's mean at SS in flat timing, against 15 ps (signoff/pending).
-- In clean run 11 the scan shift check and the target checks stopped at the lanes' delay cells. They were corrected after the run and pass on its databases, but no ``make signoff`` has run them yet.
+- Utilization over both levels: 55.6% in release 1.1 (clean run 15) against 54%, within the check's 3 points, and 57.2% in release 1.0.
 - A core reset of 1.5 ns can end before the fabric side sees it (``make reset-time-short``, a listed miss). The integration notes ask for four ``clk_fabric`` cycles.
 - Proofs of the two lane mutants still argued equivalent (``in_store`` in the staging push, bank B's mask bit 0). PDR decides neither invariant in 600 s, and ``make proofs-open`` fails with UNDECIDED for both.
 - The lane bench times the bad-command flag exactly only for a dropped word that finds ``bin_ready`` high behind it. Behind a held or paced request the flag is only bounded, by the edge after ``bin_ready`` is next high. The saturation flag is bounded at 40 edges, because the bin that causes it cannot be seen at the ports, and the tag flag is not timed.
 - The lane bench checks status bits 3 and 13 against ``ring_in_busy`` and ``stream_room`` one edge earlier, which catches a late bit but not one that shows a cycle early.
-- Revision A1's port skew at FF: 54.8 ps against 55.6 ps in release 1.0, 0.8 ps inside the limit (43.0 ps in clean run 11).
+- Revision A1's port skew at FF: 52.1 ps against 55.6 ps in release 1.1 (clean run 15), 3.5 ps inside the limit (0.8 ps in release 1.0); A1's worst slew 309.2 ps against 320 ps.
 
 The model has no notion of cycles, so latency, stalls, hazards and resets are checked by the testbench's assertions alone.

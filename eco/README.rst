@@ -136,7 +136,7 @@ The script therefore checks its own result and routes again what the checker nam
 
 Checks and passes alternate, up to eight passes (``eco_passes.tcl``, five until release 1.0), and each runs in an OpenROAD session of its own, since the router reads the database only at its first pass in a session. The markers of each check are in the reports folder as ``eco_markers_N.txt``, and the added A0 nets are appended to ``eco_rerouted.txt``. An earlier attempt that routed the new wires again with every A0 net near them stopped on those nets' A0 guides (DRT-0218), and with guides drawn from their wires on a guide of ``net16`` on V7 (DRT-0155). The guides drawn here lie only on M2 to M7.
 
-In release 1.0 the passes left 13, 7, 4, 9, 2 and 0 errors, and the fourth pass undid much of the third. A pass that leaves more errors than the best one so far is now undone: the database of the best pass is copied back, and the next pass starts from its markers with the worse pass's markers blocked as well. The summary in ``eco_repair.txt`` says which passes were undone. In clean run 11 (runs/signoff_r11.rst) the passes left 15, 6, 2 and 0 errors, none undone, three passes of eight.
+In release 1.0 the passes left 13, 7, 4, 9, 2 and 0 errors, and the fourth pass undid much of the third. A pass that leaves more errors than the best one so far is now undone: the database of the best pass is copied back, and the next pass starts from its markers with the worse pass's markers blocked as well. The summary in ``eco_repair.txt`` says which passes were undone. In clean run 11 (runs/signoff_r11.rst) the passes left 15, 6, 2 and 0 errors, none undone, three passes of eight. In trial top_e4's A1 they left 13, 8, 6, 4, 5 (undone), 4, 1, 1 and 0, all eight passes, and A1 missed sign-off on one slew: the arbiter's ``command_taken`` and ``command_sum`` had taken spares in the channel between lanes 2 and 3 and north of lane 3, and the net between them, routed over lane 3, read 357.7 ps at SS against 320 ps. The timing trials of ``eco_a1.tcl`` now count a cone net whose pins lie in two channels of the lanes' column as 100 ps of slew, and in release 1.1 (clean run 15, runs/signoff_r15.rst) both gates take spares in one channel, and the passes left 7, 5, 1, 1 and 0 errors, four passes of eight. A net that the checker names is also found when the database holds its name with an escaped '/' (``clknet_leaf_10_u_fabric_link\/copy_clk``).
 
 The core switch flop holds ``priority_off`` itself, where ``a1_spare_cones.v`` has its QN as ``priority_off``. Sign-off's equivalence pairs no register that is stored inverted, and its first run on the ECO failed on the six arbiter registers with ``u_core_link.priority_off`` unpaired. The flop therefore reads the captured bit inverted (``captured_switch_n``), and one more inverter gives the rule ``priority_off``, so the arbiter change takes 30 gates (29 before ``keep`` was split in two).
 

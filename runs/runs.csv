@@ -34,3 +34,6 @@ signoff_r8 A1,livenza_cabac_a1,3d58d87 with eco/a1_rtl.patch (commit d9bbd6c),6_
 signoff_r11 lane,cabac_lane,3d58d87 (commit 6aee191),6_final,19.9,0.0,9.6,0 at global route,0 router violations; sign-off drc passed,1877.9,runs/signoff_r11.rst
 signoff_r11 A0,livenza_cabac,3d58d87 (commit 6aee191),6_final,32.9,0.0,9.1,0 at global route,0 router violations after the routing ECO stage; sign-off drc passed,1306.3,runs/signoff_r11.rst
 signoff_r11 A1,livenza_cabac_a1,3d58d87 with eco/a1_rtl.patch (commit 6aee191),6_final (guarded ECO on the A0 of clean run 11),31.7,0.0,9.1,not run,0 router violations after 3 repair passes; sign-off drc passed,1306.3,runs/signoff_r11.rst
+signoff_r15 lane,cabac_lane,3d58d87 (commit 1cd5889; release 1.1),6_final,19.9,0.0,9.6,0 at global route,0 router violations; sign-off drc passed,1877.9,runs/signoff_r15.rst
+signoff_r15 A0,livenza_cabac,3d58d87 (commit 1cd5889; release 1.1),6_final,20.4,0.0,9.0,0 at global route,0 router violations after the routing ECO stage; sign-off drc passed,1308.5,runs/signoff_r15.rst
+signoff_r15 A1,livenza_cabac_a1,3d58d87 with eco/a1_rtl.patch (commit 1cd5889; release 1.1),6_final (guarded ECO on the A0 of clean run 15),19.4,0.0,8.5,not run,0 router violations after 4 repair passes; sign-off drc passed,1308.5,runs/signoff_r15.rst
