@@ -51,3 +51,8 @@ Trial top_e4's A1, on the same A0
 ``make a1-synth a1-final`` and ``signoff run signoff/livenza_cabac_a1.toml --only timing,clocks`` on trial top_e4's databases (commit d2548ff). The ECO's repair passes left 13, 8, 6, 4, 5 (undone), 4, 1, 1 and 0 errors at rerouted nets, all eight passes. Sign-off of A1's timing and clocks: setup +20.9 ps, hold +9.0 ps, but ``electrical`` failed on one pin, ``spare_13_NOR2x1_2/B`` at 357.7 ps of slew at SS against 320 ps. That spare took the arbiter's ``command_sum`` north of lane 3, and ``command_taken``, which drives it, a spare in the channel between lanes 2 and 3; the net between them runs over lane 3. The ECO's trials had read 274.4 ps with placement parasitics. Commit 1cd5889 makes the trials count such a net as 100 ps of slew, and the next clean run starts at that commit.
 
 Before that, the same ECO had stopped in its second repair pass, because the checker named the tree's net ``clknet_leaf_10_u_fabric_link/copy_clk``, which the database holds as ``clknet_leaf_10_u_fabric_link\/copy_clk``; commit d2548ff finds such a name.
+
+Trial a1_c1, commit 1cd5889 on the same A0
+------------------------------------------
+
+``make a1-final`` and ``signoff run signoff/livenza_cabac_a1.toml --only timing,clocks`` on trial top_e4's databases again, with the channel term of commit 1cd5889. The trials put ``command_taken`` and ``command_sum`` in one channel, with no cone net between channels. The repair passes left 7, 5, 1, 1 and 0 errors at rerouted nets, four passes of eight. Sign-off of A1's timing and clocks passed: setup +19.4 ps, hold +8.5 ps, port skew 52.1 ps at FF, worst slew 309.2 ps at SS against 320 ps. A trial before it, with every cone gate held to spares east of the lanes, was stopped after the ECO's timing trials: two gates found no free NOR2 spare there and fell back to channel spares, and the trials read 317.5 ps of slew with placement parasitics and +40.5 ps of setup, against 274.4 and +114.6 ps without the rule.
