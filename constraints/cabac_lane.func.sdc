@@ -24,6 +24,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # port budgets from the mean clock arrival
+# The minimum input delays are the earliest arrivals that the top delivers at FF and SS, less 10 ps.
+# The west channels arrive before the mean at SS, so they keep 0.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 
@@ -36,18 +38,20 @@ set_output_delay {*}$core -max 510 $west_outputs
 set_output_delay {*}$core -min 0 $west_outputs
 
 # south and north: snapshot ring
+set ring_hold 20
 set ring_budget [expr {0.70 * $period}]
 set ring_inputs [get_ports {ring_in_valid ring_in_head ring_in_data* ring_out_busy}]
 set ring_outputs [get_ports {ring_in_busy ring_out_valid ring_out_head ring_out_data*}]
 set_input_delay {*}$core -max $ring_budget $ring_inputs
-set_input_delay {*}$core -min 0 $ring_inputs
+set_input_delay {*}$core -min $ring_hold $ring_inputs
 set_output_delay {*}$core -max $ring_budget $ring_outputs
 set_output_delay {*}$core -min 0 $ring_outputs
 
 # east: scan chain ports, which cross the top from its south edge and meet one flop each in the lane
 set scan_budget [expr {0.70 * $period}]
 set_input_delay {*}$core -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set scan_hold 10
+set_input_delay {*}$core -min $scan_hold [get_ports scan_in*]
 set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
@@ -59,3 +63,12 @@ set_input_delay {*}$core -max $east_budget $east_inputs
 set_input_delay {*}$core -min 0 $east_inputs
 set_output_delay {*}$core -max $east_budget $east_outputs
 set_output_delay {*}$core -min 0 $east_outputs
+
+# east hold budgets: stream input, initialization, and control with the output handshake
+# scan_en and test_mode keep 0, because the top holds them in both modes.
+set stream_hold 10
+set init_hold 20
+set control_hold 25
+set_input_delay {*}$core -min $stream_hold [get_ports {in_valid in_data* in_last}]
+set_input_delay {*}$core -min $init_hold [get_ports {init_valid init_addr* init_data*}]
+set_input_delay {*}$core -min $control_hold [get_ports {rst_n lane_id* lane_enable error_clear* out_ready}]

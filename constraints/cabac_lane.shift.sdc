@@ -34,3 +34,15 @@ set_input_delay {*}$core -max $budget [all_inputs -no_clocks]
 set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$core -max $budget [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
+
+# hold budgets as in operation, since shift paths share their repair
+set ring_hold 20
+set scan_hold 10
+set stream_hold 10
+set init_hold 20
+set control_hold 25
+set_input_delay {*}$core -min $ring_hold [get_ports {ring_in_valid ring_in_head ring_in_data* ring_out_busy}]
+set_input_delay {*}$core -min $scan_hold [get_ports scan_in*]
+set_input_delay {*}$core -min $stream_hold [get_ports {in_valid in_data* in_last}]
+set_input_delay {*}$core -min $init_hold [get_ports {init_valid init_addr* init_data*}]
+set_input_delay {*}$core -min $control_hold [get_ports {rst_n lane_id* lane_enable error_clear* out_ready}]

@@ -585,7 +585,58 @@ The flow repairs hold after the clock tree and again after global routing, each 
      - 6.8
      - repaired to 10 ps, signed off at +3.2 ps
 
-Inside a lane the flat gap is removed by clock reconvergence pessimism removal, because launch and capture share the lane's clock port. Only the west inputs read worse flat, by the lane's clock offset plus about 4 ps, so at most 4.8 ps in lane 2 at FF. Paths from the ring, the east inputs and the scan inputs read at least 25.9, 36.0 and 15.9 ps better flat, because the lane's constraints bound those inputs by a minimum delay of 0 at the mean clock arrival, while the real launch adds clock-to-output and the wires of the top. The lane's margin is therefore 5.0 + 4.8 = 9.8 ps, rounded up to 10 ps (it was 20 ps). Paths inside the lane would need only the 5.0 ps, but the flow repairs a level to one margin after global routing. The top keeps 10 ps, because its loss alone is 6.8 ps.
+Inside a lane the flat gap is removed by clock reconvergence pessimism removal, because launch and capture share the lane's clock port. Only the west inputs read worse flat, by the lane's clock offset plus about 4 ps, so at most 4.8 ps in lane 2 at FF. Paths from the ring, the east inputs and the scan inputs read at least 25.9, 36.0 and 15.9 ps better flat in release 1.0, because the lane's constraints then bounded those inputs by a minimum delay of 0 at the mean clock arrival, while the real launch adds clock-to-output and the wires of the top. Section Lane hold budgets turns that difference into budgets. The lane's margin is therefore 5.0 + 4.8 = 9.8 ps, rounded up to 10 ps (it was 20 ps). Paths inside the lane would need only the 5.0 ps, but the flow repairs a level to one margin after global routing. The top keeps 10 ps, because its loss alone is 6.8 ps.
+
+Lane hold budgets
+~~~~~~~~~~~~~~~~~
+
+The lane is repaired for hold against the least arrival that the top delivers at each of its inputs, and the top against the hold checks that the lane's views then carry. Each hold path across the boundary is so repaired once. A lane input's hold budget is its least input delay, counted from the lane's mean register arrival like the port budgets below. It comes from flat timing of both levels on the databases of release 1.1 (trial top_e4, equal to clean run 15), at FF and SS in the functional mode, and at FF in shift mode, which gave the same arrivals: the earliest arrival at the first cell that each lane input drives inside the lane, counted from that lane's own mean register arrival at the same corner, over the four lanes. The budget is that arrival less 10 ps, rounded down to 5 ps. The 10 ps covers a move of the lanes' clocks against the top between builds and the delay of the port driver (``BUFx4_ASAP7_75t_R``) that the lane's own timing adds to the budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 14 30
+
+   * - lane inputs
+     - earliest at FF
+     - earliest at SS
+     - budget
+     - note
+   * - ring
+     - 30.5 ps (lane 2)
+     - 47.0 ps (lane 0)
+     - 20 ps
+     - the hop from the lane below, or lane 3's wrap into lane 0
+   * - stream (``in_valid``, ``in_data``, ``in_last``)
+     - 21.3 ps (lane 0)
+     - 34.2 ps (lane 0)
+     - 10 ps
+     - the stream input, from the east column
+   * - initialization (``init_valid``, ``init_addr``, ``init_data``)
+     - 32.1 ps (lane 2)
+     - 68.7 ps (lane 3)
+     - 20 ps
+     - from the initialization engine
+   * - control (``rst_n``, ``lane_enable``, ``error_clear``, ``out_ready``)
+     - 37.7 ps (lane 2)
+     - 63.5 ps (lane 2)
+     - 25 ps
+     - ``lane_id`` is tied in the top
+   * - scan
+     - 21.4 ps (lane 0)
+     - 23.1 ps (lane 0)
+     - 10 ps
+     - ``scan_in``, in both modes
+   * - west
+     - 2.0 ps (lane 0)
+     - -15.3 ps (lane 3)
+     - 0
+     - arrives before the mean at SS
+
+``scan_en`` and ``test_mode`` keep 0, because the top holds them constant in both modes, so flat timing gives them no arrival. The west channels keep 0 as well. Their port buffers stand in the west strip right beside the lane's pins, and at SS the lane's clock reaches its registers later than the top's reaches the channel registers, so those inputs arrive 12.7 to 15.3 ps before the lane's mean. A budget cannot be below what every corner delivers, and a negative one would add hold buffers at FF, where the west inputs arrive 2.0 to 4.3 ps after the mean. Hold at SS is not at risk there, with 88 ps of slack in the lane alone and 72 ps in flat timing.
+
+The outputs keep a least output delay of 0, so each lane output may change from 8 ps after the lane's mean register arrival. The top's capture asks more than that only at the lane's initialization requests and status outputs, by up to 42.4 ps (``init_qp``, lane 1, FF), where the requests of the four lanes meet in the initialization engine. The top repairs that once, behind the merge, where a budget in the lane would cost four copies. Every other output leaves the top's capture at least 16.6 ps of hold slack at FF.
+
+The same budgets stand in both modes, because the shift paths take their hold repair with the functional constraints. The lane's views carry the budgets to the top. Where the lane's own paths would let a budgeted input arrive earlier than its budget, the view's hold check at that input is raised to the lane's mean register arrival (read from the view's insertion table at 60 ps of clock slew) plus the budget. The top's flow then repairs those inputs against the budget, and the top's sign-off, which times the lanes by their views, shows every budgeted input arriving at least that late. Flat timing checks the contract on every build, for A0 and A1: each lane input's earliest arrival at its first load must reach its budget, and each lane output must meet the top's capture (``make flat-timing``, its report ``budgets.rpt``). The check fails on lane constraints that ask a ring budget of 200 ps.
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~

@@ -174,8 +174,10 @@ flat-timing:
 	done; \
 	test $$failed -eq 0
 
-# The script must fail on constraints with a clk_core period of 800 ps, and on a lane SPEF that is missing.
+# The script must fail on constraints with a clk_core period of 800 ps, on a lane SPEF that is missing,
+# and on lane constraints whose ring inputs ask a hold budget of 200 ps.
 FLAT_BAD_SDC = $(FLAT_FAILS_DIR)/period_800.sdc
+FLAT_BAD_BUDGET = $(FLAT_FAILS_DIR)/ring_hold_200.sdc
 FLAT_NO_SPEF = $(FLAT_FAILS_DIR)/no_such_lane.spef
 FLAT_BAD_LANES = $(FLAT_LANE_SPEF_DIR)/SS.spef $(FLAT_LANE_SPEF_DIR)/SS.spef $(FLAT_NO_SPEF) $(FLAT_LANE_SPEF_DIR)/SS.spef
 
@@ -194,6 +196,13 @@ flat-timing-fails:
 	fi
 	tail -n 1 $(FLAT_FAILS_DIR)/spef.log
 	@tail -n 1 $(FLAT_FAILS_DIR)/spef.log | grep -q '^flat_timing: FAIL.*missing.*$(FLAT_NO_SPEF)'
+	sed 's/^set ring_hold .*$$/set ring_hold 200/' constraints/cabac_lane.func.sdc > $(FLAT_BAD_BUDGET)
+	@if cmp -s constraints/cabac_lane.func.sdc $(FLAT_BAD_BUDGET); then echo "flat_timing: the budget patch changed nothing"; exit 1; fi
+	@if $(call flat_session,func,FF,$(FLAT_FAILS_DIR)/budget.log,FLAT_LANE_SDC=$(FLAT_BAD_BUDGET)); then \
+	  echo "flat_timing: passed lane ring inputs against a budget of 200 ps"; exit 1; \
+	fi
+	tail -n 1 $(FLAT_FAILS_DIR)/budget.log
+	@tail -n 1 $(FLAT_FAILS_DIR)/budget.log | grep -q '^flat_timing: FAIL.*ring inputs reach .* before its budget of 200 ps'
 
 # base layers of two revisions
 

@@ -176,12 +176,14 @@ if {![dict exists $arrivals clk_core]} {
     set top_mean [expr {$sum / $count}]
     append insertion_text [format "%-20s %6d registers  mean %7s ps\n" top $count [ps $top_mean]]
     set widest 0.0
+    set lane_means [dict create]
     foreach lane $lane_names {
       if {![info exists sums($lane)]} {
         miss "no register of $lane on clk_core"
         continue
       }
       lassign $sums($lane) count sum
+      dict set lane_means $lane [expr {$sum / $count}]
       set offset [expr {$sum / $count - $top_mean}]
       if {abs($offset) > abs($widest)} { set widest $offset }
       append insertion_text [format "%-20s %6d registers  mean %7s ps  offset %6s ps\n" $lane $count [ps [expr {$sum / $count}]] [ps $offset]]
@@ -192,6 +194,12 @@ if {![dict exists $arrivals clk_core]} {
 }
 write_text $out_dir/insertion.rpt $insertion_text
 puts -nonewline $insertion_text
+
+if {[info exists lane_means]} {
+  source [file join [file dirname [info script]] lane_budgets.tcl]
+} else {
+  miss "lane hold budgets not checked, since no lane's register mean is known"
+}
 
 check_annotation $out_dir
 

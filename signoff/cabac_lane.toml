@@ -49,17 +49,62 @@ modes = ["func"]
 input_ns = [0.0, 0.46]
 output_ns = [0.0, 0.51]
 
+# The least input delays are the lane's hold budgets: 20 ps on the ring and the initialization inputs,
+# 10 ps on the scan and stream inputs and 25 ps on the lane's controls, given here as percentages of the
+# period rounded up.
 [[timing.port]]
-name = ["ring_*", "scan_in", "scan_out"]
+name = "ring_*"
 modes = ["func"]
-input_pct = [0.0, 70.0]
+input_pct = [1.81, 70.0]
 output_pct = [0.0, 70.0]
 
 [[timing.port]]
-name = ["rst_n", "scan_en", "test_mode", "lane_*", "init_*", "out_*", "in_*", "stream_room", "sbuf_*", "stall_full", "status", "error_clear"]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_pct = [0.91, 70.0]
+output_pct = [0.0, 70.0]
+
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_pct = [0.91, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "init_*"
+modes = ["func"]
+input_pct = [1.81, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["rst_n", "lane_*", "error_clear", "out_*"]
+modes = ["func"]
+input_pct = [2.26, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "stream_room", "sbuf_*", "stall_full", "status"]
 modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["ring_*", "init_*"]
+modes = ["shift"]
+input_ns = [0.020, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in", "in_*"]
+modes = ["shift"]
+input_ns = [0.010, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["rst_n", "lane_*", "error_clear", "out_*"]
+modes = ["shift"]
+input_ns = [0.025, 4.0]
+output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "*"
