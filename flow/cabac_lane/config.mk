@@ -78,5 +78,6 @@ export SCAN_BY_LEAF = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/pre_global_route.tcl
+export DOWNSIZE_SLACK_PS = 200
 # No hook after detailed routing: flow/scripts/route_eco.tcl became the top's routing ECO stage of its
 # own (flow/flow.mk), and the lane's router has left no error (lane run r6, clean sign-off run 2).
