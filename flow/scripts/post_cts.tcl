@@ -357,6 +357,58 @@ if {[info exists ::env(LATE_LEAF_PS)]} {
   puts "clock: [llength $late] leaves over $::env(LATE_LEAF_PS) ps after the mean"
 }
 
+# early gated branches
+# The tree builder left the top's gated branches 60 to 130 ps ahead of its register trunk at FF
+# (release 1.1), and the short paths from them into the trunk and the table SRAMs took most of the
+# top's hold buffers. A gate whose registers arrive more than GATE_EARLY_PS before its clock's mean
+# gets buffers ahead of its clock pin while each brings them nearer the mean, and while the paths
+# that its registers launch keep GATE_SETUP_PS of setup slack.
+if {[info exists ::env(GATE_EARLY_PS)]} {
+  estimate_parasitics -placement
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set pins {}
+    foreach leaf [clock_leaves [$gated getName]] {
+      foreach iterm [$leaf getITerms] {
+        if {[register_sink $iterm]} { lappend pins "[[$iterm getInst] getName]/CLK" }
+      }
+    }
+    if {![llength $pins]} continue
+    set name [$inst getName]
+    set clock [lindex [get_full_name [get_property [get_pins $name/CLK] clocks]] 0]
+    set gap [expr {[pin_mean $pins] - [mean_register_arrival $clock]}]
+    set added 0
+    while {$gap < -$::env(GATE_EARLY_PS) && $added < 6} {
+      lassign [$inst getLocation] x y
+      set inserted [insert_buffer -buffer_cell $::env(EARLY_LEAF_CELL) -load_pins [get_pins $name/CLK] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clkgate_$count]
+      estimate_parasitics -placement
+      set moved [expr {[pin_mean $pins] - [mean_register_arrival $clock]}]
+      set launched [sta::find_timing_paths -from [lmap pin $pins { get_pins $pin }] -path_delay max -group_path_count 1 -endpoint_path_count 1]
+      set slack [expr {[llength $launched] ? [sta::time_sta_ui [[lindex $launched 0] slack]] : inf}]
+      if {abs($moved) >= abs($gap) || $slack < $::env(GATE_SETUP_PS)} {
+        # taken out by hand, since remove_buffers can strip more than the one buffer
+        set buffer [$block findInst [get_full_name $inserted]]
+        set feed [[input_net $buffer] getNet]
+        set fed [[$inst findITerm CLK] getNet]
+        [$inst findITerm CLK] connect $feed
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $fed
+        estimate_parasitics -placement
+        puts [format "clock: %s kept at %.1f ps from the mean of %s (next buffer: %.1f ps, setup %.1f ps)" $name $gap $clock $moved $slack]
+        break
+      }
+      set gap $moved
+      incr added
+      incr count
+    }
+    puts [format "clock: %s registers %.1f ps from the mean of %s with %d buffers ahead of the gate" $name $gap $clock $added]
+  }
+}
+
 # early leaves
 # With the lanes of the delay-cell flow, the stream input's skid register arrived 63 ps before the
 # mean at sign-off and broke the port skew limit at SS (clean run 11). A leaf whose registers arrive
