@@ -636,7 +636,7 @@ The lane is repaired for hold against the least arrival that the top delivers at
 
 The outputs keep a least output delay of 0, so each lane output may change from 8 ps after the lane's mean register arrival. The top's capture asks more than that only at the lane's initialization requests and status outputs, by up to 42.4 ps (``init_qp``, lane 1, FF), where the requests of the four lanes meet in the initialization engine. The top repairs that once, behind the merge, where a budget in the lane would cost four copies. Every other output leaves the top's capture at least 16.6 ps of hold slack at FF.
 
-The same budgets stand in both modes, because the shift paths take their hold repair with the functional constraints. The lane's views carry the budgets to the top. Where the lane's own paths would let a budgeted input arrive earlier than its budget, the view's hold check at that input is raised to the lane's mean register arrival (read from the view's insertion table at 60 ps of clock slew) plus the budget. The top's flow then repairs those inputs against the budget, and the top's sign-off, which times the lanes by their views, shows every budgeted input arriving at least that late. Flat timing checks the contract on every build, for A0 and A1: each lane input's earliest arrival at its first load must reach its budget, and each lane output must meet the top's capture (``make flat-timing``, its report ``budgets.rpt``). The check fails on lane constraints that ask a ring budget of 200 ps.
+The same budgets stand in both modes, because the shift paths take their hold repair with the functional constraints. The lane's views carry the budgets to the top. Where the lane's own paths would let a budgeted input arrive earlier than its budget, the view's hold check at that input is raised to the lane's mean register arrival (read from the view's insertion table at 60 ps of clock slew) plus the budget, less the 8 ps of hold uncertainty that the top's timing adds to the check. The top's flow then repairs those inputs against the budget, and the top's sign-off, which times the lanes by their views, shows every budgeted input arriving at least that late. Flat timing checks the contract on every build, for A0 and A1: each lane input's earliest arrival at its first load must reach its budget, and each lane output must meet the top's capture (``make flat-timing``, its report ``budgets.rpt``). The check fails on lane constraints that ask a ring budget of 200 ps.
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~

@@ -94,6 +94,7 @@ export LANE_CLOCK_DELAY_CELLS = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/pre_global_route.tcl
+export DOWNSIZE_SLACK_PS = 200
 export POST_GLOBAL_ROUTE_TCL = flow/scripts/post_global_route.tcl
 # flow/scripts/route_eco.tcl reroutes the nets that detailed routing leaves in an error, as a stage
 # of its own (flow/flow.mk), and holds these nets

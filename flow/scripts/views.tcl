@@ -75,10 +75,14 @@ write_timing_model -library_name ${design}_$view_corner $::env(RESULTS_DIR)/${de
 # The lane is repaired against the least arrival that its constraints give each input, so the view
 # asks the top for at least that much: a budgeted input's hold check is raised to the registers' mean
 # plus the budget, wherever the lane's own paths would ask less. The mean is read at 60 ps of clock
-# slew, about what the top's tree delivers at SS and more than at FF.
+# slew, about what the top's tree delivers at SS and more than at FF. The top's timing adds the hold
+# uncertainty to the check, so the check leaves it out.
 if {$design eq "cabac_lane"} {
   source scripts/lane_ports.tcl
   set budgets [read_budgets $::env(FUNC_SDC)]
+  if {![regexp -line {^set_clock_uncertainty -hold (\S+) } $constraints -> uncertainty]} {
+    error "no hold uncertainty in $::env(FUNC_SDC)"
+  }
   set view $::env(RESULTS_DIR)/${design}_$view_corner.lib
   set channel [open $view]
   set lines [split [read $channel] "\n"]
@@ -95,7 +99,7 @@ if {$design eq "cabac_lane"} {
       set budget [dict get $budgets [port_group [regsub {\[\d+\]$} $pin {}]]]
       if {$budget > 0} {
         incr checked
-        set floor [expr {$budget_mean + $budget}]
+        set floor [expr {$budget_mean + $budget - $uncertainty}]
         if {$value < $floor} {
           set line [format "%s%.5f%s" $head $floor $tail]
           incr raised
@@ -108,7 +112,7 @@ if {$design eq "cabac_lane"} {
   set channel [open $view w]
   puts -nonewline $channel [join $edited "\n"]
   close $channel
-  puts "abstract: $raised of $checked hold checks of budgeted inputs raised to the registers' mean of [format %.1f $budget_mean] ps and the budget ($view_corner)"
+  puts "abstract: $raised of $checked hold checks of budgeted inputs raised to the registers' mean of [format %.1f $budget_mean] ps and the budget, less the uncertainty of $uncertainty ps ($view_corner)"
 }
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef
