@@ -292,8 +292,8 @@ The project's own scripts
      - A short Icarus simulation of the top and of the lane from unknown state in which no control output is unknown after each reset, with first accesses after the release.
      - passes, and fails on a return queue whose ``ret_valid`` has lost its reset (runs/checks.rst). Runs in CI
    * - flat timing, ``scripts/flat_timing.tcl``
-     - Both levels' final netlists linked as one, with each level's sign-off parasitics (the lane's once per instance), the top's constraints of one mode, one corner a session, at SS and FF in both modes. Setup and hold, paths across the lane boundary, hold inside the lanes, annotation, unconstrained endpoints, and each lane's mean register clock arrival within 15 ps of the top's.
-     - fails on constraints with an 800 ps period and on a missing lane SPEF. On top run r10 with lane run r5 it failed the lane clock balance (lanes 0 and 3 at 19.9 and 25.8 ps from the top's mean at SS). On top run r12 with lane run r6 it first failed setup by 0.8 ps in the functional mode on ``scan_en``, which it timed as a live input while sign-off holds it at 0 in that mode. The script now holds ``scan_en`` at 0 in that mode too. In clean run 4 every session passes: setup +41.5 ps at SS, hold +26.0 ps at SS and +3.2 ps at FF, hold inside the lanes +35.5 and +15.0 ps, and the lanes' clock offsets from the top's mean at most +13.6 ps at SS (lane 2) and -11.4 ps at FF (lane 1).
+     - Both levels' final netlists linked as one, with each level's sign-off parasitics (the lane's once per instance), the top's constraints of one mode, one corner a session, at SS and FF in both modes. Setup and hold, paths across the lane boundary, hold inside the lanes, annotation, unconstrained endpoints, each lane's mean register clock arrival within 15 ps of the top's, each lane input's earliest arrival at its first load against its hold budget, and the hold slack of the top's capture behind each lane output (``budgets.rpt``, specification, section Lane hold budgets).
+     - fails on constraints with an 800 ps period, on a missing lane SPEF and on lane constraints that ask a ring budget of 200 ps. On top run r10 with lane run r5 it failed the lane clock balance (lanes 0 and 3 at 19.9 and 25.8 ps from the top's mean at SS). On top run r12 with lane run r6 it first failed setup by 0.8 ps in the functional mode on ``scan_en``, which it timed as a live input while sign-off holds it at 0 in that mode. The script now holds ``scan_en`` at 0 in that mode too. In clean run 4 every session passes: setup +41.5 ps at SS, hold +26.0 ps at SS and +3.2 ps at FF, hold inside the lanes +35.5 and +15.0 ps, and the lanes' clock offsets from the top's mean at most +13.6 ps at SS (lane 2) and -11.4 ps at FF (lane 1).
    * - GDS XOR, ``scripts/gds_xor.py``
      - Two GDS files flattened and compared on every layer below M1, by the layer names of the platform's layer properties, with each layer's shape counts in the report and a layer absent from both listed as absent.
      - passes on the top's GDS against itself and against rewritten copies, and fails on a copy with one inverter moved by one site (``make gds-xor-fails``) and on unreadable inputs. On A1 (runs a1_r3 and a1_r5 in eco/README.rst, and the release run) it passes: 17 layers compared, none differs.
