@@ -46,12 +46,16 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set fabric [at_mean_arrival clk_fabric]
+# The flow repairs input hold against an arrival input_hold_margin earlier than the budget, because
+# the register nearest the mean, which the budgets count from, moves between the flow's parasitics
+# and sign-off's. Sign-off leaves input_hold_margin unset.
+set input_hold [expr {[info exists ::input_hold_margin] ? -$::input_hold_margin : 0}]
 
 # west: bin and return channels
 set west_inputs [get_ports {bin*_data* bin*_valid ret*_ready}]
 set west_outputs [get_ports {bin*_ready ret*_data* ret*_valid}]
 set_input_delay {*}$core -max 400 $west_inputs
-set_input_delay {*}$core -min 0 $west_inputs
+set_input_delay {*}$core -min $input_hold $west_inputs
 set_output_delay {*}$core -max 450 $west_outputs
 set_output_delay {*}$core -min 0 $west_outputs
 
@@ -59,7 +63,7 @@ set_output_delay {*}$core -min 0 $west_outputs
 set stream_inputs [get_ports {s_axis_tdata* s_axis_tdest* s_axis_tlast s_axis_tvalid m_axis_tready}]
 set stream_outputs [get_ports {s_axis_tready s_axis_room* m_axis_tdata* m_axis_tkeep* m_axis_tid* m_axis_tlast m_axis_tvalid}]
 set_input_delay {*}$core -max 560 $stream_inputs
-set_input_delay {*}$core -min 0 $stream_inputs
+set_input_delay {*}$core -min $input_hold $stream_inputs
 set_output_delay {*}$core -max 560 $stream_outputs
 set_output_delay {*}$core -min 0 $stream_outputs
 
@@ -67,7 +71,7 @@ set_output_delay {*}$core -min 0 $stream_outputs
 set ahb_inputs [get_ports {ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 set_input_delay {*}$fabric -max 1100 $ahb_inputs
-set_input_delay {*}$fabric -min 0 $ahb_inputs
+set_input_delay {*}$fabric -min $input_hold $ahb_inputs
 set_output_delay {*}$fabric -max 1100 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
@@ -82,10 +86,10 @@ for {set chain 0} {$chain < $fabric_chain} {incr chain} {
 set core_scan_inputs [get_ports [concat scan_en test_mode [lmap chain $core_chains {string cat scan_in\[ $chain \]}]]]
 set core_scan_outputs [get_ports [lmap chain $core_chains {string cat scan_out\[ $chain \]}]]
 set_input_delay {*}$core -max 400 $core_scan_inputs
-set_input_delay {*}$core -min 0 $core_scan_inputs
+set_input_delay {*}$core -min $input_hold $core_scan_inputs
 set_output_delay {*}$core -max 450 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set_input_delay {*}$fabric -max 400 [get_ports scan_in\[$fabric_chain\]]
-set_input_delay {*}$fabric -min 0 [get_ports scan_in\[$fabric_chain\]]
+set_input_delay {*}$fabric -min $input_hold [get_ports scan_in\[$fabric_chain\]]
 set_output_delay {*}$fabric -max 450 [get_ports scan_out\[$fabric_chain\]]
 set_output_delay {*}$fabric -min 0 [get_ports scan_out\[$fabric_chain\]]

@@ -74,6 +74,8 @@ export PRE_CTS_TCL = flow/scripts/pre_cts.tcl
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_REPAIR_MARGIN = 10
+# the stream inputs' reference register moved 25 ps earlier from the tree to sign-off (trial top_rc1)
+export INPUT_HOLD_MARGIN_PS = 25
 export LATE_SINKS = u_ring_wrap/*
 export LATE_LEAF_PS = 40
 export EARLY_LEAF_PS = 35
@@ -95,6 +97,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/pre_global_route.tcl
 export DOWNSIZE_SLACK_PS = 200
+export ROUTE_SLEW_MARGIN = 25
 export POST_GLOBAL_ROUTE_TCL = flow/scripts/post_global_route.tcl
 # flow/scripts/route_eco.tcl reroutes the nets that detailed routing leaves in an error, as a stage
 # of its own (flow/flow.mk), and holds these nets

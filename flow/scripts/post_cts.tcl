@@ -219,6 +219,7 @@ foreach pin $::spare_clock_pins {
 # The parasitics come first, because the budgets are taken from the mean clock arrival when the file is read.
 estimate_parasitics -placement
 set ::clock_tree_built 1
+if {[info exists ::env(INPUT_HOLD_MARGIN_PS)]} { set ::input_hold_margin $::env(INPUT_HOLD_MARGIN_PS) }
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 

@@ -7,7 +7,9 @@ set ::env(SETUP_SLACK_MARGIN) 15
 set ::env(HOLD_SLACK_MARGIN) [expr {[info exists ::env(HOLD_REPAIR_MARGIN)] ? $::env(HOLD_REPAIR_MARGIN) : 20}]
 # The lane's first routed run left two pins 1.1 ps over the slow corner's 320 ps slew limit, with
 # extracted parasitics; repair after global route aims 10% below the limits.
-set ::env(SLEW_MARGIN) 10
+# A scan enable net of the top with 91 loads on one buffer, repaired to 10% here, read 378 ps at
+# sign-off against 320 (trial top_rc1), so the top repairs to ROUTE_SLEW_MARGIN.
+set ::env(SLEW_MARGIN) [expr {[info exists ::env(ROUTE_SLEW_MARGIN)] ? $::env(ROUTE_SLEW_MARGIN) : 10}]
 set ::env(CAP_MARGIN) 10
 
 # logic with setup slack to spare
