@@ -501,8 +501,16 @@ As built, the band is 97.2 x 58.32 um, the west strip, the channels and the sout
      - 54%
      - 55.6%
      - clean sign-off run 15 (release 1.1), runs/signoff_r15.rst
+   * - lane band utilization, routed
+     - 67%
+     - 68.2%
+     - clean sign-off run 16 (candidate for release 1.2), runs/signoff_r16.rst
+   * - utilization over both levels, routed
+     - 54%
+     - 54.5%
+     - clean sign-off run 16 (candidate for release 1.2), runs/signoff_r16.rst
 
-The placed cell count is 30% over the plan's 48,000, but the mean cell is about 0.13 um2, so the area fits the core at 53.4% before the clock tree and repair. In release 1.0 the clock tree and timing repair raised it to 57.2%, past the 3 points that the target check allows, and hold buffers were 11% of each lane's cells. The flow of clean run 11 stitches the lanes' scan chains by clock leaf, repairs hold inside the lane with delay cells and to a measured margin (section Hold margins), and reaches 55.6%, as does release 1.1 (clean run 15). The rest of the way to 54% is mostly the lanes' hold buffers behind their input ports, whose constraints bound every input by a minimum delay of 0 at the mean clock arrival (runs/area_r1.rst).
+The placed cell count is 30% over the plan's 48,000, but the mean cell is about 0.13 um2, so the area fits the core at 53.4% before the clock tree and repair. In release 1.0 the clock tree and timing repair raised it to 57.2%, past the 3 points that the target check allows, and hold buffers were 11% of each lane's cells. The flow of clean run 11 stitches the lanes' scan chains by clock leaf, repairs hold inside the lane with delay cells and to a measured margin (section Hold margins), and reaches 55.6%, as does release 1.1 (clean run 15). The candidate for release 1.2 (clean run 16) gives the lanes' inputs hold budgets (section Lane hold budgets) and takes logic with more than 200 ps of setup slack to its smallest size (section Cell mix and spares), which reaches 54.5%. What is left over 54% is mostly hold repair that no budget reaches: the lanes' SRAM write ports, the west channels, and the top's repair at global routing, whose parasitics read its register trunk 29 to 42 ps later than extraction (runs/area_r2.rst).
 
 A 256x64 SRAM is 42 um tall. Flush with one edge of the band it leaves 57.78 - 42 - 1.08 = 14.7 um of rows after the halo. The four macros of a lane take 50.16 um of the core's 96.12 um width, which leaves room for two columns of rows, as the Floorplan record derives.
 
@@ -552,8 +560,18 @@ The C2 update path needs LVT or SLVT cells. An unplaced timing of the lane at co
      - +9.0 ps
      - 3d58d87
      - clean sign-off run 15 (release 1.1)
+   * - ``cabac_lane``
+     - +23.7 ps
+     - +8.8 ps
+     - 3d58d87
+     - clean sign-off run 16 (candidate for release 1.2)
+   * - ``livenza_cabac``
+     - +57.2 ps
+     - +2.2 ps
+     - 3d58d87
+     - clean sign-off run 16 (candidate for release 1.2)
 
-The first two rows are estimates after detailed placement, with ideal clocks, placement parasitics and the typical-only SRAM views, before hold repair. The lane figure there predates the C2 stage of commit f0d0aa3. The last four rows are sign-off's, with the clock trees, hold repair and extracted parasitics, setup at SS and hold at FF: release 1.0 (clean run 4) and release 1.1 (clean run 15, runs/signoff_r15.rst).
+The first two rows are estimates after detailed placement, with ideal clocks, placement parasitics and the typical-only SRAM views, before hold repair. The lane figure there predates the C2 stage of commit f0d0aa3. The last six rows are sign-off's, with the clock trees, hold repair and extracted parasitics, setup at SS and hold at FF: release 1.0 (clean run 4), release 1.1 (clean run 15, runs/signoff_r15.rst) and the candidate for release 1.2 (clean run 16, runs/signoff_r16.rst).
 
 Hold
 ~~~~
@@ -586,6 +604,8 @@ The flow repairs hold after the clock tree and again after global routing, each 
      - repaired to 10 ps, signed off at +3.2 ps
 
 Inside a lane the flat gap is removed by clock reconvergence pessimism removal, because launch and capture share the lane's clock port. Only the west inputs read worse flat, by the lane's clock offset plus about 4 ps, so at most 4.8 ps in lane 2 at FF. Paths from the ring, the east inputs and the scan inputs read at least 25.9, 36.0 and 15.9 ps better flat in release 1.0, because the lane's constraints then bounded those inputs by a minimum delay of 0 at the mean clock arrival, while the real launch adds clock-to-output and the wires of the top. Section Lane hold budgets turns that difference into budgets. The lane's margin is therefore 5.0 + 4.8 = 9.8 ps, rounded up to 10 ps (it was 20 ps). Paths inside the lane would need only the 5.0 ps, but the flow repairs a level to one margin after global routing. The top keeps 10 ps, because its loss alone is 6.8 ps.
+
+The top's port budgets count from the register nearest the top's mean clock arrival, and which register that is depends on the parasitics. In trial top_rc1 the flow counted the stream inputs from ``g_stall[3].u_counter/count[0]`` and sign-off from ``u_stream_in/skid_data[31]``, 25 ps earlier at FF, so 83 input paths that the flow had repaired to 10 ps signed off at down to -14.0 ps (runs/area_r2.rst). The top's flow therefore repairs the hold of its inputs as if they arrived 25 ps earlier than their budgets. Sign-off and the hand-off keep the budgets of the constraints.
 
 Lane hold budgets
 ~~~~~~~~~~~~~~~~~
@@ -636,7 +656,7 @@ The lane is repaired for hold against the least arrival that the top delivers at
 
 The outputs keep a least output delay of 0, so each lane output may change from 8 ps after the lane's mean register arrival. The top's capture asks more than that only at the lane's initialization requests and status outputs, by up to 42.4 ps (``init_qp``, lane 1, FF), where the requests of the four lanes meet in the initialization engine. The top repairs that once, behind the merge, where a budget in the lane would cost four copies. Every other output leaves the top's capture at least 16.6 ps of hold slack at FF.
 
-The same budgets stand in both modes, because the shift paths take their hold repair with the functional constraints. The lane's views carry the budgets to the top. Where the lane's own paths would let a budgeted input arrive earlier than its budget, the view's hold check at that input is raised to the lane's mean register arrival (read from the view's insertion table at 60 ps of clock slew) plus the budget, less the 8 ps of hold uncertainty that the top's timing adds to the check. The top's flow then repairs those inputs against the budget, and the top's sign-off, which times the lanes by their views, shows every budgeted input arriving at least that late. Flat timing checks the contract on every build, for A0 and A1: each lane input's earliest arrival at its first load must reach its budget, and each lane output must meet the top's capture (``make flat-timing``, its report ``budgets.rpt``). The check fails on lane constraints that ask a ring budget of 200 ps.
+The same budgets stand in both modes, because the shift paths take their hold repair with the functional constraints. The lane's views carry the budgets to the top. Where the lane's own paths would let a budgeted input arrive earlier than its budget, the view's hold check at that input is raised to the lane's mean register arrival (read from the view's insertion table at 60 ps of clock slew) plus the budget, less the 8 ps of hold uncertainty that the top's timing adds to the check. The top's flow then repairs those inputs against the budget, and the top's sign-off, which times the lanes by their views, shows every budgeted input arriving at least that late. Flat timing checks the contract on every build, for A0 and A1: each lane input's earliest arrival at its first load must reach its budget, and each lane output must meet the top's capture (``make flat-timing``, its report ``budgets.rpt``). The check fails on lane constraints that ask a ring budget of 200 ps. In clean run 16 every lane input reaches its budget in flat timing of A0 and A1, the ring inputs with the least room, 9.0 ps at FF in lane 3. The lane's port hold repair after the tree fell from 694 to 519 buffers. The view's margin is on the safe side: the top delivers about 25 ps of clock slew at the lanes' pins at FF, where the lane's mean is about 5 ps below the figure at 60 ps, and in revision A1 of that run one initialization input missed the raised check by 0.3 ps while flat timing passed (runs/signoff_r16.rst).
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~
@@ -692,6 +712,8 @@ Cell mix and spares
 ~~~~~~~~~~~~~~~~~~~
 
 SLVT cells are at most 32% of the cells, counted over both levels. The placed levels have 25.1% of 62,566 cells (top_r3, runs/top_r3.rst), and the routed levels 19.9% of 76,763 cells (clean sign-off run 4). The lane alone had 34.5% after synthesis and 26.0% after placement (lane_r2, runs/lane_r2.rst).
+
+The platform bars the smallest sizes of each function (``*xp*`` and ``*x1p*``) from synthesis and repair. Since release 1.2, every synthesized logic cell of either level with more than 200 ps of setup slack at the slow corner takes the smallest size of its function and threshold voltage before global routing, those sizes included, and the stock repair that follows mends the slews and paths that this costs with the bar in force. In the lane that is 2,271 cells and 88.0 um2, in the top 965 cells and 33.5 um2 (trials lane_rc1 and top_rc2, runs/area_r2.rst). DRC and LVS sign-off pass with them, and the threshold voltages do not change.
 
 Spares are 2 to 3% of the cell area, with spare flops on existing clock leaves and scan chains. Each cell is within 25 um (Euclidean, centre to group centre) of a group in its level. In a 97 x 58 um band, a 3 x 2 grid of groups leaves no point further than the half diagonal of a 32.3 x 29 um cell, 21.7 um, while a 2 x 2 grid leaves 28.3 um. A lane therefore has at least six groups. Groups are chosen greedily over the rows, each with its share of 2.7% of the cell area. A spare flop is held off the tree builder and then joins the leaf whose buffer is nearest. A working register that the builder left far from its leaf buffer (more than 25 um at the top) moves to a nearer leaf of the same branch, or gets a leaf buffer beside it, which the spare flops near it then share.
 

@@ -158,3 +158,51 @@ Release candidate
 Trial lane_rc1 carries the budgets, the views' raised hold checks and the swap before global routing at 200 ps. The swap took 2,271 cells to their smallest size (88.0 um2 with placement parasitics). The stock repair at global routing then inserted 137 buffers on 50 nets for slew and capacitance, resized 36 cells (12 up) and added 121 hold buffers, and ended at +15.1 ps of setup and +10.0 ps of hold, with the clock's slack at +12.8 ps after the incremental routes. Detailed routing ended clean. A swap at 150 ps (2,469 cells, 96.4 um2) needed 131 resizes and left the clock's slack at +10.7 ps at global routing, for about 8 um2 more a lane, and was not taken further.
 
 Sign-off of lane_rc1 passed every check but the record (cell area 1,794.2 um2 against the recorded 1,877.9, without taps): setup +23.7 ps, hold +8.8 ps, DRC and LVS clean with the ``*xp*`` cells.
+
+The top placed with lane_rc1's views (trial top_rc1, the top's own swap at 200 ps included: 965 cells, 33.5 um2) routed to 1,355.1 um2 and failed sign-off three ways. Hold at FF was -14.0 ps on 83 stream input paths (``s_axis_tdata[60]`` into ``u_stream_in/skid_data[60]``), because the register nearest the mean, from which the input budgets count, was ``g_stall[3].u_counter/count[0]`` with the flow's parasitics and ``u_stream_in/skid_data[31]`` at sign-off, 25 ps earlier. A scan enable net of 91 loads on one buffer, repaired to 10% below the slew limit at global routing, read 378 ps against 320 at SS. And the routing ECO stage could not clear the router's last short (``u_stream_out/_0967_`` against VSS on M3 beside the stream output's multiplexers): each of its five passes left 4 to 12 errors and was undone. Its first try, with the views' raised checks still counting the hold uncertainty twice, had put 1,090 hold buffers after the tree against 873 in release 1.1.
+
+The flow now repairs the top's input hold against arrivals 25 ps earlier than the budgets (``INPUT_HOLD_MARGIN_PS``; sign-off keeps the budgets of the constraints), and the top's repair at global routing aims 25% below the slew limit. Trial top_rc2, which restarts top_rc1 from the tree, routed without a violation and passed sign-off's timing, clocks, electrical and DRC checks: setup +57.2 ps, hold +2.2 ps at FF, port skew 52.2 ps. Flat timing passes every session, with every lane input at or past its budget (ring inputs at 29.0 ps and more at FF, against 20).
+
+Growth and utilization
+----------------------
+
+Cell area of each level routed (um2, from ``make growth-table``, taps included) and utilization over both levels, the top's SRAMs (702.3 um2) and the lanes' SRAMs (1,966.3 um2 a lane) included, over the core of 31,661 um2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 12 20
+
+   * - change
+     - lane
+     - top
+     - utilization
+     - note
+   * - release 1.1
+     - 1,905.7
+     - 1,413.8
+     - 55.60%
+     - clean run 15
+   * - hold budgets (lane_h3), top of release 1.1
+     - 1,889.3
+     - 1,413.8
+     - 55.39%
+     - the top not rebuilt
+   * - and the swap before global routing (lane_rc1), top of release 1.1
+     - 1,822.0
+     - 1,413.8
+     - 54.54%
+     - the top not rebuilt
+   * - top_rc1
+     - 1,822.0
+     - 1,355.1
+     - 54.36%
+     - failed sign-off
+   * - top_rc2
+     - 1,822.0
+     - 1,386.5
+     - 54.46%
+     - input hold margin and slew margin added
+
+In top_rc2 the top's hold buffers are 1,241 (90.5 um2) against 1,470 (107.2 um2) in release 1.1, and its routing repair 114 buffers (22.6 um2) against 6 (1.7 um2), the price of the wider slew margin.
+
+Clean run 16, ``make signoff`` from a clean clone of commit 058ab63, rebuilt lane_rc1 and top_rc2 figure for figure: the lane and A0 gave SIGNOFF PASS with utilization at 54.5%, and A1 missed hold at FF by 0.3 ps at one lane input (runs/signoff_r16.rst).

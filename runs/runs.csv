@@ -37,3 +37,6 @@ signoff_r11 A1,livenza_cabac_a1,3d58d87 with eco/a1_rtl.patch (commit 6aee191),6
 signoff_r15 lane,cabac_lane,3d58d87 (commit 1cd5889; release 1.1),6_final,19.9,0.0,9.6,0 at global route,0 router violations; sign-off drc passed,1877.9,runs/signoff_r15.rst
 signoff_r15 A0,livenza_cabac,3d58d87 (commit 1cd5889; release 1.1),6_final,20.4,0.0,9.0,0 at global route,0 router violations after the routing ECO stage; sign-off drc passed,1308.5,runs/signoff_r15.rst
 signoff_r15 A1,livenza_cabac_a1,3d58d87 with eco/a1_rtl.patch (commit 1cd5889; release 1.1),6_final (guarded ECO on the A0 of clean run 15),19.4,0.0,8.5,not run,0 router violations after 4 repair passes; sign-off drc passed,1308.5,runs/signoff_r15.rst
+signoff_r16 lane,cabac_lane,3d58d87 (commit 058ab63; candidate for release 1.2),6_final,23.7,0.0,8.8,0 at global route,0 router violations; sign-off drc passed,1794.2,runs/signoff_r16.rst
+signoff_r16 A0,livenza_cabac,3d58d87 (commit 058ab63; candidate for release 1.2),6_final,57.2,0.0,2.2,0 at global route,0 router violations; sign-off drc passed,1281.2,runs/signoff_r16.rst
+signoff_r16 A1,livenza_cabac_a1,3d58d87 with eco/a1_rtl.patch (commit 058ab63),6_final (guarded ECO on the A0 of clean run 16),63.2,0.0,-0.3,not run,0 router violations after 5 repair passes; sign-off drc passed,1281.2,runs/signoff_r16.rst

@@ -6,6 +6,19 @@ Livenza-CABAC is the VVC CABAC bin engine of a video codec core. Four lanes each
 
 The picture is the top level's GDS of release 1.1 with the four lanes merged (clean run 15): the lanes stacked from lane 0 at the south, the west strip with the bin and return channels, the east column with the arbiter, the initialization engine and its two table SRAMs at the north end, and the keep-out at the south-east corner.
 
+## Release 1.2 candidate
+
+Commit **058ab63** is the candidate for release 1.2, and release 1.1 stays the release for hand-off. Its run is clean run 16 (runs/signoff_r16.rst): `make signoff` from a clean clone of that commit beside the locked limits, with an empty build folder and an empty home, started at 06:52 and ended after 121 minutes with exit status 1. In it the lane and revision A0 each gave SIGNOFF PASS, every project script passed on A0, and utilization over both levels is **54.5%** against 55.6% in release 1.1. Revision A1 failed sign-off on one hold endpoint at FF, by 0.3 ps (`g_lane[3].u_lane/init_data[27]` from `u_init_engine/u_even_context/context_word[27]`), against the hold check that the lane's view raises to the initialization budget. Flat timing of A1 passes with hold +2.0 ps at FF and every lane input at its budget, so the miss is the view's margin, not the silicon's: the view reads the lane's mean register arrival at 60 ps of clock slew, where the top delivers 25 ps at that pin at FF, about 5 ps of margin. Release 1.2 waits for that.
+
+What the candidate changes since release 1.1, and why (runs/area_r2.rst):
+
+- Hold budgets at the lane's boundary. Every lane input was bounded by a least delay of 0 at the lane's mean clock arrival, while the top delivers its ring, stream, initialization, control and scan inputs 21 to 38 ps later at FF. Each of those interfaces now has a hold budget, the earliest arrival that flat timing of release 1.1 found less 10 ps (specification, section Lane hold budgets). The lane is repaired against the budgets, its views ask the top for them, and flat timing checks that every lane input gets its budget. The west channels keep 0, because they arrive before the lane's mean at SS. The lane's port hold repair fell from 694 to 519 buffers.
+- Logic with slack to spare. Synthesized logic of both levels with more than 200 ps of setup slack at SS takes the smallest size of its function before global routing, including the platform's `*xp*` sizes that every repair still bars: 2,271 cells in the lane and 965 in the top. The lane's cells fell from 1,905.7 to 1,822.0 um2 routed. Resizing by repair had added only 9 um2 over both levels, so the area was in the sizes that synthesis mapped.
+- The top's hold. None of the top's 1,470 hold buffers of release 1.1 served a lane input. They sat between gated clock branches and the register trunk, and 597 of them came from global routing's parasitics, which read the trunk 29 to 42 ps later than extraction does. A gate whose registers stand more than 15 ps before the mean now gets buffers ahead of it. The flow repairs the top's input hold 25 ps beyond the budgets, because the register from which the budgets count moved between the flow's parasitics and sign-off's in trial top_rc1, and the top's repair at global routing aims 25% below the slew limit. The top's hold buffers are 1,241, and its cells 1,386.5 um2 routed.
+- Records. The run record gives the worst setup and hold path of each level and revision (scripts/worst_paths.py).
+
+The RTL, the testbenches and the test cases are those of release 1.0.
+
 ## Release 1.1
 
 Release 1.1 is commit **1cd5889**, and it replaces release 1.0 for hand-off. Its release run is clean run 15 (runs/signoff_r15.rst): `make signoff` from a clean clone of that commit beside the locked limits, with an empty build folder and an empty home, started at 01:45 and ended after **103 minutes** with exit status 0, hand-off views included. In it the lane, revision A0 and revision A1 each gave SIGNOFF PASS with `--record`, the GDS XOR of A0 against A1 below M1 is clean, every one of the project's scripts that `make signoff` runs passed on both revisions and failed on its bad inputs, and `make handoff` wrote the views of both revisions with every resolved constraint file checked against the project's own. The commits after 1cd5889 change only documents and run records.
@@ -37,7 +50,7 @@ Every figure below comes from the release run of release 1.1, clean run 15 at co
 | encode rate, four lanes | 5.0 Gbins/s | 6.244 Gbins/s | 1cd5889, signoff_r15, bench run workload |
 | decode rate | 1.1 bins per lane-cycle | 1.21 | 1cd5889, signoff_r15, bench run decode_rate |
 | cells | 59,875 at synthesis (corrected from the plan's 48,000, see the specification) | 59,875 at first synthesis (lane 13,322, top 6,587) | 897b121, first_synthesis |
-| utilization | 54% including spares | 55.6% over both levels, routed, within the check's 3 points; the lanes stand at 69.7% of their bands | 1cd5889, signoff_r15 |
+| utilization | 54% including spares | 55.6% over both levels, routed, within the check's 3 points; the lanes stand at 69.7% of their bands. The release 1.2 candidate reaches 54.5% (lanes 68.2%) | 1cd5889, signoff_r15; 058ab63, signoff_r16 |
 | die | 2:1, long side west, 32,000 to 33,600 um2 | 127.44 x 254.88 um (32,482 um2) | 1cd5889, signoff_r15 |
 | SLVT cells | at most 32% of cells | 21.7% of 69,338 cells over both levels, routed | 1cd5889, signoff_r15 |
 | spares | 2 to 3% of cell area, every cell within 25 um of a group, spare flops on existing leaves and chains | lane 2.47%, top 2.46% routed, every cell within 23.9 um of a group, spare flops on leaves shared with working flops | 1cd5889, signoff_r15 |
@@ -55,11 +68,12 @@ Every figure below comes from the release run of release 1.1, clean run 15 at co
 
 Closed: the specification (doc/), the reference model and its vectors, the RTL of both levels (frozen at 3d58d87), the top-level testbench with all eleven runs passing, the lane's own testbench, the constraints of both levels in both modes, both levels through scan insertion, clock tree, routing and GDS (the top with the four lanes merged), the A1 changes as patches with their testbench run, and, from the release run of release 1.1: the sign-off of the lane, of revision A0 and of revision A1 (each SIGNOFF PASS), the GDS XOR of A0 against A1 below M1 (clean), and the project's own scripts on both revisions: four-state reset simulation, scan shift simulation of all 18 chains, flat timing, the IR share and the target checks, utilization included, each seen to fail on a bad input, and the hand-off views of both revisions with their resolved constraints checked endpoint by endpoint. signoff/pending is empty.
 
-Open, and thin margins kept in view (release 1.1):
-- utilization stands at 55.6% against the plan's 54%, within the 3 points that the check allows. Most of the rest is the lanes' hold buffers behind their input ports (478 of 1,105), whose constraints bound every input by a minimum delay of 0 at the mean clock arrival, where flat timing shows the ring and east inputs 26 to 36 ps later (runs/area_r1.rst).
-- the top's hold buffers rose from 911 in release 1.0 to 1,470, on its paths into the lanes, whose views ask more hold at their inputs.
-- A1's port skew at FF is 52.1 ps against 55.6 ps (0.8 ps inside in release 1.0), A1's worst slew 309.2 ps against 320 ps, and the top's hold at FF +9.0 ps (A1 +8.5 ps).
-- the lanes stand 8 to 13 ps earlier against the top's mean at FF than at SS; the flow aims midway, and the lanes' worst offset in flat timing is 9.2 ps (A1, FF) against 15 ps.
+Open, and thin margins kept in view:
+- release 1.2 waits on one hold endpoint of revision A1 at FF, -0.3 ps at lane 3's ``init_data[27]`` against the hold check that the lane's view raises to the initialization budget (clean run 16, runs/signoff_r16.rst). Flat timing of that A1 passes with +2.0 ps. The view counts the lane's mean register arrival at 60 ps of clock slew where the top delivers 25 ps, about 5 ps of margin, and the A1 ECO took 4.9 ps from the path.
+- utilization: 54.5% in the candidate (55.6% in release 1.1) against the plan's 54%. What limits it: the lanes' SRAM write ports, whose 50 ps hold binds whatever the budgets, the west channels, which arrive before the lanes' mean at SS and keep a budget of 0, the top's hold repair at global routing, whose parasitics read its register trunk 29 to 42 ps late, and the top's long-wire repeaters (62.5 um2), kept for slew. A swap at 150 ps of slack gained about 8 um2 a lane more for less setup margin, and synthesis with ABC's area script overflowed global routing (runs/area_r2.rst).
+- the top's hold at FF: +2.2 ps in the candidate's A0 (+9.0 ps in release 1.1), at a scan link of the ring wrap registers that global routing's parasitics read 6.8 ps better than extraction. A hold repair on extracted parasitics after detailed routing is the fix, and it was not built.
+- port skew at FF: A0 52.2 ps and A1 51.8 ps in the candidate against 55.6 ps (48.0 and 52.1 ps in release 1.1), at the ring wrap registers.
+- the lanes stand 3 to 12 ps earlier against the top's mean at FF than at SS; the worst offset in flat timing is 8.7 ps (A1, FF) against 15 ps.
 
 The cell count is 25% over the plan's 48,000, because ASAP7 cells are smaller than the plan assumed (0.118 against 0.15 um2 a cell at first synthesis) while the area is as planned. Three lanes would come nearer that count but cannot reach 5.0 Gbins/s, so four lanes stand (specification, section Number of lanes).
 
