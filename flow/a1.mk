@@ -6,8 +6,9 @@ A1_RESULTS = $(FLOW_WORK)/results/asap7/livenza_cabac/$(A1_VARIANT)
 A1_SOURCE = build/a1
 A1_SIGNOFF = build/signoff/livenza_cabac_a1
 A1_HANDOFF = $(HANDOFF)/a1
-# The ECO's routing holds the clock trunk's wires wider by their rule's extra spacing (eco/README.rst,
-# section Clock-net guard); 0 routes as the ECO of clean run 6 did.
+# The ECO's routing holds the clock trunk's wires wider by their rule's extra spacing, and the nets
+# that clock the lanes with two free tracks on each side (eco/README.rst, section Clock-net guard);
+# 0 routes as the ECO of clean run 6 did.
 A1_CLOCK_GUARD ?= 1
 # The ECO runs beside the top's sign-off in make signoff, on 4 threads, and repeats exactly only at one count.
 A1_THREADS ?= 4

@@ -50,16 +50,63 @@ proc wire_shapes {net wire} {
 # sets it, and never for A0's routing ECO stage), such a net's held wires on M4 and above that run longer
 # than 2 um are held wider by the rule's extra spacing on every side. The held shapes are set aside
 # once the router ends, so the wires themselves do not change.
+#
+# Clock nets that the tree's later steps made carry no rule. In clean run 16 an ECO wire ran on the
+# next M5 track beside clknet_1_1_0_clk_core, the branch to lane 3's clock, for 33 um, and another on
+# its other side for 11 um: 3.3 fF more, lane 3 clocked 5.9 ps later, and hold missed by 0.3 ps at FF
+# at an input that the lane's view budgets. Guarding every clock net on M4 and above by one or two free
+# tracks left two routing errors after eight repair passes (trials a1_k1 and a1_k2), since the east
+# column's register tree is dense there. So the guard also holds the nets from the clock port to each
+# lane's clock pin, whatever their rule, with ECO_LANE_CLOCK_TRACKS free tracks on each side (2 unless
+# set): their arrival at the lanes is what the lanes' budgets, offsets and port skew count from.
+proc lane_clock_nets {} {
+  if {[info exists ::lane_clock_nets]} { return $::lane_clock_nets }
+  set ::lane_clock_nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "cabac_lane"} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ne "clk_core"} continue
+      set net [$iterm getNet]
+      # back through the buffers and gates that drive each net, to the port
+      for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        dict set ::lane_clock_nets [$net getName] 1
+        set driver NULL
+        foreach candidate [$net getITerms] {
+          if {[$candidate isOutputSignal]} { set driver $candidate; break }
+        }
+        if {$driver eq "NULL"} break
+        set next NULL
+        foreach input [[$driver getInst] getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
+            set next [$input getNet]; break
+          }
+        }
+        set net $next
+      }
+    }
+  }
+  if {[dict size $::lane_clock_nets] == 0} { error "eco: no clock net reaches a lane" }
+  puts "eco: [dict size $::lane_clock_nets] nets clock the lanes, guarded by ${::lane_clock_tracks} free tracks"
+  return $::lane_clock_nets
+}
+
 proc guard_box {net layer x_low y_low x_high y_high} {
   set box [list $layer $x_low $y_low $x_high $y_high]
   if {![info exists ::env(ECO_CLOCK_GUARD)] || $::env(ECO_CLOCK_GUARD) ne "1"} { return $box }
-  set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL" || [$layer getType] ne "ROUTING"} { return $box }
+  if {[$layer getType] ne "ROUTING"} { return $box }
   if {[$layer getRoutingLevel] < [[[ord::get_db_tech] findLayer M4] getRoutingLevel]} { return $box }
   if {max($x_high - $x_low, $y_high - $y_low) <= 2 * [[ord::get_db_block] getDefUnits]} { return $box }
-  set layer_rule [$rule getLayerRule $layer]
-  if {$layer_rule eq "NULL"} { return $box }
-  set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+  set ::lane_clock_tracks [expr {[info exists ::env(ECO_LANE_CLOCK_TRACKS)] ? $::env(ECO_LANE_CLOCK_TRACKS) : 2}]
+  set extra 0
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL"} { set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}] }
+  }
+  if {[dict exists [lane_clock_nets] [$net getName]]} {
+    # a box grown by k pitches less the spacing leaves k tracks beside it without a legal wire
+    set extra [expr {max($extra, $::lane_clock_tracks * [$layer getPitch] - [$layer getSpacing])}]
+  }
   if {$extra <= 0} { return $box }
   return [list $layer [expr {$x_low - $extra}] [expr {$y_low - $extra}] [expr {$x_high + $extra}] [expr {$y_high + $extra}]]
 }
