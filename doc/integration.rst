@@ -181,7 +181,7 @@ Hand-off views
 
 ``make handoff`` writes, for each level and for A1's top, the GDS, the netlist, the LEF abstract, Liberty at SS, TT and FF, the parasitics that sign-off extracted at each corner, and a spare map. The files of revision A0 go to ``build/handoff/cabac_lane`` and ``build/handoff/livenza_cabac``, and those of A1's top to ``build/handoff/a1/livenza_cabac``, with ``livenza_cabac_eco_spares.csv``, the spares that each change of A1 uses. ``make signoff`` ends with ``make handoff``. The constraints are written once for each mode (``func``, ``shift``) and corner (SS, TT, FF), as ``<design>_<mode>_<corner>.sdc``, from a timing session of the signed-off layout at that corner. The project's own SDC measures the mean clock arrival at the registers with a command of the sign-off installation; the handed-off files hold only SDC commands and numbers. The hand-off of release 1.1 is that of clean run 15 at commit 1cd5889 (runs/signoff_r15.rst), which replaces release 1.0's (clean run 8, commit d9bbd6c). In it the lanes' registers are clocked within 8.1 ps of the top's mean at SS and FF (A1 9.2 ps), the top's port skew is 48.0 ps (A1 52.1 ps) against 55.6 ps, and the top's hold at FF is +9.0 ps (A1 +8.5 ps).
 
-From the candidate for release 1.2 (commit 058ab63) on, the lane's views and its resolved constraints carry its hold budgets (Specification, section Lane hold budgets); release 1.1's do not. The resolved files of ``cabac_lane`` set least input delays of 20 ps on the ring and initialization inputs, 10 ps on the stream and scan inputs and 25 ps on the lane's controls, counted from the lane's mean register arrival, and 0 on the west channels, ``scan_en`` and ``test_mode``. Its Liberty views ask each budgeted input to arrive at least its budget after the lane's mean register arrival, less the 8 ps of hold uncertainty that the timer adds. The lane is repaired for hold only against those arrivals, so a level that places the lane must deliver them, as the block's own top does.
+From release 1.2 (commit 4bc0f14, and its candidate 058ab63) on, the lane's views and its resolved constraints carry its hold budgets (Specification, section Lane hold budgets); release 1.1's do not. The resolved files of ``cabac_lane`` set least input delays of 20 ps on the ring and initialization inputs, 10 ps on the stream and scan inputs and 25 ps on the lane's controls, counted from the lane's mean register arrival, and 0 on the west channels, ``scan_en`` and ``test_mode``. Its Liberty views ask each budgeted input to arrive at least its budget after the lane's mean register arrival, less the 8 ps of hold uncertainty that the timer adds. The lane is repaired for hold only against those arrivals, so a level that places the lane must deliver them, as the block's own top does.
 
 Each port delay still counts from one register's clock pin, named with ``-reference_pin``: the register nearest the mean arrival at that corner, which may differ between corners. The integrator's timer must therefore propagate the clocks through the handed-off netlist and parasitics (``set_propagated_clock``), as the files do. A second session checks each file against the project's SDC on the same layout: the same setup and hold endpoints, and every endpoint's slack within 0.1 ps. The check fails on a copy that lacks one output delay.
 

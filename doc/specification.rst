@@ -509,6 +509,14 @@ As built, the band is 97.2 x 58.32 um, the west strip, the channels and the sout
      - 54%
      - 54.5%
      - clean sign-off run 16 (candidate for release 1.2), runs/signoff_r16.rst
+   * - lane band utilization, routed
+     - 67%
+     - 68.2%
+     - clean sign-off run 17 (release 1.2), runs/signoff_r17.rst
+   * - utilization over both levels, routed
+     - 54%
+     - 54.5%
+     - clean sign-off run 17 (release 1.2), runs/signoff_r17.rst
 
 The placed cell count is 30% over the plan's 48,000, but the mean cell is about 0.13 um2, so the area fits the core at 53.4% before the clock tree and repair. In release 1.0 the clock tree and timing repair raised it to 57.2%, past the 3 points that the target check allows, and hold buffers were 11% of each lane's cells. The flow of clean run 11 stitches the lanes' scan chains by clock leaf, repairs hold inside the lane with delay cells and to a measured margin (section Hold margins), and reaches 55.6%, as does release 1.1 (clean run 15). The candidate for release 1.2 (clean run 16) gives the lanes' inputs hold budgets (section Lane hold budgets) and takes logic with more than 200 ps of setup slack to its smallest size (section Cell mix and spares), which reaches 54.5%. What is left over 54% is mostly hold repair that no budget reaches: the lanes' SRAM write ports, the west channels, and the top's repair at global routing, whose parasitics read its register trunk 29 to 42 ps later than extraction (runs/area_r2.rst).
 
@@ -570,8 +578,23 @@ The C2 update path needs LVT or SLVT cells. An unplaced timing of the lane at co
      - +2.2 ps
      - 3d58d87
      - clean sign-off run 16 (candidate for release 1.2)
+   * - ``cabac_lane``
+     - +23.7 ps
+     - +8.8 ps
+     - 3d58d87
+     - clean sign-off run 17 (release 1.2)
+   * - ``livenza_cabac``
+     - +57.2 ps
+     - +2.2 ps
+     - 3d58d87
+     - clean sign-off run 17 (release 1.2)
+   * - ``livenza_cabac``, revision A1
+     - +57.2 ps
+     - +2.0 ps
+     - 3d58d87 with the A1 patch
+     - clean sign-off run 17 (release 1.2)
 
-The first two rows are estimates after detailed placement, with ideal clocks, placement parasitics and the typical-only SRAM views, before hold repair. The lane figure there predates the C2 stage of commit f0d0aa3. The last six rows are sign-off's, with the clock trees, hold repair and extracted parasitics, setup at SS and hold at FF: release 1.0 (clean run 4), release 1.1 (clean run 15, runs/signoff_r15.rst) and the candidate for release 1.2 (clean run 16, runs/signoff_r16.rst).
+The first two rows are estimates after detailed placement, with ideal clocks, placement parasitics and the typical-only SRAM views, before hold repair. The lane figure there predates the C2 stage of commit f0d0aa3. The last eleven rows are sign-off's, with the clock trees, hold repair and extracted parasitics, setup at SS and hold at FF: release 1.0 (clean run 4), release 1.1 (clean run 15, runs/signoff_r15.rst), the candidate for release 1.2 (clean run 16, runs/signoff_r16.rst), whose A1 missed hold at FF by 0.3 ps, and release 1.2 (clean run 17, runs/signoff_r17.rst).
 
 Hold
 ~~~~
@@ -656,7 +679,7 @@ The lane is repaired for hold against the least arrival that the top delivers at
 
 The outputs keep a least output delay of 0, so each lane output may change from 8 ps after the lane's mean register arrival. The top's capture asks more than that only at the lane's initialization requests and status outputs, by up to 42.4 ps (``init_qp``, lane 1, FF), where the requests of the four lanes meet in the initialization engine. The top repairs that once, behind the merge, where a budget in the lane would cost four copies. Every other output leaves the top's capture at least 16.6 ps of hold slack at FF.
 
-The same budgets stand in both modes, because the shift paths take their hold repair with the functional constraints. The lane's views carry the budgets to the top. Where the lane's own paths would let a budgeted input arrive earlier than its budget, the view's hold check at that input is raised to the lane's mean register arrival (read from the view's insertion table at 60 ps of clock slew) plus the budget, less the 8 ps of hold uncertainty that the top's timing adds to the check. The top's flow then repairs those inputs against the budget, and the top's sign-off, which times the lanes by their views, shows every budgeted input arriving at least that late. Flat timing checks the contract on every build, for A0 and A1: each lane input's earliest arrival at its first load must reach its budget, and each lane output must meet the top's capture (``make flat-timing``, its report ``budgets.rpt``). The check fails on lane constraints that ask a ring budget of 200 ps. In clean run 16 every lane input reaches its budget in flat timing of A0 and A1, the ring inputs with the least room, 9.0 ps at FF in lane 3. The lane's port hold repair after the tree fell from 694 to 519 buffers. The view's margin is on the safe side: the top delivers about 25 ps of clock slew at the lanes' pins at FF, where the lane's mean is about 5 ps below the figure at 60 ps, and in revision A1 of that run one initialization input missed the raised check by 0.3 ps while flat timing passed (runs/signoff_r16.rst).
+The same budgets stand in both modes, because the shift paths take their hold repair with the functional constraints. The lane's views carry the budgets to the top. Where the lane's own paths would let a budgeted input arrive earlier than its budget, the view's hold check at that input is raised to the lane's mean register arrival (read from the view's insertion table at 60 ps of clock slew) plus the budget, less the 8 ps of hold uncertainty that the top's timing adds to the check. The top's flow then repairs those inputs against the budget, and the top's sign-off, which times the lanes by their views, shows every budgeted input arriving at least that late. Flat timing checks the contract on every build, for A0 and A1: each lane input's earliest arrival at its first load must reach its budget, and each lane output must meet the top's capture (``make flat-timing``, its report ``budgets.rpt``). The check fails on lane constraints that ask a ring budget of 200 ps. In clean run 16 every lane input reaches its budget in flat timing of A0 and A1, the ring inputs with the least room, 9.0 ps at FF in lane 3. The lane's port hold repair after the tree fell from 694 to 519 buffers. The view's margin is on the safe side: the top delivers about 25 ps of clock slew at the lanes' pins at FF, where the lane's mean is about 5 ps below the figure at 60 ps, and in revision A1 of that run one initialization input missed the raised check by 0.3 ps while flat timing passed (runs/signoff_r16.rst). That miss came from the A1 ECO's wires beside the clock branch to lane 3, not from the budget, and release 1.2 (clean run 17, runs/signoff_r17.rst) routes A1 with the lanes' clock nets guarded: the same input signs off at +4.5 ps in A1 and +4.6 ps in A0, and in flat timing every lane input of A0 and A1 reaches its budget, the ring inputs of lane 3 with the least room, 9.0 ps in A0 and 8.9 ps in A1 at FF.
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~

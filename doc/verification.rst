@@ -318,12 +318,12 @@ A script of the project is first seen to fail on a bad input before its result i
 Not done yet
 ------------
 
-- Utilization over both levels: 54.5% in the candidate for release 1.2 (clean run 16) and 55.6% in release 1.1 (clean run 15) against 54%, within the check's 3 points, and 57.2% in release 1.0.
-- Revision A1 of the candidate for release 1.2 misses hold at FF by 0.3 ps at lane 3's ``init_data[27]``, against the check that the lane's view raises to the initialization budget (clean run 16). Flat timing of that A1 passes.
+- Utilization over both levels: 54.5% in release 1.2 (clean run 17) and 55.6% in release 1.1 (clean run 15) against 54%, within the check's 3 points, and 57.2% in release 1.0.
 - A core reset of 1.5 ns can end before the fabric side sees it (``make reset-time-short``, a listed miss). The integration notes ask for four ``clk_fabric`` cycles.
 - Proofs of the two lane mutants still argued equivalent (``in_store`` in the staging push, bank B's mask bit 0). PDR decides neither invariant in 600 s, and ``make proofs-open`` fails with UNDECIDED for both.
 - The lane bench times the bad-command flag exactly only for a dropped word that finds ``bin_ready`` high behind it. Behind a held or paced request the flag is only bounded, by the edge after ``bin_ready`` is next high. The saturation flag is bounded at 40 edges, because the bin that causes it cannot be seen at the ports, and the tag flag is not timed.
 - The lane bench checks status bits 3 and 13 against ``ring_in_busy`` and ``stream_room`` one edge earlier, which catches a late bit but not one that shows a cycle early.
-- Revision A1's port skew at FF: 51.8 ps against 55.6 ps in clean run 16 (52.1 ps in release 1.1), and A0's 52.2 ps (48.0 ps); A1's worst slew 290.5 ps against 320 ps (309.2 ps). The top's hold at FF is +2.2 ps in the candidate's A0 (+9.0 ps in release 1.1).
+- Revision A1's port skew at FF: 52.0 ps against 55.6 ps in release 1.2 (52.1 ps in release 1.1), and A0's 52.2 ps (48.0 ps); A1's worst slew 290.5 ps against 320 ps (309.2 ps). The top's hold at FF is +2.2 ps in A0 and +2.0 ps in A1 of release 1.2 (+9.0 and +8.5 ps in release 1.1).
+- The guard of the lanes' clock nets in the A1 ECO was read on the release run alone: A1's lane clock offsets in flat timing within 0.3 ps of A0's (clean run 17). Its stop when no net clocks a lane was seen once, by hand, on the lane's own routed database ("eco: no clock net reaches a lane"); no make target repeats that case.
 
 The model has no notion of cycles, so latency, stalls, hazards and resets are checked by the testbench's assertions alone.

@@ -206,3 +206,5 @@ Cell area of each level routed (um2, from ``make growth-table``, taps included) 
 In top_rc2 the top's hold buffers are 1,241 (90.5 um2) against 1,470 (107.2 um2) in release 1.1, and its routing repair 114 buffers (22.6 um2) against 6 (1.7 um2), the price of the wider slew margin.
 
 Clean run 16, ``make signoff`` from a clean clone of commit 058ab63, rebuilt lane_rc1 and top_rc2 figure for figure: the lane and A0 gave SIGNOFF PASS with utilization at 54.5%, and A1 missed hold at FF by 0.3 ps at one lane input (runs/signoff_r16.rst).
+
+Clean run 17, ``make signoff`` from a clean clone of commit 4bc0f14, which changes only the A1 ECO's routing guard against 058ab63, rebuilt the same lane and A0, with utilization at 54.5% (1,794.2 um2 a lane and 1,281.2 um2 at the top by sign-off's count, taps left out), and A1 passed with the lanes' clock nets guarded: it is release 1.2 (runs/signoff_r17.rst). Growth and utilization are those of top_rc2 in the table above.

@@ -40,3 +40,9 @@ signoff_r15 A1,livenza_cabac_a1,3d58d87 with eco/a1_rtl.patch (commit 1cd5889; r
 signoff_r16 lane,cabac_lane,3d58d87 (commit 058ab63; candidate for release 1.2),6_final,23.7,0.0,8.8,0 at global route,0 router violations; sign-off drc passed,1794.2,runs/signoff_r16.rst
 signoff_r16 A0,livenza_cabac,3d58d87 (commit 058ab63; candidate for release 1.2),6_final,57.2,0.0,2.2,0 at global route,0 router violations; sign-off drc passed,1281.2,runs/signoff_r16.rst
 signoff_r16 A1,livenza_cabac_a1,3d58d87 with eco/a1_rtl.patch (commit 058ab63),6_final (guarded ECO on the A0 of clean run 16),63.2,0.0,-0.3,not run,0 router violations after 5 repair passes; sign-off drc passed,1281.2,runs/signoff_r16.rst
+a1_k1,livenza_cabac_a1,3d58d87 with eco/a1_rtl.patch,6_1_fill (every clock net guarded by one free track on the A0 of clean run 16),not run,not run,not run,not run,2 errors at rerouted nets after 8 repair passes,1281.2,eco/README.rst
+a1_k2,livenza_cabac_a1,3d58d87 with eco/a1_rtl.patch,6_1_fill (every clock net guarded by two free tracks on the A0 of clean run 16),not run,not run,not run,not run,2 errors at rerouted nets after 8 repair passes,1281.2,eco/README.rst
+a1_l2,livenza_cabac_a1,3d58d87 with eco/a1_rtl.patch,ECO stopped in repair pass 2 (lanes' clock nets guarded on the A0 of clean run 16),not run,not run,not run,not run,9 errors at check 0 and 6 after repair pass 1,1281.2,eco/README.rst
+signoff_r17 lane,cabac_lane,3d58d87 (commit 4bc0f14; release 1.2),6_final,23.7,0.0,8.8,0 at global route,0 router violations; sign-off drc passed,1794.2,runs/signoff_r17.rst
+signoff_r17 A0,livenza_cabac,3d58d87 (commit 4bc0f14; release 1.2),6_final,57.2,0.0,2.2,0 at global route,0 router violations; sign-off drc passed,1281.2,runs/signoff_r17.rst
+signoff_r17 A1,livenza_cabac_a1,3d58d87 with eco/a1_rtl.patch (commit 4bc0f14; release 1.2),6_final (ECO with the lanes' clock nets guarded on the A0 of clean run 17),57.2,0.0,2.0,not run,0 router violations after 3 repair passes; sign-off drc passed,1281.2,runs/signoff_r17.rst

@@ -4,17 +4,20 @@ Livenza-CABAC is the VVC CABAC bin engine of a video codec core. Four lanes each
 
 ![routed top level](runs/livenza_cabac_routed.png)
 
-The picture is the top level's GDS of release 1.1 with the four lanes merged (clean run 15): the lanes stacked from lane 0 at the south, the west strip with the bin and return channels, the east column with the arbiter, the initialization engine and its two table SRAMs at the north end, and the keep-out at the south-east corner.
+The picture is the top level's GDS of release 1.2 with the four lanes merged (clean run 17): the lanes stacked from lane 0 at the south, the west strip with the bin and return channels, the east column with the arbiter, the initialization engine and its two table SRAMs at the north end, and the keep-out at the south-east corner.
 
-## Release 1.2 candidate
+## Release 1.2
 
-Commit **058ab63** is the candidate for release 1.2, and release 1.1 stays the release for hand-off. Its run is clean run 16 (runs/signoff_r16.rst): `make signoff` from a clean clone of that commit beside the locked limits, with an empty build folder and an empty home, started at 06:52 and ended after 121 minutes with exit status 1. In it the lane and revision A0 each gave SIGNOFF PASS, every project script passed on A0, and utilization over both levels is **54.5%** against 55.6% in release 1.1. Revision A1 failed sign-off on one hold endpoint at FF, by 0.3 ps (`g_lane[3].u_lane/init_data[27]` from `u_init_engine/u_even_context/context_word[27]`), against the hold check that the lane's view raises to the initialization budget. Flat timing of A1 passes with hold +2.0 ps at FF and every lane input at its budget, so the miss is the view's margin, not the silicon's: the view reads the lane's mean register arrival at 60 ps of clock slew, where the top delivers 25 ps at that pin at FF, about 5 ps of margin. Release 1.2 waits for that.
+Release 1.2 is commit **4bc0f14**, and it replaces release 1.1 for hand-off. Its release run is clean run 17 (runs/signoff_r17.rst): `make signoff` from a clean clone of that commit beside the locked limits, with an empty build folder and an empty home, started at 11:40 and ended after **87 minutes** with exit status 0, hand-off views included. In it the lane, revision A0 and revision A1 each gave SIGNOFF PASS with `--record`, the GDS XOR of A0 against A1 below M1 is clean, every one of the project's scripts that `make signoff` runs passed on both revisions and failed on its bad inputs, and `make handoff` wrote the views of both revisions with every resolved constraint file checked against the project's own. Utilization over both levels is **54.5%**, against 55.6% in release 1.1 and the plan's 54%. The commits after 4bc0f14 change only documents and run records.
 
-What the candidate changes since release 1.1, and why (runs/area_r2.rst):
+Commit 058ab63 came first as the candidate (clean run 16, runs/signoff_r16.rst): its lane and A0 are those of release 1.2, figure for figure, but its A1 missed hold at FF by 0.3 ps at lane 3's `init_data[27]`, because wires of the metal-only ECO ran on the next M5 tracks beside `clknet_1_1_0_clk_core`, the clock branch to lane 3, which has no spacing rule, and clocked lane 3 5.9 ps late. The ECO's router now keeps two free tracks beside every net from the clock port to a lane's clock pin (eco/README.rst, section Guard of the lanes' clock nets). A guard of one or two tracks beside every clock net left two routing errors after eight repair passes (trials a1_k1 and a1_k2), so it was not taken.
+
+What 1.2 changes since release 1.1, and why (runs/area_r2.rst):
 
 - Hold budgets at the lane's boundary. Every lane input was bounded by a least delay of 0 at the lane's mean clock arrival, while the top delivers its ring, stream, initialization, control and scan inputs 21 to 38 ps later at FF. Each of those interfaces now has a hold budget, the earliest arrival that flat timing of release 1.1 found less 10 ps (specification, section Lane hold budgets). The lane is repaired against the budgets, its views ask the top for them, and flat timing checks that every lane input gets its budget. The west channels keep 0, because they arrive before the lane's mean at SS. The lane's port hold repair fell from 694 to 519 buffers.
 - Logic with slack to spare. Synthesized logic of both levels with more than 200 ps of setup slack at SS takes the smallest size of its function before global routing, including the platform's `*xp*` sizes that every repair still bars: 2,271 cells in the lane and 965 in the top. The lane's cells fell from 1,905.7 to 1,822.0 um2 routed. Resizing by repair had added only 9 um2 over both levels, so the area was in the sizes that synthesis mapped.
 - The top's hold. None of the top's 1,470 hold buffers of release 1.1 served a lane input. They sat between gated clock branches and the register trunk, and 597 of them came from global routing's parasitics, which read the trunk 29 to 42 ps later than extraction does. A gate whose registers stand more than 15 ps before the mean now gets buffers ahead of it. The flow repairs the top's input hold 25 ps beyond the budgets, because the register from which the budgets count moved between the flow's parasitics and sign-off's in trial top_rc1, and the top's repair at global routing aims 25% below the slew limit. The top's hold buffers are 1,241, and its cells 1,386.5 um2 routed.
+- The A1 ECO. Its router keeps two free tracks beside the nets that clock the lanes, whatever their rule, so that A1 clocks the lanes as A0 does (within 0.3 ps in flat timing). A1 is derived again from the new A0, with the same two changes in 30 and 14 gates, and its repair passes fell 9, 6, 4 and 0, three of eight.
 - Records. The run record gives the worst setup and hold path of each level and revision (scripts/worst_paths.py).
 
 The RTL, the testbenches and the test cases are those of release 1.0.
@@ -38,42 +41,42 @@ Release 1.0 is commit **d9bbd6c**. Its release run is clean run 8 (runs/signoff_
 
 ## Targets and results
 
-Every figure below comes from the release run of release 1.1, clean run 15 at commit 1cd5889, but the cell count, which is that of the first synthesis. The RTL is frozen at commit 3d58d87. runs/signoff.csv holds the recorded figures.
+Every figure below comes from the release run of release 1.2, clean run 17 at commit 4bc0f14, but the cell count, which is that of the first synthesis. The RTL is frozen at commit 3d58d87. runs/signoff.csv holds the recorded figures.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| setup | 900 MHz (1,111 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | sign-off with extracted parasitics: lane +19.9 ps, top +20.4 ps (A1 +19.4 ps); flat timing of both levels +46.0 ps (A1 +32.2 ps) | 1cd5889, signoff_r15 |
-| hold | met at SS and FF, 8 ps uncertainty | sign-off: lane +9.6 ps, top +9.0 ps (A1 +8.5 ps); flat timing +24.0 ps (SS) and +9.0 ps (FF) (A1 +24.0 and +8.5 ps), inside the lanes +24.0 and +9.6 ps | 1cd5889, signoff_r15 |
-| lane clock insertion | lanes' registers within 15 ps of the top's mean arrival | A0, flat timing: +2.0, +2.5, +3.7 and +4.4 ps at SS, -5.6, -7.8, -8.0 and -8.1 ps at FF; A1: +0.2, +0.6, +2.9 and +2.9 ps at SS, -7.1, -9.2, -8.8 and -9.2 ps at FF | 1cd5889, signoff_r15 |
-| port skew | registers on port paths within 5% of the period (55.6 ps) of the mean | lane 35.3 ps; top 46.9 ps at SS and 48.0 ps at FF; A1 48.3 ps at SS and 52.1 ps at FF | 1cd5889, signoff_r15 |
-| encode rate | 1.4 bins per lane-cycle | 1.734 (A0 and A1) | 1cd5889, signoff_r15, bench run workload |
-| encode rate, four lanes | 5.0 Gbins/s | 6.244 Gbins/s | 1cd5889, signoff_r15, bench run workload |
-| decode rate | 1.1 bins per lane-cycle | 1.21 | 1cd5889, signoff_r15, bench run decode_rate |
+| setup | 900 MHz (1,111 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | sign-off with extracted parasitics: lane +23.7 ps, top +57.2 ps (A1 +57.2 ps); flat timing of both levels +27.5 ps (A1 +27.5 ps) | 4bc0f14, signoff_r17 |
+| hold | met at SS and FF, 8 ps uncertainty | sign-off: lane +8.8 ps, top +2.2 ps (A1 +2.0 ps); flat timing +25.2 ps (SS) and +2.2 ps (FF) (A1 +25.2 and +2.0 ps), inside the lanes +26.5 and +8.8 ps; every lane input at or past its hold budget | 4bc0f14, signoff_r17 |
+| lane clock insertion | lanes' registers within 15 ps of the top's mean arrival | A0, flat timing: -1.1, +3.3, -1.5 and -1.4 ps at SS, -4.4, -8.3, -5.7 and -7.3 ps at FF; A1: -1.4, +3.0, -1.7 and -1.5 ps at SS, -4.6, -8.5, -5.8 and -7.3 ps at FF | 4bc0f14, signoff_r17 |
+| port skew | registers on port paths within 5% of the period (55.6 ps) of the mean | lane 40.0 ps; top 44.5 ps at SS and 52.2 ps at FF; A1 44.9 ps at SS and 52.0 ps at FF | 4bc0f14, signoff_r17 |
+| encode rate | 1.4 bins per lane-cycle | 1.734 (A0 and A1) | 4bc0f14, signoff_r17, bench run workload |
+| encode rate, four lanes | 5.0 Gbins/s | 6.244 Gbins/s | 4bc0f14, signoff_r17, bench run workload |
+| decode rate | 1.1 bins per lane-cycle | 1.21 | 4bc0f14, signoff_r17, bench run decode_rate |
 | cells | 59,875 at synthesis (corrected from the plan's 48,000, see the specification) | 59,875 at first synthesis (lane 13,322, top 6,587) | 897b121, first_synthesis |
-| utilization | 54% including spares | 55.6% over both levels, routed, within the check's 3 points; the lanes stand at 69.7% of their bands. The release 1.2 candidate reaches 54.5% (lanes 68.2%) | 1cd5889, signoff_r15; 058ab63, signoff_r16 |
-| die | 2:1, long side west, 32,000 to 33,600 um2 | 127.44 x 254.88 um (32,482 um2) | 1cd5889, signoff_r15 |
-| SLVT cells | at most 32% of cells | 21.7% of 69,338 cells over both levels, routed | 1cd5889, signoff_r15 |
-| spares | 2 to 3% of cell area, every cell within 25 um of a group, spare flops on existing leaves and chains | lane 2.47%, top 2.46% routed, every cell within 23.9 um of a group, spare flops on leaves shared with working flops | 1cd5889, signoff_r15 |
-| keep-out | 25 x 25 um at the south-east corner, no cells, no routing below M6 | blocked, no cell and no wire below M6 (A0 and A1) | 1cd5889, signoff_r15 |
-| signal layers | M1 to M7 | lane M2 to M6, top M2 to M7 | 1cd5889, signoff_r15 |
-| IR drop | 2.5% per rail over both levels (lane 1.0%, top 1.5%) | lane 0.74%, top 1.31%, 2.05% over both (A1 1.32% and 2.06%) | 1cd5889, signoff_r15 |
-| power | (no limit) | lane 28.33 mW, top with its four lanes 122.6 mW (A1 122.6 mW), from the workload's activity | 1cd5889, signoff_r15 |
-| mutants | 26 of 30, and 14 of 20 in control logic | lane 28 of 30 and 19 of 20; top 30 of 30 and 19 of 20 (A0 and A1) | 1cd5889, signoff_r15 |
-| coverage | 90% of lines and branches | lane 99.3% and 99.5%, top 99.5% and 99.1% (A1 99.5% and 99.1%) | 1cd5889, signoff_r15 |
-| sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks (frozen, antenna, rebuilt, levels, goals, faults and record not applicable) | 1cd5889, signoff_r15 |
-| sign-off of the top, A0 | SIGNOFF PASS | SIGNOFF PASS, 29 checks (frozen, antenna, rebuilt, faults and record not applicable) | 1cd5889, signoff_r15 |
-| sign-off of the top, A1 | SIGNOFF PASS, XOR below M1 clean | SIGNOFF PASS, 30 checks (antenna, rebuilt, faults and record not applicable): no cell added, moved, removed or resized; XOR clean on 17 layers; A1's changes take 30 and 14 gates | 1cd5889, signoff_r15 |
+| utilization | 54% including spares | 54.5% over both levels, routed, within the check's 3 points and 0.5 points over the target (release 1.1: 55.6%); the lanes stand at 68.2% of their bands. What limits it is under Status | 4bc0f14, signoff_r17 |
+| die | 2:1, long side west, 32,000 to 33,600 um2 | 127.44 x 254.88 um (32,482 um2) | 4bc0f14, signoff_r17 |
+| SLVT cells | at most 32% of cells | 21.8% of 69,248 cells over both levels, routed | 4bc0f14, signoff_r17 |
+| spares | 2 to 3% of cell area, every cell within 25 um of a group, spare flops on existing leaves and chains | lane 2.58%, top 2.51% routed, every cell within 23.6 um of a group, spare flops on leaves shared with working flops | 4bc0f14, signoff_r17 |
+| keep-out | 25 x 25 um at the south-east corner, no cells, no routing below M6 | blocked, no cell and no wire below M6 (A0 and A1) | 4bc0f14, signoff_r17 |
+| signal layers | M1 to M7 | lane M2 to M6, top M2 to M7 | 4bc0f14, signoff_r17 |
+| IR drop | 2.5% per rail over both levels (lane 1.0%, top 1.5%) | lane 0.74%, top 1.23%, 1.97% over both (A1 1.23% and 1.97%) | 4bc0f14, signoff_r17 |
+| power | (no limit) | lane 28.21 mW, top with its four lanes 122.1 mW (A1 122.1 mW), from the workload's activity | 4bc0f14, signoff_r17 |
+| mutants | 26 of 30, and 14 of 20 in control logic | lane 28 of 30 and 19 of 20; top 30 of 30 and 19 of 20 (A0 and A1) | 4bc0f14, signoff_r17 |
+| coverage | 90% of lines and branches | lane 99.3% and 99.5%, top 99.5% and 99.1% (A1 99.5% and 99.1%) | 4bc0f14, signoff_r17 |
+| sign-off of the lane | SIGNOFF PASS | SIGNOFF PASS, 27 checks (frozen, antenna, rebuilt, levels, goals, faults and record not applicable) | 4bc0f14, signoff_r17 |
+| sign-off of the top, A0 | SIGNOFF PASS | SIGNOFF PASS, 29 checks (frozen, antenna, rebuilt, faults and record not applicable) | 4bc0f14, signoff_r17 |
+| sign-off of the top, A1 | SIGNOFF PASS, XOR below M1 clean | SIGNOFF PASS, 30 checks (antenna, rebuilt, faults and record not applicable): no cell added, moved, removed or resized; XOR clean on 17 layers; A1's changes take 30 and 14 gates | 4bc0f14, signoff_r17 |
 
 ## Status
 
-Closed: the specification (doc/), the reference model and its vectors, the RTL of both levels (frozen at 3d58d87), the top-level testbench with all eleven runs passing, the lane's own testbench, the constraints of both levels in both modes, both levels through scan insertion, clock tree, routing and GDS (the top with the four lanes merged), the A1 changes as patches with their testbench run, and, from the release run of release 1.1: the sign-off of the lane, of revision A0 and of revision A1 (each SIGNOFF PASS), the GDS XOR of A0 against A1 below M1 (clean), and the project's own scripts on both revisions: four-state reset simulation, scan shift simulation of all 18 chains, flat timing, the IR share and the target checks, utilization included, each seen to fail on a bad input, and the hand-off views of both revisions with their resolved constraints checked endpoint by endpoint. signoff/pending is empty.
+Closed: the specification (doc/), the reference model and its vectors, the RTL of both levels (frozen at 3d58d87), the top-level testbench with all eleven runs passing, the lane's own testbench, the constraints of both levels in both modes with the lane's hold budgets, both levels through scan insertion, clock tree, routing and GDS (the top with the four lanes merged), the A1 changes as patches with their testbench run, and, from the release run of release 1.2: the sign-off of the lane, of revision A0 and of revision A1 (each SIGNOFF PASS), the GDS XOR of A0 against A1 below M1 (clean), and the project's own scripts on both revisions: four-state reset simulation, scan shift simulation of all 18 chains, flat timing with the lane's hold budgets, the IR share and the target checks, utilization included, each seen to fail on a bad input, and the hand-off views of both revisions with their resolved constraints checked endpoint by endpoint. signoff/pending is empty.
 
 Open, and thin margins kept in view:
-- release 1.2 waits on one hold endpoint of revision A1 at FF, -0.3 ps at lane 3's ``init_data[27]`` against the hold check that the lane's view raises to the initialization budget (clean run 16, runs/signoff_r16.rst). Flat timing of that A1 passes with +2.0 ps. The view counts the lane's mean register arrival at 60 ps of clock slew where the top delivers 25 ps, about 5 ps of margin, and the A1 ECO took 4.9 ps from the path.
-- utilization: 54.5% in the candidate (55.6% in release 1.1) against the plan's 54%. What limits it: the lanes' SRAM write ports, whose 50 ps hold binds whatever the budgets, the west channels, which arrive before the lanes' mean at SS and keep a budget of 0, the top's hold repair at global routing, whose parasitics read its register trunk 29 to 42 ps late, and the top's long-wire repeaters (62.5 um2), kept for slew. A swap at 150 ps of slack gained about 8 um2 a lane more for less setup margin, and synthesis with ABC's area script overflowed global routing (runs/area_r2.rst).
-- the top's hold at FF: +2.2 ps in the candidate's A0 (+9.0 ps in release 1.1), at a scan link of the ring wrap registers that global routing's parasitics read 6.8 ps better than extraction. A hold repair on extracted parasitics after detailed routing is the fix, and it was not built.
-- port skew at FF: A0 52.2 ps and A1 51.8 ps in the candidate against 55.6 ps (48.0 and 52.1 ps in release 1.1), at the ring wrap registers.
-- the lanes stand 3 to 12 ps earlier against the top's mean at FF than at SS; the worst offset in flat timing is 8.7 ps (A1, FF) against 15 ps.
+- utilization: 54.5% in release 1.2 (55.6% in release 1.1) against the plan's 54%, 0.5 points over. What limits it: the lanes' SRAM write ports, whose 50 ps hold binds whatever the budgets, the west channels, which arrive before the lanes' mean at SS and keep a budget of 0, the top's hold repair at global routing, whose parasitics read its register trunk 29 to 42 ps late, and the top's long-wire repeaters (62.5 um2), kept for slew and not varied. This release's attempts were the lane's hold budgets, the swap of logic with slack to its smallest size in both levels, and the balance of the top's gated branches; a swap at 150 ps of slack gained about 8 um2 a lane more for less setup margin, and synthesis with ABC's area script overflowed global routing (runs/area_r2.rst).
+- the top's hold at FF: +2.2 ps in A0 and +2.0 ps in A1 (+9.0 and +8.5 ps in release 1.1), at a scan link of the ring wrap registers that global routing's parasitics read 6.8 ps better than extraction. A hold repair on extracted parasitics after detailed routing is the fix, and it was not built.
+- port skew at FF: A0 52.2 ps and A1 52.0 ps against 55.6 ps (48.0 and 52.1 ps in release 1.1), at the ring wrap registers.
+- the lanes' views raise the hold checks of budgeted inputs to the lane's mean register arrival at 60 ps of clock slew, where the top delivers about 25 ps at FF, so the top repairs about 5 ps more hold at those inputs than flat timing needs.
+- the lanes stand 3 to 12 ps earlier against the top's mean at FF than at SS; the worst offset in flat timing is 8.5 ps (A1, FF) against 15 ps.
 
 The cell count is 25% over the plan's 48,000, because ASAP7 cells are smaller than the plan assumed (0.118 against 0.15 um2 a cell at first synthesis) while the area is as planned. Three lanes would come nearer that count but cannot reach 5.0 Gbins/s, so four lanes stand (specification, section Number of lanes).
 
