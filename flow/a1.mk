@@ -15,7 +15,7 @@ A1_THREADS ?= 4
 ORFS_A1 = $(ORFS_TOP) FLOW_VARIANT=$(A1_VARIANT) NUM_CORES=$(A1_THREADS)
 A1_TOP_SOURCES = $(addprefix $(A1_SOURCE)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 A1_VERILOG = $(addprefix $(A1_SOURCE)/,$(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/lane/*.v)) $(sort $(wildcard rtl/lib/*.v)))
-# Any change to these scripts runs the ECO again, about 90 minutes with 4 threads.
+# Any change to these scripts runs the ECO again, about 20 minutes with 4 threads (trial a1_n3).
 A1_ECO_SCRIPTS = flow/scripts/eco_a1.tcl flow/scripts/eco_a1_taps.py flow/scripts/eco_route.tcl \
                  flow/scripts/eco_drc.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_passes.tcl
 

@@ -7,14 +7,27 @@ set units [$block getDefUnits]
 set touched [read_net_list $::env(ECO_NETS)]
 
 # nets named by the checker
-# Every net named in an error is routed again, and for a short also the held wires on that layer
-# within 100 nm of it, because a spare's pin under an A0 wire could not be reached past it. An A0
-# net takes guides drawn from its wire, since some of its own global routing guides reach none of
-# its pins (DRT-0218). Clock and supply nets stay held. The router's passes count no corner
-# spacing error, so every error but a short, and every error at a held net, is also covered by a
+# Every net named in an error of the last check (ECO_MARKERS) is routed again, and for a short also
+# the held wires on that layer within 100 nm of it, because a spare's pin under an A0 wire could not
+# be reached past it. An A0 net named beside a net already routed again keeps its wire while the
+# same nets have not met in an earlier error (ECO_BLOCKED), since the other net can route away from
+# it; once they meet again, it is routed too. An A0 net routed again takes guides drawn from its
+# wire, since some of its own global routing guides reach none of its pins (DRT-0218). Clock and
+# supply nets stay held. The router's passes count no corner spacing error, so every error but a
+# short, and every error at a held net, of this check and of every check before, is covered by a
 # blockage 4 nm wider than the error on each side, for this pass only.
 set bottom_level [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
 set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+
+# a net named in a checker's marker, written with or without the database's escapes
+proc marker_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
+  if {$net eq "NULL"} { set net [net_by_plain_name $name] }
+  if {$net eq "NULL"} { error "eco: no net $name in the database" }
+  return $net
+}
 
 proc clock_net {net} {
   return [expr {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL" || [string match clknet* [$net getName]]}]
@@ -65,6 +78,20 @@ set bloat [expr {round(0.004 * $units)}]
 set channel [open $::env(ECO_MARKERS)]
 set errors [split [string trim [read $channel]] "\n"]
 close $channel
+# the errors of the checks before: blocked, and their nets not routed again unless named again
+set earlier {}
+set earlier_pairs [dict create]
+if {[info exists ::env(ECO_BLOCKED)]} {
+  set current [dict create]
+  foreach error $errors { dict set current [lindex $error 0] 1 }
+  set channel [open $::env(ECO_BLOCKED)]
+  foreach error [split [string trim [read $channel]] "\n"] {
+    if {$error eq ""} continue
+    dict set earlier_pairs [lsort [lindex $error 3]] 1
+    if {![dict exists $current [lindex $error 0]]} { lappend earlier $error }
+  }
+  close $channel
+}
 
 # held wires next to each short
 set shorts {}
@@ -102,19 +129,27 @@ foreach error $errors {
   lassign $place layer_name x_low y_low x_high y_high
   set named {}
   foreach name $nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
-    if {$net eq "NULL"} { set net [net_by_plain_name $name] }
-    if {$net eq "NULL"} { error "eco: no net $name in the database" }
+    set net [marker_net $name]
     lappend named $net
   }
   if {$rule eq "Short"} {
     if {[dict exists $beside $short_index]} { lappend named {*}[lsort -unique [dict get $beside $short_index]] }
     incr short_index
   }
+  # An A0 net keeps its wire while a net of the ECO in the same error can route away from it, and
+  # is routed again only when the same nets meet in an error again.
+  set keep_a0 [expr {$rule ne "Short" && ![dict exists $earlier_pairs [lsort $nets]]}]
+  if {$keep_a0} {
+    set keep_a0 0
+    foreach net $named { if {[dict exists $touched [$net getName]]} { set keep_a0 1 } }
+  }
   set held 0
   set supplies {}
   foreach net $named {
+    if {$keep_a0 && ![dict exists $touched [$net getName]]} {
+      set held 1
+      continue
+    }
     if {[$net isSpecial]} { lappend supplies $net }
     if {[$net isSpecial] || ([clock_net $net] && ![dict exists $touched [$net getName]])} {
       set held 1
@@ -138,10 +173,26 @@ foreach error $errors {
     }
   }
 }
+# As above, a short is blocked only where it touched a held net.
+set current_blockages [llength $blockages]
+foreach error $earlier {
+  lassign $error place rule rerouted nets
+  lassign $place layer_name x_low y_low x_high y_high
+  if {$rule eq "Short"} {
+    set held 0
+    foreach name $nets {
+      set net [marker_net $name]
+      if {([$net isSpecial] || ([clock_net $net] && ![dict exists $touched [$net getName]]))} { set held 1 }
+    }
+    if {!$held} continue
+  }
+  set box [lmap value [list $x_low $y_low $x_high $y_high] sign {-1 -1 1 1} {expr {round($value * $units) + $sign * $bloat}}]
+  lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$box]
+}
 dict for {name net} $neighbours {
   guides_from_wire $net
 }
-puts "eco: [dict size $repair] nets routed again, [dict size $neighbours] of them A0 nets, [llength $blockages] blockages"
+puts "eco: [dict size $repair] nets routed again, [dict size $neighbours] of them A0 nets, [llength $blockages] blockages, [expr {[llength $blockages] - $current_blockages}] of them at [llength $earlier] earlier errors"
 
 # the A0 nets join the rerouted list for the next check
 if {[dict size $neighbours]} {
