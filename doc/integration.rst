@@ -183,7 +183,7 @@ Hand-off views
 
 From release 1.2 (commit 4bc0f14, and its candidate 058ab63) on, the lane's views and its resolved constraints carry its hold budgets (Specification, section Lane hold budgets); release 1.1's do not. The resolved files of ``cabac_lane`` set least input delays of 20 ps on the ring and initialization inputs, 10 ps on the stream and scan inputs and 25 ps on the lane's controls, counted from the lane's mean register arrival, and 0 on the west channels, ``scan_en`` and ``test_mode``. Its Liberty views ask each budgeted input to arrive at least its budget after the lane's mean register arrival, less the 8 ps of hold uncertainty that the timer adds. The lane is repaired for hold only against those arrivals, so a level that places the lane must deliver them, as the block's own top does.
 
-From commit a07a6b3 on, the candidate for release 1.3, which is not released, every SRAM port is clocked through a clock gate of its own inside its wrapper (``u_read_gate`` and ``u_write_gate`` of each context bank, ``u_clock_gate`` of each 256x64 and 256x32 wrapper), enabled in the cycles that use the port. The gates' test enable is ``test_mode``, so in ``shift`` the memories are clocked in every cycle as before. The candidate's lane views count the hold budgets from the registers' mean at the clock slew that the top delivered to the latest lane in release 1.2's sign-off at each corner (51 ps at SS, 34 ps at TT, 25 ps at FF) instead of 60 ps at every corner, which asks the top for about 4.7 ps less hold at FF.
+In release 1.3 (commit 3a46107, clean run 19, with the RTL of its candidate a07a6b3), which replaces release 1.2 for hand-off, every SRAM port is clocked through a clock gate of its own inside its wrapper (``u_read_gate`` and ``u_write_gate`` of each context bank, ``u_clock_gate`` of each 256x64 and 256x32 wrapper), enabled in the cycles that use the port. The gates' test enable is ``test_mode``, so in ``shift`` the memories are clocked in every cycle as before. Release 1.3's lane views count the hold budgets from the registers' mean at the clock slew that the top delivered to the latest lane in release 1.2's sign-off at each corner (51 ps at SS, 34 ps at TT, 25 ps at FF) instead of 60 ps at every corner, which asks the top for about 4.7 ps less hold at FF. In release 1.3's hand-off the lanes' registers are clocked within 6.0 ps of the top's mean at SS and 8.8 ps at FF (A1 6.2 and 8.9 ps), the top's port skew at FF is 52.9 ps (A1 52.7 ps) against 55.6 ps, and the top's hold at FF is +7.0 ps (A1 +7.1 ps); its power at the workload is 72.10 mW with the memories' stated figures (runs/signoff_r19.rst).
 
 Each port delay still counts from one register's clock pin, named with ``-reference_pin``: the register nearest the mean arrival at that corner, which may differ between corners. The integrator's timer must therefore propagate the clocks through the handed-off netlist and parasitics (``set_propagated_clock``), as the files do. A second session checks each file against the project's SDC on the same layout: the same setup and hold endpoints, and every endpoint's slack within 0.1 ps. The check fails on a copy that lacks one output delay.
 

@@ -10,7 +10,7 @@ Levels
 
 The design has two levels. The lane is hardened once and placed ``LANES`` times, and each level is signed off by itself. The project's flat timing script times the two netlists together.
 
-The RTL was frozen at commit 3d58d87 and changed once since, at commit a07a6b3, the candidate for release 1.3, when the power breakdown of release 1.2 put half of the block's power on the memories' clock pins and each SRAM port got a clock gate of its own (section Power, runs/power_r1.rst). A later change to ``rtl/`` or ``macros/`` needs a reason from a report, a review or a failing test, and its commit message and run record name that reason.
+The RTL was frozen at commit 3d58d87 and changed once since, at commit a07a6b3, the RTL of release 1.3, when the power breakdown of release 1.2 put half of the block's power on the memories' clock pins and each SRAM port got a clock gate of its own (section Power, runs/power_r1.rst). A later change to ``rtl/`` or ``macros/`` needs a reason from a report, a review or a failing test, and its commit message and run record name that reason.
 
 .. list-table::
    :header-rows: 1
@@ -525,8 +525,16 @@ As built, the band is 97.2 x 58.32 um, the west strip, the channels and the sout
      - 54%
      - 54.6%
      - clean sign-off run 18 (candidate for release 1.3), runs/signoff_r18.rst
+   * - lane band utilization, routed
+     - 67%
+     - 68.4%
+     - clean sign-off run 19 (release 1.3), runs/signoff_r19.rst
+   * - utilization over both levels, routed
+     - 54%
+     - 54.6%
+     - clean sign-off run 19 (release 1.3), runs/signoff_r19.rst
 
-The placed cell count is 30% over the plan's 48,000, but the mean cell is about 0.13 um2, so the area fits the core at 53.4% before the clock tree and repair. In release 1.0 the clock tree and timing repair raised it to 57.2%, past the 3 points that the target check allows, and hold buffers were 11% of each lane's cells. The flow of clean run 11 stitches the lanes' scan chains by clock leaf, repairs hold inside the lane with delay cells and to a measured margin (section Hold margins), and reaches 55.6%, as does release 1.1 (clean run 15). The candidate for release 1.2 (clean run 16) gives the lanes' inputs hold budgets (section Lane hold budgets) and takes logic with more than 200 ps of setup slack to its smallest size (section Cell mix and spares), which reaches 54.5%. What is left over 54% is mostly hold repair that no budget reaches: the lanes' SRAM write ports, the west channels, and the top's repair at global routing, whose parasitics read its register trunk 29 to 42 ps later than extraction (runs/area_r2.rst). The candidate for release 1.3 (clean run 18) stands at 54.6% (54.59%): its lane's cells are 10.4 um2 larger than in the rebuild of release 1.2, because the swap of logic with more than 200 ps of setup slack to its smallest size found 1,911 cells where release 1.2 found 2,271 (73.1 against 88.0 um2), spread over the lane's units, while routing repair fell by 6.1 um2 and hold buffers by 2.1 um2 (runs/signoff_r18.rst, section Utilization).
+The placed cell count is 30% over the plan's 48,000, but the mean cell is about 0.13 um2, so the area fits the core at 53.4% before the clock tree and repair. In release 1.0 the clock tree and timing repair raised it to 57.2%, past the 3 points that the target check allows, and hold buffers were 11% of each lane's cells. The flow of clean run 11 stitches the lanes' scan chains by clock leaf, repairs hold inside the lane with delay cells and to a measured margin (section Hold margins), and reaches 55.6%, as does release 1.1 (clean run 15). The candidate for release 1.2 (clean run 16) gives the lanes' inputs hold budgets (section Lane hold budgets) and takes logic with more than 200 ps of setup slack to its smallest size (section Cell mix and spares), which reaches 54.5%. What is left over 54% is mostly hold repair that no budget reaches: the lanes' SRAM write ports, the west channels, and the top's repair at global routing, whose parasitics read its register trunk 29 to 42 ps later than extraction (runs/area_r2.rst). Release 1.3 (clean run 19, whose lane and top are those of its candidate's clean run 18) stands at 54.6% (54.59%): its lane's cells are 10.4 um2 larger than in the rebuild of release 1.2, because the swap of logic with more than 200 ps of setup slack to its smallest size found 1,911 cells where release 1.2 found 2,271 (73.1 against 88.0 um2), spread over the lane's units, while routing repair fell by 6.1 um2 and hold buffers by 2.1 um2 (runs/signoff_r18.rst, section Utilization).
 
 A 256x64 SRAM is 42 um tall. Flush with one edge of the band it leaves 57.78 - 42 - 1.08 = 14.7 um of rows after the halo. The four macros of a lane take 50.16 um of the core's 96.12 um width, which leaves room for two columns of rows, as the Floorplan record derives.
 
@@ -616,8 +624,23 @@ The C2 update path needs LVT or SLVT cells. An unplaced timing of the lane at co
      - +7.0 ps
      - a07a6b3 with the A1 patch
      - clean sign-off run 18 (candidate for release 1.3)
+   * - ``cabac_lane``
+     - +18.5 ps
+     - +7.9 ps
+     - a07a6b3
+     - clean sign-off run 19 (release 1.3)
+   * - ``livenza_cabac``
+     - +58.6 ps
+     - +7.0 ps
+     - a07a6b3
+     - clean sign-off run 19 (release 1.3)
+   * - ``livenza_cabac``, revision A1
+     - +23.0 ps
+     - +7.1 ps
+     - a07a6b3 with the A1 patch
+     - clean sign-off run 19 (release 1.3)
 
-The first two rows are estimates after detailed placement, with ideal clocks, placement parasitics and the typical-only SRAM views, before hold repair. The lane figure there predates the C2 stage of commit f0d0aa3. The last fourteen rows are sign-off's, with the clock trees, hold repair and extracted parasitics, setup at SS and hold at FF: release 1.0 (clean run 4), release 1.1 (clean run 15, runs/signoff_r15.rst), the candidate for release 1.2 (clean run 16, runs/signoff_r16.rst), whose A1 missed hold at FF by 0.3 ps, release 1.2 (clean run 17, runs/signoff_r17.rst) and the candidate for release 1.3 (clean run 18, runs/signoff_r18.rst), whose RTL adds the memory clock gates and whose A1 failed sign-off on one routing fault left by the ECO.
+The first two rows are estimates after detailed placement, with ideal clocks, placement parasitics and the typical-only SRAM views, before hold repair. The lane figure there predates the C2 stage of commit f0d0aa3. The last seventeen rows are sign-off's, with the clock trees, hold repair and extracted parasitics, setup at SS and hold at FF: release 1.0 (clean run 4), release 1.1 (clean run 15, runs/signoff_r15.rst), the candidate for release 1.2 (clean run 16, runs/signoff_r16.rst), whose A1 missed hold at FF by 0.3 ps, release 1.2 (clean run 17, runs/signoff_r17.rst) the candidate for release 1.3 (clean run 18, runs/signoff_r18.rst), whose RTL adds the memory clock gates and whose A1 failed sign-off on one routing fault left by the ECO, and release 1.3 (clean run 19, runs/signoff_r19.rst), whose lane and A0 are run 18's and whose A1 comes from the ECO's new repair passes.
 
 Hold
 ~~~~
@@ -798,9 +821,9 @@ The clock tree and repair add cells, so the share falls from placement to routin
 Power
 ~~~~~
 
-Power has no limit in the requirements. Sign-off gives it at TT from the workload's activity, with the stated memory figures (2.4 mW per 128x64, 1.8 mW per 256x64 and 1.0 mW per 256x32, 35.6 mW over the block) added to what the memories' Liberty gives, and counts each lane at the power of its own run. The memories' Liberty charges 1.345 pJ at each edge of a memory clock pin, whether or not the port is enabled, which made 63 mW of release 1.2's 122.1 mW (runs/power_r1.rst). The memory clock gates of commit a07a6b3, the candidate for release 1.3, charge a port only in the cycles that use it. Figures that rest on this Liberty are estimates, because it is the platform's model and not a compiled SRAM's.
+Power has no limit in the requirements. Sign-off gives it at TT from the workload's activity, with the stated memory figures (2.4 mW per 128x64, 1.8 mW per 256x64 and 1.0 mW per 256x32, 35.6 mW over the block) added to what the memories' Liberty gives, and counts each lane at the power of its own run. The memories' Liberty charges 1.345 pJ at each edge of a memory clock pin, whether or not the port is enabled, which made 63 mW of release 1.2's 122.1 mW (runs/power_r1.rst). The memory clock gates of release 1.3 (RTL of commit a07a6b3) charge a port only in the cycles that use it. Figures that rest on this Liberty are estimates, because it is the platform's model and not a compiled SRAM's.
 
-The budget by group at the workload, over the block with its four lanes (mW, sign-off at TT; release 1.2 from its rebuild, which repeats clean run 17, and the candidate for release 1.3, commit a07a6b3, from clean run 18, whose A1 is not signed off):
+The budget by group at the workload, over the block with its four lanes (mW, sign-off at TT; release 1.2 from its rebuild, which repeats clean run 17, and release 1.3 from its release run, clean run 19, whose lane and A0 repeat clean run 18 to the last digit):
 
 .. list-table::
    :header-rows: 1
@@ -808,7 +831,7 @@ The budget by group at the workload, over the block with its four lanes (mW, sig
 
    * - group
      - release 1.2
-     - a07a6b3
+     - release 1.3
      - change
    * - memory clock pins and ports, Liberty
      - 62.95

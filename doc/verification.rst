@@ -1,7 +1,7 @@
 Verification
 ============
 
-The block is checked against a reference model and a self-checking top-level testbench, both written from the Interface chapter. The sign-off command runs the testbench on the RTL and later on the netlists, measures coverage and mutants, and holds the throughput figures that the testbench prints to their goals. The project's own scripts cover the targets that sign-off does not measure. In the release run of release 1.2 (clean sign-off run 17 at commit 4bc0f14, runs/signoff_r17.rst), the release for hand-off, the lane, revision A0 and revision A1 each gave SIGNOFF PASS, and the project's scripts passed on both revisions and failed on their bad inputs. In clean sign-off run 18 of commit a07a6b3 (runs/signoff_r18.rst), the candidate for release 1.3 with the memory clock gates, the lane and revision A0 gave SIGNOFF PASS: every testbench run passed on the RTL and on the netlists, the mutants check caught 28 of 30 and 19 of 20 in the lane and 29 of 30 and 19 of 20 in the top, and coverage reached 99.3% of lines and 99.5% of branches in the lane and 99.5% and 99.1% in the top. Revision A1 of that run passed every check but sign-off's routing and DRC checks, which found one corner spacing fault that the A1 ECO left, so the candidate is not released. The project's scripts passed on both revisions of run 18 and failed on their bad inputs. Of the surviving mutants, four are proved equivalent or proved to change no port (section Formal proofs), and two stay argued, because PDR does not decide their invariants. Still open (section Not done yet): A1 of the candidate, utilization over both levels at 54.5% in release 1.2 and 54.6% in the candidate against the plan's 54% (inside the check's 3 points), thin margins of port skew and slew at the top, and flags and status bits that the lane bench only bounds in time.
+The block is checked against a reference model and a self-checking top-level testbench, both written from the Interface chapter. The sign-off command runs the testbench on the RTL and later on the netlists, measures coverage and mutants, and holds the throughput figures that the testbench prints to their goals. The project's own scripts cover the targets that sign-off does not measure. In the release run of release 1.3 (clean sign-off run 19 at commit 3a46107, runs/signoff_r19.rst), the release for hand-off, the lane, revision A0 and revision A1 each gave SIGNOFF PASS: every testbench run passed on the RTL and on the netlists, the mutants check caught 28 of 30 and 19 of 20 in the lane and 29 of 30 and 19 of 20 in the top (A0 and A1), and coverage reached 99.3% of lines and 99.5% of branches in the lane and 99.5% and 99.1% in the top. The project's scripts passed on both revisions and failed on their bad inputs, and the GDS XOR of A0 against A1 below M1 is clean. Of the surviving mutants, four are proved equivalent or proved to change no port (section Formal proofs), and two stay argued, because PDR does not decide their invariants. Still open (section Not done yet): utilization over both levels at 54.6%, 0.1 points over release 1.2's 54.5% and 0.6 over the plan's 54% (inside the check's 3 points), thin margins of port skew at the top and of A1's setup, and flags and status bits that the lane bench only bounds in time.
 
 Reference model
 ---------------
@@ -329,13 +329,12 @@ A script of the project is first seen to fail on a bad input before its result i
 Not done yet
 ------------
 
-- Utilization over both levels: 54.5% in release 1.2 (clean run 17) and 55.6% in release 1.1 (clean run 15) against 54%, within the check's 3 points, and 57.2% in release 1.0. The candidate for release 1.3 gives 54.6% (clean run 18), 0.1 points over release 1.2.
-- A1 of the candidate for release 1.3 (commit a07a6b3, clean run 18) fails sign-off's routing and DRC checks on one corner spacing fault on M3 that the A1 ECO's eight repair passes left in the fabric link's logic (runs/signoff_r18.rst, section A1's ECO).
+- Utilization over both levels: 54.6% (54.59%) in release 1.3 (clean run 19), against 54.5% in release 1.2 (clean run 17), 55.6% in release 1.1 and 57.2% in release 1.0, and the plan's 54%; within the check's 3 points, but 0.1 points over release 1.2, which release 1.3 was not to exceed.
 - A core reset of 1.5 ns can end before the fabric side sees it (``make reset-time-short``, a listed miss). The integration notes ask for four ``clk_fabric`` cycles.
 - Proofs of the two lane mutants still argued equivalent (``in_store`` in the staging push, bank B's mask bit 0). PDR decides neither invariant in 600 s, and ``make proofs-open`` fails with UNDECIDED for both.
 - The lane bench times the bad-command flag exactly only for a dropped word that finds ``bin_ready`` high behind it. Behind a held or paced request the flag is only bounded, by the edge after ``bin_ready`` is next high. The saturation flag is bounded at 40 edges, because the bin that causes it cannot be seen at the ports, and the tag flag is not timed.
 - The lane bench checks status bits 3 and 13 against ``ring_in_busy`` and ``stream_room`` one edge earlier, which catches a late bit but not one that shows a cycle early.
-- Revision A1's port skew at FF: 52.0 ps against 55.6 ps in release 1.2 (52.1 ps in release 1.1), and A0's 52.2 ps (48.0 ps); A1's worst slew 290.5 ps against 320 ps (309.2 ps). The top's hold at FF is +2.2 ps in A0 and +2.0 ps in A1 of release 1.2 (+9.0 and +8.5 ps in release 1.1). In the candidate's run 18: port skew at FF 52.9 ps (A0) and 52.7 ps (A1), A1's worst slew 294.4 ps, the top's hold at FF +7.0 ps in both, and A1's setup at SS +23.0 ps against A0's +58.6 ps.
+- Port skew at FF: 52.9 ps in A0 and 52.7 ps in A1 against 55.6 ps in release 1.3 (52.2 and 52.0 ps in release 1.2); A1's worst slew 294.4 ps against 320 ps; the top's hold at FF +7.0 ps in A0 and +7.1 ps in A1 (+2.2 and +2.0 ps in release 1.2); A1's setup at SS +23.0 ps against A0's +58.6 ps, on change 1's cone through two spare gates.
 - The guard of the lanes' clock nets in the A1 ECO is read on the release runs alone, through A1's lane clock offsets in flat timing. Its stop when no net clocks a lane is repeated by ``make eco-guard-fails`` on the lane's own routed database.
 
 The model has no notion of cycles, so latency, stalls, hazards and resets are checked by the testbench's assertions alone.

@@ -55,3 +55,9 @@ signoff_r18 A1,livenza_cabac_a1,a07a6b3 with eco/a1_rtl.patch (candidate for rel
 a1_w1,livenza_cabac_a1,a07a6b3 with eco/a1_rtl.patch,one repair pass from pass 4 of clean run 18 (nets within 1 um of the error routed again),not run,not run,not run,not run,9 errors at rerouted nets,1281.3,eco/README.rst
 a1_b1,livenza_cabac_a1,a07a6b3 with eco/a1_rtl.patch,one repair pass from pass 4 of clean run 18 (blockages of passes 3 and 4 only),not run,not run,not run,not run,2 errors at rerouted nets,1281.3,eco/README.rst
 a1_f1,livenza_cabac_a1,a07a6b3 with eco/a1_rtl.patch,one repair pass from pass 4 of clean run 18 (nets within 1 um of the error left to the router with their wires),not run,not run,not run,not run,4 errors at rerouted nets,1281.3,eco/README.rst
+a1_n1,livenza_cabac_a1,a07a6b3 with eco/a1_rtl.patch,whole ECO on the A0 of clean run 18 (only the last check's nets routed again; 4 threads),not run,not run,not run,not run,0 errors at rerouted nets after 5 of 8 repair passes,not recorded,eco/README.rst
+a1_n2,livenza_cabac_a1,a07a6b3 with eco/a1_rtl.patch,whole ECO on the A0 of clean run 18 (as a1_n1 with A0 nets beside a rerouted net always held; 4 threads; stopped in pass 6),not run,not run,not run,not run,1 error at rerouted nets after 5 repair passes,not recorded,eco/README.rst
+a1_n3,livenza_cabac_a1,a07a6b3 with eco/a1_rtl.patch,whole ECO on the A0 of clean run 18 with the repair passes of 3a46107 (4 threads); final report and GDS; sign-off without its record,23.0,0.0,7.1,not run,0 errors at rerouted nets after 3 of 8 repair passes; sign-off routing and drc passed (SIGNOFF PASS),1281.3,eco/README.rst
+signoff_r19 lane,cabac_lane,a07a6b3 (commit 3a46107; release 1.3),6_final,18.5,0.0,7.9,0 at global route,0 router violations; sign-off drc passed,1804.5,runs/signoff_r19.rst
+signoff_r19 A0,livenza_cabac,a07a6b3 (commit 3a46107; release 1.3),6_final,58.6,0.0,7.0,0 at global route,0 router violations; sign-off drc passed,1281.3,runs/signoff_r19.rst
+signoff_r19 A1,livenza_cabac_a1,a07a6b3 with eco/a1_rtl.patch (commit 3a46107; release 1.3),6_final (ECO with the lanes' clock nets guarded on the A0 of clean run 19),23.0,0.0,7.1,not run,0 errors at rerouted nets after 3 of 8 repair passes; sign-off routing and drc passed,1281.3,runs/signoff_r19.rst

@@ -246,7 +246,7 @@ Three trials ran one repair pass each from pass 4's database (the best kept), wi
      - the nets within 1 um of the current error left to the router with their wires instead of held (49 nets)
      - 4; the router left 10 violations
 
-The router does not count corner spacing against a held net's shapes, so every pass can leave such a fault at the edge of what it routed again, and the blockages that keep earlier errors from coming back crowd the spot until the router cannot route it cleanly. A1 needs a repair that converges on this A0 before release 1.3 can be made; none of these trials does so in one pass, and none was run through a whole ECO.
+The router does not count corner spacing against a held net's shapes, so every pass can leave such a fault at the edge of what it routed again, and the blockages that keep earlier errors from coming back crowd the spot until the router cannot route it cleanly. A1 needs a repair that converges on this A0 before release 1.3 can be made; none of these trials does so in one pass, and none was run through a whole ECO. The repair passes of commit 3a46107 do (trial a1_n3, eco/README.rst, section Repair passes of release 1.3), and that commit is release 1.3 (clean run 19, runs/signoff_r19.rst).
 
 Not checked
 -----------
