@@ -61,3 +61,4 @@ a1_n3,livenza_cabac_a1,a07a6b3 with eco/a1_rtl.patch,whole ECO on the A0 of clea
 signoff_r19 lane,cabac_lane,a07a6b3 (commit 3a46107; release 1.3),6_final,18.5,0.0,7.9,0 at global route,0 router violations; sign-off drc passed,1804.5,runs/signoff_r19.rst
 signoff_r19 A0,livenza_cabac,a07a6b3 (commit 3a46107; release 1.3),6_final,58.6,0.0,7.0,0 at global route,0 router violations; sign-off drc passed,1281.3,runs/signoff_r19.rst
 signoff_r19 A1,livenza_cabac_a1,a07a6b3 with eco/a1_rtl.patch (commit 3a46107; release 1.3),6_final (ECO with the lanes' clock nets guarded on the A0 of clean run 19),23.0,0.0,7.1,not run,0 errors at rerouted nets after 3 of 8 repair passes; sign-off routing and drc passed,1281.3,runs/signoff_r19.rst
+lane_u1,cabac_lane,a07a6b3 (commit ab3314c) with DOWNSIZE_SLACK_PS=150 on make's command line (8 threads),5_2_route (stopped in the post-route timing stage),10.5,not recorded,2.6,0 at global route,0 router violations,not recorded,runs/signoff_r19.rst

@@ -222,6 +222,8 @@ Utilization over both levels is 54.59% (the target check prints 54.6%), against 
 
 The logic is 1.6 um2 larger at placement, which the six memory gates of a lane explain, and 16.9 um2 larger once routed, because the swap of logic with more than 200 ps of setup slack to its smallest size found 1,911 cells where release 1.2 found 2,271 (73.1 against 88.0 um2, from the flow's ``downsize:`` line). The difference is spread over the lane's units: the packer (+6.0 um2 of cells outside the repair classes), the bin channel (+2.5), the return queue (+2.3) and the context stage (+2.0) most. Which paths lost their slack before global routing was not traced.
 
+After the release run, trial lane_u1 built the lane of commit ab3314c with the swap at 150 ps of setup slack instead of 200 (``make lane-final DOWNSIZE_SLACK_PS=150``, 8 threads, in a clone of its own). The swap took 2,266 cells (88.3 um2) where the release run took 1,911 (73.1 um2), and the lane's design area at global routing was 3,787 against 3,798 um2, about 11 um2 less a lane, which over four lanes would bring utilization near 54.45%. But the clock's setup slack at global routing was -24.0 ps against +10.8 ps, and after detailed routing, on the flow's extraction, setup at SS read +10.5 ps with 33 slew violations and hold at FF +2.6 ps, against the +15 ps floor. The trial was stopped in the post-route timing stage and not taken.
+
 A1's ECO
 --------
 

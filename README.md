@@ -93,7 +93,7 @@ Every figure below comes from the release run of release 1.3, clean run 19 at co
 Closed: the specification (doc/), the reference model and its vectors, the RTL of both levels (release 1.3's at a07a6b3, release 1.2's with the memory clock gates), the top-level testbench with all eleven runs passing, the lane's own testbench, the constraints of both levels in both modes with the lane's hold budgets, both levels through scan insertion, clock tree, routing, the post-route timing stage and GDS (the top with the four lanes merged), the A1 changes as patches with their testbench run, and, from the release run of release 1.3 (clean run 19): the sign-off of the lane, of revision A0 and of revision A1 (each SIGNOFF PASS), the GDS XOR of A0 against A1 below M1 (clean), and the project's own scripts on both revisions: four-state reset simulation, scan shift simulation of all 18 chains, flat timing with the lane's hold budgets, the IR share and the target checks, utilization included, each seen to fail on a bad input, and the hand-off views of both revisions with their resolved constraints checked endpoint by endpoint. Power at the workload is 72.10 mW (-41.0% against release 1.2), and the top's hold at FF +7.0 ps in A0 and +7.1 ps in A1. signoff/pending is empty.
 
 Open, and thin margins kept in view:
-- utilization: 54.6% (54.59%) in release 1.3, 0.1 points over release 1.2's 54.5%, which release 1.3 was not to exceed, and 0.6 points over the plan's 54% (within the check's 3 points). Release 1.3's growth is in the lane: the swap of logic with more than 200 ps of setup slack to its smallest size found 1,911 cells where release 1.2 found 2,271 (73.1 against 88.0 um2), spread over the lane's units; which paths lost that slack before global routing was not traced (runs/signoff_r18.rst, section Utilization). What limits it over 54%: the lanes' SRAM write ports, whose 50 ps hold binds whatever the budgets, the west channels, which arrive before the lanes' mean at SS and keep a budget of 0, the top's hold repair at global routing, whose parasitics read its register trunk 29 to 42 ps late, and the top's long-wire repeaters (62.5 um2), kept for slew and not varied. Release 1.2's attempts were the lane's hold budgets, the swap of logic with slack to its smallest size in both levels, and the balance of the top's gated branches; a swap at 150 ps of slack gained about 8 um2 a lane more but left the lane's clock at +10.7 ps of setup at global routing, and synthesis with ABC's area script overflowed global routing (runs/area_r2.rst). No attempt was made in release 1.3.
+- utilization: 54.6% (54.59%) in release 1.3, 0.1 points over release 1.2's 54.5%, which release 1.3 was not to exceed, and 0.6 points over the plan's 54% (within the check's 3 points). Release 1.3's growth is in the lane: the swap of logic with more than 200 ps of setup slack to its smallest size found 1,911 cells where release 1.2 found 2,271 (73.1 against 88.0 um2), spread over the lane's units; which paths lost that slack before global routing was not traced (runs/signoff_r18.rst, section Utilization). What limits it over 54%: the lanes' SRAM write ports, whose 50 ps hold binds whatever the budgets, the west channels, which arrive before the lanes' mean at SS and keep a budget of 0, the top's hold repair at global routing, whose parasitics read its register trunk 29 to 42 ps late, and the top's long-wire repeaters (62.5 um2), kept for slew and not varied. Release 1.2's attempts were the lane's hold budgets, the swap of logic with slack to its smallest size in both levels, and the balance of the top's gated branches; a swap at 150 ps of slack gained about 8 um2 a lane more but left the lane's clock at +10.7 ps of setup at global routing, and synthesis with ABC's area script overflowed global routing (runs/area_r2.rst). After release 1.3's release run, trial lane_u1 repeated the swap at 150 ps on release 1.3's RTL: about 11 um2 less a lane at global routing, enough for about 54.45%, but setup at SS +10.5 ps after detailed routing against the +15 ps floor, so it was not taken (runs/signoff_r19.rst, section Utilization).
 - A1's setup at SS: +23.0 ps against A0's +58.6 ps, on change 1's cone from lane 3's `sbuf_level` through two spare gates; above the +15 ps floor, but thin.
 - port skew at FF: 52.9 ps in A0 and 52.7 ps in A1 against 55.6 ps, at the ring wrap registers (release 1.2: 52.2 and 52.0 ps).
 - the top's hold at FF: +7.0 ps in A0 and +7.1 ps in A1, 2 ps over release 1.3's target of +5 ps, at scan shift links.
