@@ -48,6 +48,7 @@ include flow/growth.mk
 include scripts/hold_gap.mk
 include scripts/proofs.mk
 include scripts/reset_time.mk
+include scripts/lanes3.mk
 
 # full rebuild and sign-off of both levels and of revision A1, then the hand-off views of both revisions, outside CI
 # Every step runs even when one before it fails, so that one run lists every miss. The steps that need

@@ -143,7 +143,7 @@ The block's static IR drop is held within 2.5% of the supply from its M8 supply 
 Number of lanes
 ---------------
 
-The block is built with ``LANES`` = 4. The RTL accepts 3 to 5, and three lanes cannot reach 5.0 Gbins/s. A five-lane build changes the following:
+The block is built with ``LANES`` = 4. The RTL accepts 3 to 5, and three lanes cannot reach 5.0 Gbins/s. A three-lane build keeps the ports of lane 3, with ``bin3_ready``, ``ret3_valid`` and ``ret3_data`` at 0, and ignores ``bin3_data``, ``bin3_valid`` and ``ret3_ready``. A five-lane build changes the following:
 
 - ports ``bin4_*`` and ``ret4_*`` must be added to the port list,
 - ``s_axis_room`` becomes 5 bits and ``scan_in`` and ``scan_out`` 22 bits,

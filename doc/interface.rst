@@ -209,7 +209,7 @@ Fields by command:
      - 45:42
      - bypass bin values, the first in bit 45
 
-A word that does not fit the lane's state is dropped and sets the lane's bad-command flag, and the lane keeps its state. A lane is idle, encoding or decoding. An idle lane takes only START. An encoding lane takes BIN, TERM, SAVE and END, and a decoding lane takes DCTX, DBYP, TERM, SAVE and END. START is also dropped for an initType of 3, and BIN or DBYP for a bypass count out of range. Any other opcode is dropped.
+A word that does not fit the lane's state is dropped and sets the lane's bad-command flag, and the lane keeps its state. A lane is idle, encoding or decoding. An idle lane takes only START. An encoding lane takes BIN, TERM, SAVE and END, and a decoding lane takes DCTX, DBYP, TERM, SAVE and END. START is also dropped for an initType of 3, whatever its source, and BIN or DBYP for a bypass count out of range. Any other opcode is dropped.
 
 Each lane codes one substream at a time. The context-coded bin rate is one a cycle, with up to four bypass bins alongside it when encoding. When decoding, each cycle takes one DCTX, one TERM or one DBYP of one or two bins.
 
@@ -275,7 +275,7 @@ END on an encoding lane flushes the encoder. A START on that lane waits until th
 Registers
 ---------
 
-The AHB-Lite slave decodes ``ahb_haddr[11:0]`` and serves 32-bit transfers only. A transfer of another size ends with an ERROR response and has no effect. An offset that the table does not list reads 0, ignores writes and ends with OKAY. Every register resets with ``ahb_hresetn``, except those kept in the core domain (marked core), which reset with ``rst_core_n``.
+The AHB-Lite slave decodes ``ahb_haddr[11:0]`` and serves 32-bit transfers only. A transfer of another size ends with an ERROR response and has no effect. An offset that the table does not list reads 0, ignores writes and ends with OKAY. Bits that the table does not list read 0 and ignore writes. Every register resets with ``ahb_hresetn``, except those kept in the core domain (marked core), which reset with ``rst_core_n``.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +304,7 @@ The AHB-Lite slave decodes ``ahb_haddr[11:0]`` and serves 32-bit transfers only.
    * - 0x010
      - ``TABLE_INDEX``
      - RW
-     - bits 8:0: context index of the table window; it increments after each access to ``TABLE_DATA``
+     - bits 8:0: context index of the table window (reset 0); it increments after each access to ``TABLE_DATA``
    * - 0x014
      - ``TABLE_DATA``
      - RW

@@ -119,7 +119,7 @@ Ports
      - out
      - 32
      - east
-     - the lane's ``LANE_STATUS`` word, with its sticky error flags in bits 27:24 in the order of ``ERROR``
+     - the lane's ``LANE_STATUS`` word, with its sticky error flags in bits 27:24 in the order of ``ERROR`` (shown in ``ERROR``, not in ``LANE_STATUS``)
    * - ``error_clear``
      - in
      - 4
@@ -154,7 +154,7 @@ Bin channel. ``bin_ready`` comes from a flop. Words with opcodes 0x2 to 0x5 (BIN
 
 A START that reaches the head in IDLE or DRAINING waits there, with ``bin_ready`` low, until the lane is idle and enabled and its pipeline is empty. A decoding START also waits until the input of the previous decoding substream has been closed for two edges.
 
-Request pacing. The bin channel paces requests from its own flops, so that a DCTX that waits a cycle in C1 does not delay the requests behind it past the latency of the Interface chapter, section Return channel. It counts the edges until the last request that it has taken enters C2. A request adds one edge to the count when it is a DCTX and the request taken before it was a DCTX on the same context word (bits 58:51). Words that are not requests are passed over in this comparison. At an edge that transfers a word, ``bin_ready`` stays high only if the count is at most one, and at other edges only if it is at most three. With a word offered in every cycle, ``ret_ready`` high and the input buffered, the lane behaves as follows:
+Request pacing. The bin channel paces requests from its own flops, so that a DCTX that waits a cycle in C1 does not delay the requests behind it past the latency of the Interface chapter, section Return channel. The count at an edge is the number of edges until the last request taken before that edge enters C2. A request enters C2 two edges after it is taken or one edge after the request before it, whichever is later, and one edge later again when it is a DCTX and the request before it was a DCTX on the same context word (bits 58:51). Words that are not requests are passed over in this comparison. At an edge that transfers a word, ``bin_ready`` stays high only if the count is at most one, and at other edges only if it is at most three. DCTX a, DCTX a, DBYP and DCTX b offered back to back are therefore taken at edges n, n+1, n+2 and n+4. With a word offered in every cycle, ``ret_ready`` high and the input buffered, the lane behaves as follows:
 
 - A run of DCTX on one context word is taken on consecutive edges for its first three requests and on every second edge from the fourth on.
 - With the returns taken, the request after one taken at a count of two or more is taken two edges later, and every other request at the next edge. A DCTX that waits in C1 after a dropped request costs no edge, since the dropped word's own cycle covers it. The lane bench checks this spacing exactly (``+test=decode``, ``+test=hazards``, ``+test=dropped``).

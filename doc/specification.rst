@@ -910,7 +910,7 @@ A run of outstanding bits grows only while low stays in the middle half of its r
 Number of lanes
 ~~~~~~~~~~~~~~~
 
-At the first synthesis four lanes came to 59,875 cells and five to 73,197 (runs/first_synthesis.rst). Three lanes would come nearest the plan's 48,000, at most 3 x 13,322 + 6,587 = 46,553 cells, but at the measured 1.734 bins a lane-cycle they give 3 x 1.734 x 0.9 = 4.68 Gbins/s, below the 5.0 Gbins/s target. ``LANES`` is therefore 4.
+At the first synthesis four lanes came to 59,875 cells and five to 73,197 (runs/first_synthesis.rst). Three lanes would come nearest the plan's 48,000, at most 3 x 13,322 + 6,587 = 46,553 cells, but the workload of the Verification chapter on a three-lane build gives 4.66 Gbins/s (1.724 bins a lane-cycle on average and 1.715 in its slowest lane, run lanes3_r1, ``make bench-lanes3``), below the 5.0 Gbins/s target. ``LANES`` is therefore 4.
 
 The planned size is corrected to the synthesized count of 59,875 cells. The plan assumed 0.15 um2 a cell, while ASAP7's cells average about 0.118 um2 in this design, so the same function and the same area take more cells. The function is neither padded nor cut to meet the old count.
 
