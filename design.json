@@ -80,7 +80,8 @@
       "+test=reset_fabric",
       "+test=registers",
       "+test=workload",
-      "+test=decode_rate"
+      "+test=decode_rate",
+      "+test=room_after_last"
     ]
   },
   "spec": "doc/specification.rst",

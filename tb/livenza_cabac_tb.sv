@@ -238,6 +238,34 @@ module livenza_cabac_tb;
   bit after_last [LANES];
   bit room_was_clear [LANES];
 
+  // DMA holds before a tlast word inside a burst, one entry for each tlast of the lane
+  typedef struct packed {
+    int edges;
+    bit interleave;
+  } last_hold_t;
+
+  last_hold_t last_hold_plan [LANES][$];
+  bit dma_interleave_only [LANES];
+  bit dma_holding;
+  int dma_hold_lane;
+  int dma_hold_left;
+  longint dma_hold_until;
+  bit dma_hold_interleave;
+  int last_hold_edges [LANES];
+  int holds_done;
+  longint hold_other_words;
+
+  // s_axis_room after s_axis_tlast
+  longint room_start_edges [LANES][$];
+  bit room_watch [LANES];
+  bit room_cleared [LANES];
+  longint room_last_edge [LANES];
+  int room_ends [LANES];
+  longint room_end_edge [LANES];
+  int room_tlasts [LANES];
+  int early_tlasts;
+  int room_rises_checked;
+
 
 
   // bin channel drivers
@@ -278,6 +306,7 @@ module livenza_cabac_tb;
       last_start_cycle[l] = cycle;
       if (item.opens_input) begin
         open_decodes[l]++;
+        room_start_edges[l].push_back(cycle);
         room_block_words[l] = int'(item.drain_words);
       end
     end
@@ -549,9 +578,18 @@ module livenza_cabac_tb;
     return int'(bench.dma_queue[l][0].gate_id) <= dma_gate_release[l];
   endfunction
 
+  // while a tlast word is held for bursts of other lanes, only bursts that end in time are begun, and
+  // none to a lane with a hold of its own to come, which would find the DMA already holding
+  function automatic bit dma_may_begin(int l);
+    if (!dma_holding) return !dma_interleave_only[l];
+    return dma_hold_interleave && l != dma_hold_lane && last_hold_plan[l].size() == 0 && cycle + longint'(burst_words) <= dma_hold_until;
+  endfunction
+
   always @(posedge clk_core) begin
     bit busy;
+    bit held;
     stream_item_t item;
+    last_hold_t hold;
     int slot;
     busy = s_axis_tvalid;
     for (int l = 0; l < LANES; l++) begin
@@ -566,6 +604,7 @@ module livenza_cabac_tb;
         void'(stray_queue.pop_front());
       end else begin
         item = bench.dma_queue[dma_lane].pop_front();
+        if (dma_holding) hold_other_words++;
         if (int'(item.substream) != delivered_substream[dma_lane]) begin
           delivered_substream[dma_lane] = int'(item.substream);
           delivered_words[dma_lane] = 0;
@@ -592,8 +631,31 @@ module livenza_cabac_tb;
     end
     if (!busy) begin
       dma_sending_stray = 1'b0;
+
+      // hold before a tlast word inside a burst
+      if (dma_burst && !dma_holding && last_hold_plan[dma_lane].size() > 0 && dma_word_ready(dma_lane) && bench.dma_queue[dma_lane][0].last) begin
+        hold = last_hold_plan[dma_lane].pop_front();
+        last_hold_edges[dma_lane] = hold.edges;
+        holds_done++;
+        if (hold.edges > 0) begin
+          dma_holding = 1'b1;
+          dma_hold_lane = dma_lane;
+          dma_hold_left = dma_left;
+          dma_hold_until = cycle + longint'(hold.edges);
+          dma_hold_interleave = hold.interleave;
+          if (hold.interleave) dma_burst = 1'b0;
+        end
+      end
+      if (dma_holding && cycle >= dma_hold_until && (!dma_burst || dma_lane == dma_hold_lane)) begin
+        dma_holding = 1'b0;
+        dma_burst = 1'b1;
+        dma_lane = dma_hold_lane;
+        dma_left = dma_hold_left;
+      end
+      held = dma_holding && dma_burst && dma_lane == dma_hold_lane;
+
       if (dma_burst) begin
-        if (dma_word_ready(dma_lane) && !bench.chance(s_gap_pct)) begin
+        if (!held && dma_word_ready(dma_lane) && !bench.chance(s_gap_pct)) begin
           s_axis_tvalid <= 1'b1;
           s_axis_tdata <= bench.dma_queue[dma_lane][0].data;
           s_axis_tlast <= bench.dma_queue[dma_lane][0].last;
@@ -611,7 +673,7 @@ module livenza_cabac_tb;
         for (int k = 0; k < LANES; k++) begin
           int l;
           l = (dma_next_lane + k) % LANES;
-          if (!dma_burst && !after_last[l] && s_axis_room[l] && dma_word_ready(l)) begin
+          if (!dma_burst && !after_last[l] && s_axis_room[l] && dma_word_ready(l) && dma_may_begin(l)) begin
             dma_burst = 1'b1;
             dma_lane = l;
             dma_left = burst_random ? $urandom_range(1, burst_words) : burst_words;
@@ -677,6 +739,38 @@ module livenza_cabac_tb;
       for (int l = 0; l < LANES; l++) begin
         if ($isunknown({bin_ready[l], ret_valid[l], ret_data[l]}))
           fail($sformatf("lane %0d bin or return output is unknown after reset", l));
+
+        // after s_axis_tlast the room bit may be set again only by the next decoding START, which is
+        // carried out one edge after its transfer at the earliest, and four edges after the lane takes
+        // the tlast word, itself one edge after its s_axis transfer at the earliest, and the top
+        // registers the lane's bit once more
+        if (bin_valid[l] && bin_ready[l] && bin_data[l][63:60] == OP_END) begin
+          room_ends[l]++;
+          room_end_edge[l] = cycle;
+        end
+        if (room_watch[l] && cycle > room_last_edge[l]) begin
+          if (!s_axis_room[l]) begin
+            room_cleared[l] = 1'b1;
+          end else if (room_cleared[l]) begin
+            if (room_start_edges[l].size() == 0)
+              fail($sformatf("s_axis_room[%0d] was clear after the s_axis_tlast at cycle %0d (hold of %0d edges before it) and is set again %0d cycles later, with no decoding START taken on bin%0d since",
+                             l, room_last_edge[l], last_hold_edges[l], cycle - room_last_edge[l], l));
+            else if (cycle < room_last_edge[l] + 7 || cycle < room_start_edges[l][0] + 3)
+              fail($sformatf("s_axis_room[%0d] was clear after the s_axis_tlast at cycle %0d (hold of %0d edges before it) and is set again %0d cycles later, before lane %0d can have carried out the decoding START taken at cycle %0d",
+                             l, room_last_edge[l], last_hold_edges[l], cycle - room_last_edge[l], l, room_start_edges[l][0]));
+            room_rises_checked++;
+            room_watch[l] = 1'b0;
+          end
+        end
+        if (s_axis_tvalid && s_axis_tready && s_axis_tlast && int'(s_axis_tdest) == l) begin
+          room_tlasts[l]++;
+          if (room_ends[l] >= room_tlasts[l] && cycle >= room_end_edge[l] + 16) early_tlasts++;
+          if (room_start_edges[l].size() > 0) void'(room_start_edges[l].pop_front());
+          room_watch[l] = 1'b1;
+          room_cleared[l] = 1'b0;
+          room_last_edge[l] = cycle;
+        end
+
         if (s_axis_room[l] && open_decodes[l] == 0 && cycle - tlast_cycle[l] > 32)
           fail($sformatf("s_axis_room[%0d] is set while lane %0d has no open decoding substream", l, l));
         if (room_low_run[l] && cycle > tlast_cycle[l]) begin
@@ -994,7 +1088,11 @@ module livenza_cabac_tb;
       tlast_cycle[l] = -1000;
       room_low_count[l] = 0;
       room_low_run[l] = 1'b0;
+      room_start_edges[l].delete();
+      room_watch[l] = 1'b0;
+      last_hold_plan[l].delete();
     end
+    dma_holding = 1'b0;
     // the DMA finishes a burst it had begun, and those words are discarded by the block
     if (dma_burst) begin
       keep = dma_left;
@@ -1125,6 +1223,16 @@ module livenza_cabac_tb;
       room_was_clear[l] = 1'b0;
       room_low_count[l] = 0;
       room_low_run[l] = 1'b0;
+      last_hold_plan[l].delete();
+      dma_interleave_only[l] = 1'b0;
+      last_hold_edges[l] = 0;
+      room_start_edges[l].delete();
+      room_watch[l] = 1'b0;
+      room_cleared[l] = 1'b0;
+      room_last_edge[l] = 0;
+      room_ends[l] = 0;
+      room_end_edge[l] = -1000;
+      room_tlasts[l] = 0;
       for (int s = 0; s < 32; s++) begin
         history_words[l][s] = 0;
         history_substream[l][s] = -1;
@@ -1138,6 +1246,11 @@ module livenza_cabac_tb;
     burst_random = 1'b0;
     require_tready = 1'b0;
     dropped_hold_check = 1'b0;
+    dma_holding = 1'b0;
+    holds_done = 0;
+    hold_other_words = 0;
+    early_tlasts = 0;
+    room_rises_checked = 0;
     progress = 0;
     bench.gen_words_per_ctu = 20;
     bench.gen_context_base = 0;
@@ -2387,6 +2500,191 @@ module livenza_cabac_tb;
     $display("FIGURE dec_bins_per_lane_cycle %0.3f", rate);
   endtask
 
+  // 12: room_after_last
+
+  // a decoding substream of bypass pairs with an input of exactly the given words, of which the lane
+  // decodes the given pairs before END, or every pair and the terminating bin when pairs is negative
+  function automatic void room_substream(int l, int words, int pairs);
+    cabac_coder c;
+    bit values [$];
+    bit v;
+    logic [15:0] ret;
+    int init_type;
+    int qp;
+    int count;
+    c = new();
+    init_type = l % 3;
+    qp = 26 + 3 * l;
+    c.encode_start(table_set(bench.model.table_words, init_type, qp));
+    while (c.bytes.size() < 8 * words - 4) begin
+      repeat (2) begin
+        v = 1'($urandom_range(0, 1));
+        c.encode_bypass(v);
+        values.push_back(v);
+      end
+    end
+    c.encode_terminate(1'b1);
+    c.encode_flush();
+    if ((c.bytes.size() + 7) / 8 != words)
+      fail($sformatf("room_after_last: lane %0d input came to %0d bytes, not %0d words", l, c.bytes.size(), words));
+    bench.queue_input(l, c.bytes);
+    bench.send_word(l, word_start(1'b1, 1'b0, init_type, qp, 0));
+    count = pairs < 0 ? values.size() / 2 : pairs;
+    for (int k = 0; k < count; k++) begin
+      bench.send_word(l, word_dbyp(2));
+      ret = bench.bin_queue[l][$].ret;
+      if (ret[1:0] != {values[2 * k + 1], values[2 * k]})
+        fail($sformatf("reference decoder disagrees with the reference encoder on lane %0d, pair %0d", l, k));
+    end
+    if (pairs < 0) bench.send_word(l, word_term(1'b0));
+    bench.send_word(l, word_end());
+  endfunction
+
+  task automatic wait_dma_sent(int l, string what);
+    longint seen;
+    int idle;
+    seen = progress;
+    idle = 0;
+    while (bench.dma_queue[l].size() > 0) begin
+      @(posedge clk_core);
+      if (progress != seen) begin
+        seen = progress;
+        idle = 0;
+      end else begin
+        idle++;
+      end
+      if (idle > 20000) fail($sformatf("%s: no transfer on any port for %0d core cycles", what, idle));
+    end
+  endtask
+
+  task automatic run_room_after_last();
+    int pause_from;
+    int pause_to;
+    int holds;
+    int target;
+    int substreams;
+    int words;
+    int tlasts;
+    longint phase_start;
+    bit watching;
+    logic [63:0] room_history [LANES];
+    int threshold_tlasts;
+    bench_start();
+    random_knobs(0, 100, 100, 0);
+    burst_words = 2;
+    if (!$value$plusargs("pause_from=%d", pause_from)) pause_from = 0;
+    if (!$value$plusargs("pause_to=%d", pause_to)) pause_to = 33;
+    holds = 0;
+
+    // every lane decodes a DBYP of two bins in each cycle, so that its unpacker reads one word in 32
+    // cycles and its buffer stays at the room threshold of about 236 words, and END follows about ten
+    // reads after the tlast word; inputs of 260, 262 and 264 words put the last burst at each place in
+    // the window in which the bit is set, and the first input of a lane is 64 words longer, because
+    // the lanes fill their buffers together at the start
+    phase_start = cycle;
+    early_tlasts = 0;
+    substreams = 0;
+    for (int p = pause_from; p <= pause_to; p++) begin
+      for (int l = 0; l < LANES; l++) begin
+        words = 260 + 2 * ((l + p) % 3) + (p == pause_from ? 64 : 0);
+        room_substream(l, words, 32 * (words - 224));
+        last_hold_plan[l].push_back('{edges: p, interleave: 1'b0});
+        holds++;
+        substreams++;
+      end
+    end
+
+    // room history before each tlast
+    threshold_tlasts = 0;
+    for (int l = 0; l < LANES; l++) room_history[l] = '0;
+    watching = 1'b1;
+    fork
+      while (watching) begin
+        @(posedge clk_core);
+        for (int l = 0; l < LANES; l++) begin
+          if (s_axis_tvalid && s_axis_tready && s_axis_tlast && int'(s_axis_tdest) == l && $countones(room_history[l]) <= 16)
+            threshold_tlasts++;
+          room_history[l] = {room_history[l][62:0], s_axis_room[l]};
+        end
+      end
+    join_none
+    wait_done("room_after_last: tlast held inside the last burst");
+    watching = 1'b0;
+    $display("room_after_last: %0d substreams of 260 to 328 words, holds of %0d to %0d edges before the tlast word, in %0d core cycles",
+             substreams, pause_from, pause_to, cycle - phase_start);
+    $display("room_after_last: %0d of %0d tlast words came after 64 cycles with s_axis_room clear in at least 48", threshold_tlasts, substreams);
+    if (threshold_tlasts < substreams) fail("room_after_last: a lane was not at its room threshold when its tlast word came");
+    if (early_tlasts > 0) fail($sformatf("room_after_last: %0d tlast words came after the END of their substream", early_tlasts));
+
+    // END taken before the tlast word, which then arrives while the lane discards
+    phase_start = cycle;
+    early_tlasts = 0;
+    substreams = 0;
+    for (int p = pause_from; p <= pause_to; p++) begin
+      room_substream(p % LANES, 260, 200);
+      last_hold_plan[p % LANES].push_back('{edges: p, interleave: 1'b0});
+      holds++;
+      substreams++;
+    end
+    wait_done("room_after_last: tlast after an early END");
+    $display("room_after_last: %0d of %0d tlast words came at least 16 cycles after the END of their substream, in %0d core cycles",
+             early_tlasts, substreams, cycle - phase_start);
+    if (early_tlasts < substreams) fail("room_after_last: a tlast word came before the END of its substream");
+
+    // the even lanes with a neighbour (0 and 2) at their room thresholds as above, with bursts of the
+    // odd lanes in place of the hold and tvalid low for one cycle at most, and nothing else sent to the
+    // odd lanes meanwhile
+    phase_start = cycle;
+    early_tlasts = 0;
+    hold_other_words = 0;
+    substreams = 0;
+    for (int l = 1; l < LANES; l += 2) begin
+      dma_interleave_only[l] = 1'b1;
+      room_substream(l, 2000 / (LANES / 2), -1);
+    end
+    target = 0;
+    for (int p = pause_from < 2 ? 2 : pause_from; p <= pause_to; p++) begin
+      for (int place = 0; place < 3; place++) begin
+        words = 260 + 2 * place;
+        room_substream(target, words, 32 * (words - 224));
+        last_hold_plan[target].push_back('{edges: p, interleave: 1'b1});
+        holds++;
+        substreams++;
+        target = target + 2 < LANES - 1 ? target + 2 : 0;
+      end
+    end
+    for (int l = 0; l < LANES - 1; l += 2) wait_dma_sent(l, "room_after_last: words of other lanes before the tlast word");
+    for (int l = 1; l < LANES; l += 2) dma_interleave_only[l] = 1'b0;
+    wait_done("room_after_last: words of other lanes before the tlast word");
+    $display("room_after_last: %0d words of the odd lanes came between the last two words of %0d bursts to the even lanes, in %0d core cycles",
+             hold_other_words, substreams, cycle - phase_start);
+    if (hold_other_words < longint'(substreams))
+      fail("room_after_last: too few words of other lanes came between the last two words of a burst");
+    if (early_tlasts > 0) fail($sformatf("room_after_last: %0d tlast words came after the END of their substream", early_tlasts));
+
+    // whole substreams decoded through the tlast word, each followed by a short one
+    phase_start = cycle;
+    for (int l = 0; l < LANES; l++) begin
+      room_substream(l, 260 + 2 * l, -1);
+      last_hold_plan[l].push_back('{edges: pause_to, interleave: 1'b0});
+      room_substream(l, 12, -1);
+      last_hold_plan[l].push_back('{edges: pause_from, interleave: 1'b0});
+      holds += 2;
+    end
+    wait_done("room_after_last: whole substreams");
+    $display("room_after_last: whole substreams of 260 to %0d words and of 12 words on every lane, in %0d core cycles",
+             260 + 2 * (LANES - 1), cycle - phase_start);
+
+    tlasts = 0;
+    for (int l = 0; l < LANES; l++) tlasts += room_tlasts[l];
+    $display("room_after_last: %0d tlast words, %0d rises of s_axis_room after one checked, %0d holds made", tlasts, room_rises_checked, holds_done);
+    if (holds_done != holds) fail($sformatf("room_after_last: %0d of %0d holds before a tlast word were made", holds_done, holds));
+    if (room_rises_checked < tlasts - LANES)
+      fail($sformatf("room_after_last: only %0d of %0d tlast words were followed by a checked rise of s_axis_room", room_rises_checked, tlasts));
+    snapshot_wait();
+    ahb_expect(REG_ERROR, '1, 32'h0, "ERROR after the room_after_last substreams");
+  endtask
+
   // top
 
   initial begin : main
@@ -2418,6 +2716,7 @@ module livenza_cabac_tb;
       "registers": run_registers();
       "workload": run_workload();
       "decode_rate": run_decode_rate();
+      "room_after_last": run_room_after_last();
       default: fail($sformatf("unknown run '%s'", test));
     endcase
     core_wait(20);
