@@ -262,7 +262,7 @@ Bitstream ports
 
 An encoding lane writes its bitstream into its substream buffer, which holds 256 words. The bitstream arbiter serves the lanes round-robin, one word at a time, from every lane that holds a full word or the last word of an ended substream, and sends it on ``m_axis`` with ``m_axis_tid`` set to the lane. The last word of a substream has ``m_axis_tlast`` set. Words of different lanes interleave, and the words of one lane are in order. The encoder writes at most 10 bits a cycle in normal flow, so four encoding lanes need about 44 bits a cycle of the 64 that ``m_axis`` can carry.
 
-A decoding lane receives its bitstream from ``s_axis``, in words addressed by ``s_axis_tdest``. Lane i sets ``s_axis_room[i]`` once it has taken a decoding START, while its buffer has room for two bursts of 8 words, and clears it after the word with ``s_axis_tlast`` for that substream has been taken. The stream DMA must follow these rules:
+A decoding lane receives its bitstream from ``s_axis``, in words addressed by ``s_axis_tdest``. Lane i sets ``s_axis_room[i]`` once it has taken a decoding START, while its buffer has room for two bursts of 8 words. The bit is clear after the edge that transfers the word with ``s_axis_tlast`` for that substream, whatever the buffer's level, and stays clear until the lane has carried out its next decoding START. The stream DMA must follow these rules:
 
 - A burst of up to 8 words to lane i is begun only while ``s_axis_room[i]`` is set. A burst begun on a bit one cycle old still fits.
 - After the word with ``s_axis_tlast``, nothing is sent to that lane until ``s_axis_room[i]`` has been clear and is set again. It stays clear for at least two cycles.

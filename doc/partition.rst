@@ -168,7 +168,7 @@ Initialization. A lane that takes a START from the table raises ``init_req`` wit
 
 Ring. A set is sent as 257 words on consecutive cycles: a head word with ``ring_out_head`` set, the tag in bits 7:0 and zeros in its other bits, then bank A words 0 to 127 and bank B words 0 to 127. A lane begins to send only while ``ring_out_busy`` is low, and the receiving lane raises ``ring_in_busy`` when the head word arrives and lowers it when the slot has been emptied. Every ring port is registered at both ends, and the top adds two register stages on the wrap from the last lane to lane 0. The busy flag is therefore seen by the sender within eight cycles, which is well inside a transfer.
 
-Stream. ``out_*`` and ``in_*`` are valid and ready handshakes. ``in_ready`` comes from a flop and is high while the lane's two-word staging register can take two more words. It also falls for one cycle whenever a read of the window takes the stream buffer's SRAM port. ``stream_room`` is set from a decoding START until the word with ``in_last`` has been written or discarded (it stays set while the lane discards after an early END), while the buffer and staging have at least 24 free words. The top registers it once more to drive ``s_axis_room``.
+Stream. ``out_*`` and ``in_*`` are valid and ready handshakes. ``in_ready`` comes from a flop and is high while the lane's two-word staging register can take two more words. It also falls for one cycle whenever a read of the window takes the stream buffer's SRAM port. ``stream_room`` is set from a decoding START until the word with ``in_last`` has been written or discarded (it stays set while the lane discards after an early END), while the buffer and staging have at least 24 free words. The top registers it once more to drive ``s_axis_room``, and holds that bit low from the transfer of a word with ``s_axis_tlast`` for the lane through the edge after the lane takes it as ``in_last``.
 
 Draining. END moves an encoding lane to DRAINING at the edge at which the END enters B, and a decoding lane at the edge at which the END is carried out. In DRAINING the lane takes words as an idle lane does. It keeps a START at the head of its buffer and drops every other word, a START with initType 3 included, with the bad-command flag and the ``bin_ready`` timing given under Bin channel. An encoding lane keeps the rest of the ended substream and sends it on ``out_*``. It leaves DRAINING at the edge that transfers the word with ``out_last``, and a waiting START is carried out at the next edge at the earliest. A decoding lane keeps the return words of the requests before the END and sends them on ``ret_*``. At the END it empties its stream buffer, staging register and read buffer, and until the word with ``in_last`` arrives it takes every ``in_*`` word and discards it without setting the stray-word flag. It leaves DRAINING at the second edge after the transfer of that word, or at the edge after the END when that word had already arrived. A waiting START is carried out at the third edge after that transfer at the earliest, or at the fourth for a decoding START.
 

@@ -273,7 +273,7 @@ Bitstream arbiter and stream input
 
 ``cabac_stream_out`` is round-robin over the encoding lanes. Its grants are issued one cycle ahead from a flop. It takes one 64-bit word at a time from a lane whose ``out_valid`` is set, and sends it on ``m_axis`` with ``m_axis_tid`` set to the lane and ``m_axis_tlast`` on the last word. The output register and a gated two-entry queue hold up to three words. ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tid`` and ``m_axis_tlast`` have no reset, and ``m_axis_tvalid`` has.
 
-``cabac_stream_in`` takes ``s_axis`` words into a two-entry skid and routes each to the lane ``s_axis_tdest``. A word with ``s_axis_tdest`` of ``LANES`` or more is dropped and sets ``ERROR`` bit 31. The lanes' ``stream_room`` bits are registered once more to drive ``s_axis_room``. The stream DMA begins an 8-word burst to a lane only while its bit is set, and a burst begun on a bit one cycle old still fits in the 24 free words that the lane requires. After the word with ``s_axis_tlast`` the DMA waits for the bit to fall and rise again before it sends the next substream to that lane, so END can discard the words through ``s_axis_tlast`` and nothing of the next substream.
+``cabac_stream_in`` takes ``s_axis`` words into a two-entry skid and routes each to the lane ``s_axis_tdest``. A word with ``s_axis_tdest`` of ``LANES`` or more is dropped and sets ``ERROR`` bit 31. The lanes' ``stream_room`` bits are registered once more to drive ``s_axis_room``. A lane's ``stream_room`` falls only at the edge after the lane takes the word with ``in_last``, and a read of its buffer can raise it while that word still waits in the skid, so the input stage holds the lane's ``s_axis_room`` bit low from the transfer of a word with ``s_axis_tlast`` for it through the edge after the lane takes that word. The stream DMA begins an 8-word burst to a lane only while its bit is set, and a burst begun on a bit one cycle old still fits in the 24 free words that the lane requires. After the word with ``s_axis_tlast`` the DMA waits for the bit to fall and rise again before it sends the next substream to that lane, so END can discard the words through ``s_axis_tlast`` and nothing of the next substream.
 
 Each lane's ``sbuf_level`` and ``stall_full`` reach the arbiter and the status logic. ``cabac_stall_counter`` counts the cycles with ``stall_full`` set, one 32-bit saturating counter for each lane.
 

@@ -104,11 +104,27 @@ module cabac_stream_in #(
     end
   end
 
+  // A lane clears stream_room only at the edge after it takes the word with in_last, so its room can
+  // rise while that word waits here. Hold the bit low from the transfer of a tlast word until then.
+  reg  [LANES-1:0] last_taken;
+  wire [LANES-1:0] last_held;
+
+  generate
+    for (lane = 0; lane < LANES; lane = lane + 1) begin : g_room
+      assign last_held[lane] = (s_axis_tvalid && s_axis_tready && s_axis_tlast && s_axis_tdest == lane) ||
+                               (skid_valid && skid_last && skid_dest == lane) ||
+                               (head_valid && head_last && head_dest == lane) ||
+                               last_taken[lane];
+    end
+  endgenerate
+
   always @(posedge clk) begin
     if (!rst_n) begin
+      last_taken <= {LANES{1'b0}};
       s_axis_room <= {LANES{1'b0}};
     end else begin
-      s_axis_room <= lane_room;
+      last_taken <= lane_valid & lane_ready & {LANES{head_last}};
+      s_axis_room <= lane_room & ~last_held;
     end
   end
 
