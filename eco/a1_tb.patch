@@ -1,22 +1,10 @@
---- a/design.json
-+++ b/design.json
-@@ -80,7 +80,8 @@
-       "+test=reset_fabric",
-       "+test=registers",
-       "+test=workload",
--      "+test=decode_rate"
-+      "+test=decode_rate",
-+      "+test=a1"
-     ]
-   },
-   "spec": "doc/specification.rst",
 --- a/tb/livenza_cabac_tb.sv
 +++ b/tb/livenza_cabac_tb.sv
-@@ -2387,6 +2387,477 @@
-     $display("FIGURE dec_bins_per_lane_cycle %0.3f", rate);
+@@ -2685,6 +2685,477 @@
+     ahb_expect(REG_ERROR, '1, 32'h0, "ERROR after the room_after_last substreams");
    endtask
  
-+  // 12: a1
++  // a1, run after registers
 +
 +  localparam int A1_IDLE = -1;
 +  localparam int A1_DECODE = -2;
@@ -490,11 +478,18 @@
    // top
  
    initial begin : main
-@@ -2418,6 +2889,7 @@
-       "registers": run_registers();
+@@ -2713,7 +3184,13 @@
+       "drain": run_drain();
+       "reset_core": run_reset_core();
+       "reset_fabric": run_reset_fabric();
+-      "registers": run_registers();
++      "registers": begin
++        run_registers();
++        core_wait(20);
++        #(period_ns * 0.23);
++        set_defaults();
++        run_a1();
++      end
        "workload": run_workload();
        "decode_rate": run_decode_rate();
-+      "a1": run_a1();
-       default: fail($sformatf("unknown run '%s'", test));
-     endcase
-     core_wait(20);
+       "room_after_last": run_room_after_last();
