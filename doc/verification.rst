@@ -26,7 +26,7 @@ Reference model
 Testbench
 ---------
 
-The testbench is ``livenza_cabac_tb`` in ``tb/livenza_cabac_tb.sv``. It holds the clocks, the drivers and monitors of every port, a model of the stream DMA, a pipelined AHB-Lite master, the reset and X checks, and the eleven runs. ``tb/cabac_ref_pkg.sv`` holds a SystemVerilog reference of the coding engine and the lanes, written from clause 9.3 and the Interface chapter, and the stimulus class. ``tb/handshake_check.sv`` asserts on every valid and ready port that valid is held until the transfer and the data stays stable. The build takes about 80 s and the eleven runs about 8 s of simulation. Each run is selected by a plusarg and ends with ``BENCH PASS`` or with the first failure.
+The testbench is ``livenza_cabac_tb`` in ``tb/livenza_cabac_tb.sv``. It holds the clocks, the drivers and monitors of every port, a model of the stream DMA, a pipelined AHB-Lite master, the reset and X checks, and the twelve runs. ``tb/cabac_ref_pkg.sv`` holds a SystemVerilog reference of the coding engine and the lanes, written from clause 9.3 and the Interface chapter, and the stimulus class. ``tb/handshake_check.sv`` asserts on every valid and ready port that valid is held until the transfer and the data stays stable. The build takes about 80 s and the twelve runs about 10 s of simulation. Each run is selected by a plusarg and ends with ``BENCH PASS`` or with the first failure.
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +80,12 @@ The testbench is ``livenza_cabac_tb`` in ``tb/livenza_cabac_tb.sv``. It holds th
      - Sustained decoding, described below. Prints the decode rate.
      - O5, B5
      - passes
+   * - ``+test=room_after_last``
+     - Every lane decodes at its room threshold (a DBYP pair taken every cycle, so one buffer read every 32 cycles, and two-word bursts) with its next substream queued at the DMA. The tlast word is held back 0 to 33 edges inside its last burst, for inputs of 260, 262 and 264 words, either with ``s_axis_tvalid`` low or with bursts of another lane in the gap, and in 34 substreams it arrives after an early END. In every run, ``s_axis_room[i]`` must not be clear after a tlast for lane i and set again earlier than 7 edges after that tlast and 3 edges after the transfer of the lane's next decoding START.
+     - none
+     - passes
 
-The results are those of the bench check in the top's sign-off of clean run 4, at commit 1d8094e, in which all eleven runs pass. Three checks failed on the way there and led to corrections of the Interface chapter, not of the design, because its sentences had said more than the function needs:
+The results are those of the bench check in the top's sign-off of clean run 20, at commit 8499f00, in which all twelve runs pass. ``+test=room_after_last`` fails on the input stage of release 1.3, which let ``s_axis_room`` rise while a tlast word waited in the skid, at holds of 26 and 27 edges (four lanes, lanes 0, 1 and 3, and with another lane's words in the gap) and of 26 to 28 edges (three lanes, ``make bench-lanes3 LANES3_TEST=room_after_last``). In revision A1 the run ``+test=registers`` also runs the A1 checks after a core reset, because the bench takes at most twelve runs. Before the first bench check that passed every run (clean run 4, at commit 1d8094e), three checks failed and led to corrections of the Interface chapter, not of the design, because its sentences had said more than the function needs:
 
 - A lane may take the second word after a START once the arbiter has taken the last word of its previous encoded substream, with up to three words still in the output stage. The first text required them to have left ``m_axis``. The words still come out in order with their own ``tlast`` and ``tkeep``, which ``+test=encode`` and ``+test=drain`` check.
 - ``bin<i>_ready`` falls in the cycle after a START, SAVE, END or a word with an unknown opcode. The first text also named dropped BIN, TERM, DCTX and DBYP words, which need no time to be carried out.
@@ -335,6 +339,8 @@ Not done yet
 - The lane bench times the bad-command flag exactly only for a dropped word that finds ``bin_ready`` high behind it. Behind a held or paced request the flag is only bounded, by the edge after ``bin_ready`` is next high. The saturation flag is bounded at 40 edges, because the bin that causes it cannot be seen at the ports, and the tag flag is not timed.
 - The lane bench checks status bits 3 and 13 against ``ring_in_busy`` and ``stream_room`` one edge earlier, which catches a late bit but not one that shows a cycle early.
 - Port skew at FF: 52.9 ps in A0 and 52.7 ps in A1 against 55.6 ps in release 1.3 (52.2 and 52.0 ps in release 1.2); A1's worst slew 294.4 ps against 320 ps; the top's hold at FF +7.0 ps in A0 and +7.1 ps in A1 (+2.2 and +2.0 ps in release 1.2); A1's setup at SS +23.0 ps against A0's +58.6 ps, on change 1's cone through two spare gates.
+- The check of ``s_axis_room`` after a tlast is a lower bound in time. A bit that stays clear too long shows only as a hang or the watchdog, the bit being clear at the first edge after the tlast's transfer is not checked at that edge, and after an early END, where the next START is already waiting, only the bound of 7 edges after the tlast applies. The early-END part of ``+test=room_after_last`` did not fail on release 1.3's input stage, and the run sweeps the hold before the tlast word but not other burst lengths or gaps in ``s_axis_tready``.
+- On a three-lane build (``make bench-lanes3``) only ``+test=workload`` and ``+test=room_after_last`` run, since the other runs are written for four lanes. The build keeps the testbench's arrays of queues at four entries, because Verilator 5.046 keeps one entry in a queue of a three-entry array indexed inside a class method or task.
 - The guard of the lanes' clock nets in the A1 ECO is read on the release runs alone, through A1's lane clock offsets in flat timing. Its stop when no net clocks a lane is repeated by ``make eco-guard-fails`` on the lane's own routed database.
 
 The model has no notion of cycles, so latency, stalls, hazards and resets are checked by the testbench's assertions alone.

@@ -86,6 +86,7 @@ export MEMORY_GATE_CELL = ICGx5_ASAP7_75t_L
 export MEMORY_CLOCK_BALANCE = 1
 export SPARE_LEAF_DRIVER = 1
 export STRAY_SINK_UM = 25
+export STRAY_SINK_MAX = 24
 export LANE_CLOCK_FILE = $(LANE_VIEWS)/cabac_lane_clock_slow.txt
 # With LVT delay buffers the lanes stand 9 to 11 ps earlier against the top's mean at FF than at SS
 # (trial top_e2, extracted after detailed routing), so the tree step aims midway, 5 ps after the mean

@@ -144,9 +144,13 @@ dict for {key terms} $memory_pins {
 # The tree builder put a ring wrap register of the lane 0/1 channel on a leaf 60 um south, whose wire
 # then broke the clock slew limit at its far end, and the channel's spare flops joined that leaf
 # (run r12). Such a register moves to the leaf of the same root whose buffer is nearest, when that
-# buffer is at most half as far, and otherwise gets a leaf buffer beside it.
+# buffer is at most half as far, and otherwise gets a leaf buffer beside it. A leaf buffer made here
+# takes at most STRAY_SINK_MAX registers, since one took 84 of the fabric clock's registers and read
+# 74 ps of clock slew at TT against 60 (top run r16).
 if {[info exists ::env(STRAY_SINK_UM)]} {
   set reach [expr {int($::env(STRAY_SINK_UM) * 1000)}]
+  set stray_limit $::env(STRAY_SINK_MAX)
+  set stray_load [dict create]
   set drivers [dict create]
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -173,6 +177,7 @@ if {[info exists ::env(STRAY_SINK_UM)]} {
     set best ""
     set best_distance [expr {$distance / 2}]
     foreach net [dict get $drivers $root] {
+      if {[dict exists $stray_load $net] && [dict get $stray_load $net] >= $stray_limit} continue
       lassign [[[net_driver $net] getInst] getLocation] nx ny
       set d [expr {abs($nx - $x) + abs($ny - $y)}]
       if {$d < $best_distance} { set best $net; set best_distance $d }
@@ -190,9 +195,11 @@ if {[info exists ::env(STRAY_SINK_UM)]} {
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       dict lappend drivers $root $best
+      dict set stray_load $best 0
       set best_distance 0
       incr stray
     }
+    if {[dict exists $stray_load $best]} { dict incr stray_load $best }
     $clock connect $best
     incr moved
     puts "clock: [$inst getName] from [$leaf getName], [format %.1f [expr {$distance / 1000.0}]] um, to [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um"
