@@ -10,7 +10,7 @@ Levels
 
 The design has two levels. The lane is hardened once and placed ``LANES`` times, and each level is signed off by itself. The project's flat timing script times the two netlists together.
 
-The RTL was frozen at commit 3d58d87 and changed once since, at commit a07a6b3, the RTL of release 1.3, when the power breakdown of release 1.2 put half of the block's power on the memories' clock pins and each SRAM port got a clock gate of its own (section Power, runs/power_r1.rst). A later change to ``rtl/`` or ``macros/`` needs a reason from a report, a review or a failing test, and its commit message and run record name that reason.
+The RTL was frozen at commit 3d58d87 and changed twice since. At commit a07a6b3, the RTL of release 1.3, each SRAM port got a clock gate of its own, because the power breakdown of release 1.2 put half of the block's power on the memories' clock pins (section Power, runs/power_r1.rst). At commit 7bdfaf9 the stream input stage holds ``s_axis_room`` low after a tlast, because the testbench run ``+test=room_after_last`` failed on the input stage of release 1.3 (section Bitstream arbiter and stream input, runs/top_r17.rst). A later change to ``rtl/`` or ``macros/`` needs a reason from a report, a review or a failing test, and its commit message and run record name that reason.
 
 .. list-table::
    :header-rows: 1

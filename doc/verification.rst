@@ -85,7 +85,7 @@ The testbench is ``livenza_cabac_tb`` in ``tb/livenza_cabac_tb.sv``. It holds th
      - none
      - passes
 
-The results are those of the bench check in the top's sign-off of clean run 20, at commit 8499f00, in which all twelve runs pass. ``+test=room_after_last`` fails on the input stage of release 1.3, which let ``s_axis_room`` rise while a tlast word waited in the skid, at holds of 26 and 27 edges (four lanes, lanes 0, 1 and 3, and with another lane's words in the gap) and of 26 to 28 edges (three lanes, ``make bench-lanes3 LANES3_TEST=room_after_last``). In revision A1 the run ``+test=registers`` also runs the A1 checks after a core reset, because the bench takes at most twelve runs. Before the first bench check that passed every run (clean run 4, at commit 1d8094e), three checks failed and led to corrections of the Interface chapter, not of the design, because its sentences had said more than the function needs:
+The results are those of the bench check in the top's sign-off of top run r17, at commit 4a5da88, in which all twelve runs pass. ``+test=room_after_last`` fails on the input stage of release 1.3, which let ``s_axis_room`` rise while a tlast word waited in the skid, at holds of 26 and 27 edges (four lanes, lanes 0, 1 and 3, and with another lane's words in the gap) and of 26 to 28 edges (three lanes, ``make bench-lanes3 LANES3_TEST=room_after_last``). In revision A1 the run ``+test=registers`` also runs the A1 checks after a core reset, because the bench takes at most twelve runs. Before the first bench check that passed every run (clean run 4, at commit 1d8094e), three checks failed and led to corrections of the Interface chapter, not of the design, because its sentences had said more than the function needs:
 
 - A lane may take the second word after a START once the arbiter has taken the last word of its previous encoded substream, with up to three words still in the output stage. The first text required them to have left ``m_axis``. The words still come out in order with their own ``tlast`` and ``tkeep``, which ``+test=encode`` and ``+test=drain`` check.
 - ``bin<i>_ready`` falls in the cycle after a START, SAVE, END or a word with an unknown opcode. The first text also named dropped BIN, TERM, DCTX and DBYP words, which need no time to be carried out.
@@ -333,6 +333,7 @@ A script of the project is first seen to fail on a bad input before its result i
 Not done yet
 ------------
 
+- The mended stream input stage of commit 7bdfaf9 has no signed-off layout. Its A0 in top run r17 misses port skew at TT and FF at the ring wrap registers (runs/top_r17.rst), and A1, flat timing, the XOR and the hand-off views were not redone.
 - Utilization over both levels: 54.6% (54.59%) in release 1.3 (clean run 19), against 54.5% in release 1.2 (clean run 17), 55.6% in release 1.1 and 57.2% in release 1.0, and the plan's 54%; within the check's 3 points, but 0.1 points over release 1.2, which release 1.3 was not to exceed.
 - A core reset of 1.5 ns can end before the fabric side sees it (``make reset-time-short``, a listed miss). The integration notes ask for four ``clk_fabric`` cycles.
 - Proofs of the two lane mutants still argued equivalent (``in_store`` in the staging push, bank B's mask bit 0). PDR decides neither invariant in 600 s, and ``make proofs-open`` fails with UNDECIDED for both.

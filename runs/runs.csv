@@ -62,3 +62,5 @@ signoff_r19 lane,cabac_lane,a07a6b3 (commit 3a46107; release 1.3),6_final,18.5,0
 signoff_r19 A0,livenza_cabac,a07a6b3 (commit 3a46107; release 1.3),6_final,58.6,0.0,7.0,0 at global route,0 router violations; sign-off drc passed,1281.3,runs/signoff_r19.rst
 signoff_r19 A1,livenza_cabac_a1,a07a6b3 with eco/a1_rtl.patch (commit 3a46107; release 1.3),6_final (ECO with the lanes' clock nets guarded on the A0 of clean run 19),23.0,0.0,7.1,not run,0 errors at rerouted nets after 3 of 8 repair passes; sign-off routing and drc passed,1281.3,runs/signoff_r19.rst
 lane_u1,cabac_lane,a07a6b3 (commit ab3314c) with DOWNSIZE_SLACK_PS=150 on make's command line (8 threads),5_2_route (stopped in the post-route timing stage),10.5,not recorded,2.6,0 at global route,0 router violations,not recorded,runs/signoff_r19.rst
+top_r16,livenza_cabac,7bdfaf9,6_final (make signoff in the working checkout on the lane of release 1.3's inputs; A0 sign-off failed on clock slew at TT: 74.2 ps against 60 on a leaf buffer with 87 fabric clock pins),37.6,0.0,7.6,0 at global route,0 router violations; sign-off drc passed,1282.8,runs/top_r17.rst
+top_r17,livenza_cabac,7bdfaf9 (commit 4a5da88),6_final from the clock tree on the placement of top_r16 (A0 sign-off failed on port skew of clk_core: 56.0 ps at TT and 59.9 ps at FF against 55.6 at the ring wrap registers),49.1,0.0,7.4,0 at global route,0 router violations; sign-off drc passed,1280.7,runs/top_r17.rst

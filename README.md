@@ -6,6 +6,15 @@ Livenza-CABAC is the VVC CABAC bin engine of a video codec core. Four lanes each
 
 The picture is the top level's GDS of release 1.3 with the four lanes merged (clean run 19): the lanes stacked from lane 0 at the south, the west strip with the bin and return channels, the east column with the arbiter, the initialization engine and its two table SRAMs at the north end, and the keep-out at the south-east corner.
 
+## After release 1.3
+
+Release 1.3 stays the release for hand-off. The RTL at HEAD mends one fault of its stream input, which is laid out but not yet signed off:
+
+- Fault. After a word with `s_axis_tlast` for lane i is transferred, release 1.3 can set `s_axis_room[i]` again for a cycle or two before the lane has carried out its next decoding START, when the DMA pauses before that word or another lane's words come between, so the stream DMA sends the next substream into a closed input and the lane hangs. The new testbench run `+test=room_after_last` fails on it at holds of 26 and 27 edges before the tlast word. From commit 7bdfaf9 the input stage holds the bit low from the transfer of the tlast word through the edge after the lane takes it, and the run passes on four and on three lanes. The lane's RTL is unchanged. A SoC on release 1.3 must keep the next substream off `s_axis` until the lane has carried out its START (doc/integration.rst, section Bitstream ports).
+- Layout. Top run r17 (runs/top_r17.rst), `make signoff` in the working checkout at commit 4a5da88, built the top with the mended RTL on a lane whose sign-off repeats release 1.3's. A0's sign-off passed 28 checks and failed one: port skew of `clk_core` at the ring wrap registers, 56.0 ps at TT and 59.9 ps at FF against 55.6 ps. Setup at SS is +49.1 ps and hold at FF +7.4 ps. The first layout, top run r16, had failed on clock slew at TT (74.2 ps against 60 ps) on a leaf buffer that the flow's clock step had given 87 fabric clock pins, and such a buffer now takes at most 24 registers. A1, flat timing, the XOR and the hand-off views of the mended RTL were not signed off or made.
+- Testbench. Twelve runs, the most that the sign-off bench takes, so in revision A1 the A1 checks run at the end of `+test=registers` after a core reset.
+- Three lanes. `make bench-lanes3` runs the workload on a three-lane build: 4.66 Gbins/s (run lanes3_r1), which replaces the specification's projection of 4.68.
+
 ## Release 1.3
 
 Release 1.3 is commit **3a46107**, and it replaces release 1.2 for hand-off. Its release run is clean run 19 (runs/signoff_r19.rst): `make signoff` from a clean clone of that commit beside the locked limits, with an empty build folder and an empty home, started at 00:44 and ended after **108 minutes** with exit status 0, hand-off views included. In it the lane, revision A0 and revision A1 each gave SIGNOFF PASS with `--record`, the GDS XOR of A0 against A1 below M1 is clean, every one of the project's scripts that `make signoff` runs passed on both revisions and failed on its bad inputs, and `make handoff` wrote the views of both revisions with every resolved constraint file checked against the project's own. The commits after 3a46107 change only documents and run records.
@@ -90,9 +99,10 @@ Every figure below comes from the release run of release 1.3, clean run 19 at co
 
 ## Status
 
-Closed: the specification (doc/), the reference model and its vectors, the RTL of both levels (release 1.3's at a07a6b3, release 1.2's with the memory clock gates), the top-level testbench with all eleven runs passing, the lane's own testbench, the constraints of both levels in both modes with the lane's hold budgets, both levels through scan insertion, clock tree, routing, the post-route timing stage and GDS (the top with the four lanes merged), the A1 changes as patches with their testbench run, and, from the release run of release 1.3 (clean run 19): the sign-off of the lane, of revision A0 and of revision A1 (each SIGNOFF PASS), the GDS XOR of A0 against A1 below M1 (clean), and the project's own scripts on both revisions: four-state reset simulation, scan shift simulation of all 18 chains, flat timing with the lane's hold budgets, the IR share and the target checks, utilization included, each seen to fail on a bad input, and the hand-off views of both revisions with their resolved constraints checked endpoint by endpoint. Power at the workload is 72.10 mW (-41.0% against release 1.2), and the top's hold at FF +7.0 ps in A0 and +7.1 ps in A1. signoff/pending is empty.
+Closed: the specification (doc/), the reference model and its vectors, the RTL of both levels (release 1.3's at a07a6b3, release 1.2's with the memory clock gates; HEAD adds the mended stream input stage of commit 7bdfaf9), the top-level testbench with all twelve runs passing on HEAD's RTL, the lane's own testbench, the constraints of both levels in both modes with the lane's hold budgets, both levels through scan insertion, clock tree, routing, the post-route timing stage and GDS (the top with the four lanes merged), the A1 changes as patches with their testbench run, and, from the release run of release 1.3 (clean run 19): the sign-off of the lane, of revision A0 and of revision A1 (each SIGNOFF PASS), the GDS XOR of A0 against A1 below M1 (clean), and the project's own scripts on both revisions: four-state reset simulation, scan shift simulation of all 18 chains, flat timing with the lane's hold budgets, the IR share and the target checks, utilization included, each seen to fail on a bad input, and the hand-off views of both revisions with their resolved constraints checked endpoint by endpoint. Power at the workload is 72.10 mW (-41.0% against release 1.2), and the top's hold at FF +7.0 ps in A0 and +7.1 ps in A1. signoff/pending is empty.
 
 Open, and thin margins kept in view:
+- the mended stream input stage (commit 7bdfaf9) has no signed-off layout: its A0 misses port skew at TT and FF at the ring wrap registers (top run r17), whose branch level the clock step chooses from arrivals at placement, and A1, flat timing, the XOR and the hand-off views were not redone. Release 1.3, the hand-off release, has the fault that it mends.
 - utilization: 54.6% (54.59%) in release 1.3, 0.1 points over release 1.2's 54.5%, which release 1.3 was not to exceed, and 0.6 points over the plan's 54% (within the check's 3 points). Release 1.3's growth is in the lane: the swap of logic with more than 200 ps of setup slack to its smallest size found 1,911 cells where release 1.2 found 2,271 (73.1 against 88.0 um2), spread over the lane's units; which paths lost that slack before global routing was not traced (runs/signoff_r18.rst, section Utilization). What limits it over 54%: the lanes' SRAM write ports, whose 50 ps hold binds whatever the budgets, the west channels, which arrive before the lanes' mean at SS and keep a budget of 0, the top's hold repair at global routing, whose parasitics read its register trunk 29 to 42 ps late, and the top's long-wire repeaters (62.5 um2), kept for slew and not varied. Release 1.2's attempts were the lane's hold budgets, the swap of logic with slack to its smallest size in both levels, and the balance of the top's gated branches; a swap at 150 ps of slack gained about 8 um2 a lane more but left the lane's clock at +10.7 ps of setup at global routing, and synthesis with ABC's area script overflowed global routing (runs/area_r2.rst). After release 1.3's release run, trial lane_u1 repeated the swap at 150 ps on release 1.3's RTL: about 11 um2 less a lane at global routing, enough for about 54.45%, but setup at SS +10.5 ps after detailed routing against the +15 ps floor, so it was not taken (runs/signoff_r19.rst, section Utilization).
 - A1's setup at SS: +23.0 ps against A0's +58.6 ps, on change 1's cone from lane 3's `sbuf_level` through two spare gates; above the +15 ps floor, but thin.
 - port skew at FF: 52.9 ps in A0 and 52.7 ps in A1 against 55.6 ps, at the ring wrap registers (release 1.2: 52.2 and 52.0 ps).
