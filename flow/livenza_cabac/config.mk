@@ -77,6 +77,8 @@ export HOLD_REPAIR_MARGIN = 10
 # the stream inputs' reference register moved 25 ps earlier from the tree to sign-off (trial top_rc1)
 export INPUT_HOLD_MARGIN_PS = 25
 export LATE_SINKS = u_ring_wrap/*
+export LATE_BRANCH_CELL = BUFx12_ASAP7_75t_L
+export LATE_SINKS_AIM_PS = -20
 export LATE_LEAF_PS = 40
 export EARLY_LEAF_PS = 35
 export GATE_EARLY_PS = 15

@@ -262,8 +262,9 @@ report_worst_slack -min
 # registers that the tree reaches late
 # The ring wrap registers stand under lane 0, and the tree reached them from branch buffers in the
 # channel above the lane over long wires, 45 ps after the mean of all registers at placement and
-# 90 ps at sign-off (run r10). The buffers that drive their leaves' parents take their input from
-# the level of the tree that brings the registers' mean nearest the mean of all.
+# 90 ps at sign-off (run r10). Each branch buffer drives its leaves through a buffer at their far end
+# (LATE_BRANCH_CELL), and the branch buffers take their input from the level of the tree that brings
+# the registers' mean nearest LATE_SINKS_AIM_PS from the mean of all, at placement.
 source [file join [file dirname [info script]] lane_clock.tcl]
 if {[info exists ::env(LATE_SINKS)]} {
   proc sinks_mean {pattern} {
@@ -298,10 +299,50 @@ if {[info exists ::env(LATE_SINKS)]} {
     dict set branches [[$branch getInst] getName] $chain
   }
 
+  # a buffer at the far end of each branch's wire
+  # In run r17 each branch buffer drove its five or six leaves over 150 to 170 um of wire, mostly M4,
+  # that went from the channel above lane 0 to the row of registers below it: 4.3 kOhm and 28 fF on
+  # one of them, where placement parasitics count about half that resistance. The wire cost 71 ps at
+  # FF at sign-off, and its 213 ps slew slowed the leaf buffers by another 17 ps. A buffer at the
+  # centroid of the leaves now takes them, so that the long wire ends at one input.
+  if {[info exists ::env(LATE_BRANCH_CELL)]} {
+    set count 0
+    foreach name [lsort [dict keys $branches]] {
+      set output ""
+      foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output [$iterm getNet] }
+      }
+      set pins {}
+      set x 0.0
+      set y 0.0
+      foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        lassign [[$iterm getInst] getLocation] inst_x inst_y
+        set x [expr {$x + $inst_x}]
+        set y [expr {$y + $inst_y}]
+      }
+      set x [expr {$x / [llength $pins] / 1000.0}]
+      set y [expr {$y / [llength $pins] / 1000.0}]
+      # The tool appends a number to the name that it is given.
+      set inserted [insert_buffer -buffer_cell $::env(LATE_BRANCH_CELL) -load_pins $pins \
+        -location [list $x $y] -buffer_name clklate_$count]
+      puts [format "clock: %s drives %d leaves through %s at (%.1f, %.1f)" $name [llength $pins] \
+        [get_full_name $inserted] $x $y]
+      incr count
+    }
+  }
+
+  # The aim lies before the mean because routed wires reach these registers later than placement
+  # parasitics say: run r17 read their mean 38 ps after the mean of all with the flow's extraction
+  # and 0 ps with placement parasitics, and run r10 45 ps against 90.
+  set aim [expr {[info exists ::env(LATE_SINKS_AIM_PS)] ? $::env(LATE_SINKS_AIM_PS) : 0.0}]
   estimate_parasitics -placement
   set best_level 0
-  set best_gap [expr {abs([sinks_mean $::env(LATE_SINKS)] - [mean_register_arrival clk_core])}]
-  puts [format "clock: %s %.1f ps from the mean with the tree as built" $::env(LATE_SINKS) $best_gap]
+  set best_offset [expr {[sinks_mean $::env(LATE_SINKS)] - [mean_register_arrival clk_core]}]
+  set best_gap [expr {abs($best_offset - $aim)}]
+  puts [format "clock: %s %+.1f ps from the mean with the tree as built (aim %+.1f ps)" $::env(LATE_SINKS) \
+    $best_offset $aim]
   for {set level 1} {$level < 4} {incr level} {
     dict for {name chain} $branches {
       if {$level < [llength $chain]} {
@@ -309,11 +350,11 @@ if {[info exists ::env(LATE_SINKS)]} {
       }
     }
     estimate_parasitics -placement
-    set gap [expr {abs([sinks_mean $::env(LATE_SINKS)] - [mean_register_arrival clk_core])}]
-    puts [format "clock: %s %.1f ps from the mean with branches %d levels up" $::env(LATE_SINKS) $gap $level]
-    if {$gap < $best_gap} {
+    set offset [expr {[sinks_mean $::env(LATE_SINKS)] - [mean_register_arrival clk_core]}]
+    puts [format "clock: %s %+.1f ps from the mean with branches %d levels up" $::env(LATE_SINKS) $offset $level]
+    if {abs($offset - $aim) < $best_gap} {
       set best_level $level
-      set best_gap $gap
+      set best_gap [expr {abs($offset - $aim)}]
     }
   }
   dict for {name chain} $branches {
