@@ -1,6 +1,6 @@
 --- a/tb/livenza_cabac_tb.sv
 +++ b/tb/livenza_cabac_tb.sv
-@@ -2685,6 +2685,477 @@
+@@ -2685,6 +2685,480 @@
      ahb_expect(REG_ERROR, '1, 32'h0, "ERROR after the room_after_last substreams");
    endtask
  
@@ -198,6 +198,9 @@
 +        A1_DECODE: begin
 +          stream.delete();
 +          for (int b = 0; b < 2048; b++) stream.push_back(8'($urandom));
++          // The first 9 bits are the decoder's first offset, which a conforming substream keeps
++          // below the first range of 510.
++          while ({stream[0], stream[1][7]} >= 9'd510) stream[0] = 8'($urandom);
 +          bench.queue_input(l, stream);
 +          bench.send_word(l, word_start(1'b1, 1'b0, 1, 30, 0));
 +          bench.send_word(l, word_dbyp(2), GATE_MANUAL, a1_gate);
@@ -478,7 +481,7 @@
    // top
  
    initial begin : main
-@@ -2713,7 +3184,13 @@
+@@ -2713,7 +3187,13 @@
        "drain": run_drain();
        "reset_core": run_reset_core();
        "reset_fabric": run_reset_fabric();
