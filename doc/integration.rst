@@ -43,7 +43,7 @@ Words to a decoding lane are sent on ``s_axis`` with ``s_axis_tdest`` set to the
 - A burst of up to 8 words to lane i is begun only while ``s_axis_room[i]`` is set. A burst begun on a bit one cycle old still fits.
 - Every word of a substream is sent, up to and including the word with ``s_axis_tlast``, even when the decoder has already ended the substream.
 - After the word with ``s_axis_tlast``, nothing more is sent to that lane until ``s_axis_room[i]`` has fallen and risen again.
-- With release 1.3 this rule is not enough. Its input stage can set ``s_axis_room[i]`` again for a cycle or two after the tlast, before lane i has carried out its next decoding START, when a burst pauses before its tlast word or another lane's words come between. On release 1.3 the SoC must therefore also keep the first word of the next substream for lane i off ``s_axis`` until the lane has carried out its next decoding START, which the bit alone does not show. The RTL from commit 7bdfaf9 on mends this, but no layout of it is signed off yet (runs/top_r17.rst).
+- With release 1.3 this rule is not enough. Its input stage can set ``s_axis_room[i]`` again for a cycle or two after the tlast, before lane i has carried out its next decoding START, when a burst pauses before its tlast word or another lane's words come between. On release 1.3 the SoC must therefore also keep the first word of the next substream for lane i off ``s_axis`` until the lane has carried out its next decoding START, which the bit alone does not show. The RTL from commit 7bdfaf9 on mends this. Its layout is signed off in the working checkout (top run r18, runs/top_r18.rst), but no release carries it yet.
 - Each substream starts in a new word, and bytes after its end in its last word are ignored.
 
 Encoded words leave on ``m_axis`` with ``m_axis_tid`` set to the lane. ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tid`` and ``m_axis_tlast`` have no reset and are unknown until the first word. Words of different lanes interleave, the words of one lane are in order, and the last word of a substream has ``m_axis_tlast`` and its byte count in ``m_axis_tkeep``. Four encoding lanes produce at most about 44 bits a cycle of the 64 that the port carries. When the DMA holds ``m_axis_tready`` low for long, the substream buffers fill and the bin channels are held, which the stall counters record.

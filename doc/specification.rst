@@ -639,8 +639,18 @@ The C2 update path needs LVT or SLVT cells. An unplaced timing of the lane at co
      - +7.1 ps
      - a07a6b3 with the A1 patch
      - clean sign-off run 19 (release 1.3)
+   * - ``livenza_cabac``
+     - +54.1 ps
+     - +7.1 ps
+     - 7bdfaf9
+     - top run r18 (working checkout, commit 1ba5a55)
+   * - ``livenza_cabac``, revision A1
+     - +53.2 ps
+     - +8.0 ps
+     - 7bdfaf9 with the A1 patch
+     - top run r18 (working checkout, A1 signed off at commit 966b93b)
 
-The first two rows are estimates after detailed placement, with ideal clocks, placement parasitics and the typical-only SRAM views, before hold repair. The lane figure there predates the C2 stage of commit f0d0aa3. The last seventeen rows are sign-off's, with the clock trees, hold repair and extracted parasitics, setup at SS and hold at FF: release 1.0 (clean run 4), release 1.1 (clean run 15, runs/signoff_r15.rst), the candidate for release 1.2 (clean run 16, runs/signoff_r16.rst), whose A1 missed hold at FF by 0.3 ps, release 1.2 (clean run 17, runs/signoff_r17.rst) the candidate for release 1.3 (clean run 18, runs/signoff_r18.rst), whose RTL adds the memory clock gates and whose A1 failed sign-off on one routing fault left by the ECO, and release 1.3 (clean run 19, runs/signoff_r19.rst), whose lane and A0 are run 18's and whose A1 comes from the ECO's new repair passes.
+The first two rows are estimates after detailed placement, with ideal clocks, placement parasitics and the typical-only SRAM views, before hold repair. The lane figure there predates the C2 stage of commit f0d0aa3. The last nineteen rows are sign-off's, with the clock trees, hold repair and extracted parasitics, setup at SS and hold at FF: release 1.0 (clean run 4), release 1.1 (clean run 15, runs/signoff_r15.rst), the candidate for release 1.2 (clean run 16, runs/signoff_r16.rst), whose A1 missed hold at FF by 0.3 ps, release 1.2 (clean run 17, runs/signoff_r17.rst) the candidate for release 1.3 (clean run 18, runs/signoff_r18.rst), whose RTL adds the memory clock gates and whose A1 failed sign-off on one routing fault left by the ECO, and release 1.3 (clean run 19, runs/signoff_r19.rst), whose lane and A0 are run 18's and whose A1 comes from the ECO's new repair passes. The last two rows are those of the mended stream input stage, top run r18 in the working checkout (runs/top_r18.rst), on the lane of release 1.3.
 
 Hold
 ~~~~

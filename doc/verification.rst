@@ -85,7 +85,7 @@ The testbench is ``livenza_cabac_tb`` in ``tb/livenza_cabac_tb.sv``. It holds th
      - none
      - passes
 
-The results are those of the bench check in the top's sign-off of top run r17, at commit 4a5da88, in which all twelve runs pass. ``+test=room_after_last`` fails on the input stage of release 1.3, which let ``s_axis_room`` rise while a tlast word waited in the skid, at holds of 26 and 27 edges (four lanes, lanes 0, 1 and 3, and with another lane's words in the gap) and of 26 to 28 edges (three lanes, ``make bench-lanes3 LANES3_TEST=room_after_last``). In revision A1 the run ``+test=registers`` also runs the A1 checks after a core reset, because the bench takes at most twelve runs. Before the first bench check that passed every run (clean run 4, at commit 1d8094e), three checks failed and led to corrections of the Interface chapter, not of the design, because its sentences had said more than the function needs:
+The results are those of the bench check in the top's sign-off of top run r18, at commit 1ba5a55, in which all twelve runs pass. ``+test=room_after_last`` fails on the input stage of release 1.3, which let ``s_axis_room`` rise while a tlast word waited in the skid, at holds of 26 and 27 edges (four lanes, lanes 0, 1 and 3, and with another lane's words in the gap) and of 26 to 28 edges (three lanes, ``make bench-lanes3 LANES3_TEST=room_after_last``). In revision A1 the run ``+test=registers`` also runs the A1 checks after a core reset, because the bench takes at most twelve runs. In run r18 that run failed A1's sign-off with seed 1 before any A1 check had missed: a decoding substream that the A1 checks draw at random began with the bits 111111111, a first offset of 511, which no conforming substream has, and lane 2 and the reference model returned different bypass bins for it. From commit 966b93b the checks draw such a first byte again; the run then passes on the A1 RTL for seeds 1 to 12 and still fails on the A0 RTL with 32 A1 checks missed. Before the first bench check that passed every run (clean run 4, at commit 1d8094e), three checks failed and led to corrections of the Interface chapter, not of the design, because its sentences had said more than the function needs:
 
 - A lane may take the second word after a START once the arbiter has taken the last word of its previous encoded substream, with up to three words still in the output stage. The first text required them to have left ``m_axis``. The words still come out in order with their own ``tlast`` and ``tkeep``, which ``+test=encode`` and ``+test=drain`` check.
 - ``bin<i>_ready`` falls in the cycle after a START, SAVE, END or a word with an unknown opcode. The first text also named dropped BIN, TERM, DCTX and DBYP words, which need no time to be carried out.
@@ -333,13 +333,14 @@ A script of the project is first seen to fail on a bad input before its result i
 Not done yet
 ------------
 
-- The mended stream input stage of commit 7bdfaf9 has no signed-off layout. Its A0 in top run r17 misses port skew at TT and FF at the ring wrap registers (runs/top_r17.rst), and A1, flat timing, the XOR and the hand-off views were not redone.
+- The mended stream input stage of commit 7bdfaf9 is signed off in the working checkout (top run r18, runs/top_r18.rst), not yet in a release run from a clean clone.
+- The Interface chapter does not say what a decoding lane returns for a substream whose first 9 bits are 510 or 511, and the lane and the reference model differ there (top run r18). The testbench's own substreams no longer start so; neither the lane nor the model was changed.
 - Utilization over both levels: 54.6% (54.59%) in release 1.3 (clean run 19), against 54.5% in release 1.2 (clean run 17), 55.6% in release 1.1 and 57.2% in release 1.0, and the plan's 54%; within the check's 3 points, but 0.1 points over release 1.2, which release 1.3 was not to exceed.
 - A core reset of 1.5 ns can end before the fabric side sees it (``make reset-time-short``, a listed miss). The integration notes ask for four ``clk_fabric`` cycles.
 - Proofs of the two lane mutants still argued equivalent (``in_store`` in the staging push, bank B's mask bit 0). PDR decides neither invariant in 600 s, and ``make proofs-open`` fails with UNDECIDED for both.
 - The lane bench times the bad-command flag exactly only for a dropped word that finds ``bin_ready`` high behind it. Behind a held or paced request the flag is only bounded, by the edge after ``bin_ready`` is next high. The saturation flag is bounded at 40 edges, because the bin that causes it cannot be seen at the ports, and the tag flag is not timed.
 - The lane bench checks status bits 3 and 13 against ``ring_in_busy`` and ``stream_room`` one edge earlier, which catches a late bit but not one that shows a cycle early.
-- Port skew at FF: 52.9 ps in A0 and 52.7 ps in A1 against 55.6 ps in release 1.3 (52.2 and 52.0 ps in release 1.2); A1's worst slew 294.4 ps against 320 ps; the top's hold at FF +7.0 ps in A0 and +7.1 ps in A1 (+2.2 and +2.0 ps in release 1.2); A1's setup at SS +23.0 ps against A0's +58.6 ps, on change 1's cone through two spare gates.
+- Port skew at FF: 52.9 ps in A0 and 52.7 ps in A1 against 55.6 ps in release 1.3 (52.2 and 52.0 ps in release 1.2; 46.2 and 46.0 ps in top run r18); A1's worst slew 294.4 ps against 320 ps; the top's hold at FF +7.0 ps in A0 and +7.1 ps in A1 (+2.2 and +2.0 ps in release 1.2); A1's setup at SS +23.0 ps against A0's +58.6 ps, on change 1's cone through two spare gates.
 - The check of ``s_axis_room`` after a tlast is a lower bound in time. A bit that stays clear too long shows only as a hang or the watchdog, the bit being clear at the first edge after the tlast's transfer is not checked at that edge, and after an early END, where the next START is already waiting, only the bound of 7 edges after the tlast applies. The early-END part of ``+test=room_after_last`` did not fail on release 1.3's input stage, and the run sweeps the hold before the tlast word but not other burst lengths or gaps in ``s_axis_tready``.
 - On a three-lane build (``make bench-lanes3``) only ``+test=workload`` and ``+test=room_after_last`` run, since the other runs are written for four lanes. The build keeps the testbench's arrays of queues at four entries, because Verilator 5.046 keeps one entry in a queue of a three-entry array indexed inside a class method or task.
 - The guard of the lanes' clock nets in the A1 ECO is read on the release runs alone, through A1's lane clock offsets in flat timing. Its stop when no net clocks a lane is repeated by ``make eco-guard-fails`` on the lane's own routed database.

@@ -64,3 +64,8 @@ signoff_r19 A1,livenza_cabac_a1,a07a6b3 with eco/a1_rtl.patch (commit 3a46107; r
 lane_u1,cabac_lane,a07a6b3 (commit ab3314c) with DOWNSIZE_SLACK_PS=150 on make's command line (8 threads),5_2_route (stopped in the post-route timing stage),10.5,not recorded,2.6,0 at global route,0 router violations,not recorded,runs/signoff_r19.rst
 top_r16,livenza_cabac,7bdfaf9,6_final (make signoff in the working checkout on the lane of release 1.3's inputs; A0 sign-off failed on clock slew at TT: 74.2 ps against 60 on a leaf buffer with 87 fabric clock pins),37.6,0.0,7.6,0 at global route,0 router violations; sign-off drc passed,1282.8,runs/top_r17.rst
 top_r17,livenza_cabac,7bdfaf9 (commit 4a5da88),6_final from the clock tree on the placement of top_r16 (A0 sign-off failed on port skew of clk_core: 56.0 ps at TT and 59.9 ps at FF against 55.6 at the ring wrap registers),49.1,0.0,7.4,0 at global route,0 router violations; sign-off drc passed,1280.7,runs/top_r17.rst
+top_r18,livenza_cabac,7bdfaf9 (commit 1ba5a55),6_final from the clock tree on the placement of top_r16 (make signoff in the working checkout; A0 SIGNOFF PASS; port skew 46.2 ps),54.1,0.0,7.1,0 at global route,0 router violations; sign-off drc passed,1306.4,runs/top_r18.rst
+top_r18 A1,livenza_cabac_a1,7bdfaf9 with eco/a1_rtl.patch (commit 1ba5a55),6_final (ECO with the lanes' clock nets guarded on the A0 of top_r18; sign-off failed bench and gatesim of test=registers with seed 1 on a decoding substream whose first offset is 511; coverage and mutants stopped with errors behind it),53.2,0.0,8.0,not run,0 errors at rerouted nets after 5 of 8 repair passes; sign-off routing and drc passed,1306.4,runs/top_r18.rst
+signoff_r20 lane,cabac_lane,a07a6b3 (commit 1ba5a55; clean clone; candidate),6_final,18.5,0.0,7.9,0 at global route,0 router violations; sign-off drc passed,1804.5,runs/signoff_r20.rst
+signoff_r20 A0,livenza_cabac,7bdfaf9 (commit 1ba5a55; clean clone; candidate; stopped),5_2_route_timing (byte for byte top_r18's; not signed off),not recorded,not recorded,not recorded,0 at global route,0 router errors after the post-route timing stage,not recorded,runs/signoff_r20.rst
+top_r18 A1 (966b93b),livenza_cabac_a1,7bdfaf9 with eco/a1_rtl.patch (commit 966b93b),6_final (the ECO run again on the A0 of top_r18 after the testbench patch changed; the same repair passes and extraction as the first; SIGNOFF PASS),53.2,0.0,8.0,not run,0 errors at rerouted nets after 5 of 8 repair passes; sign-off routing and drc passed,1306.4,runs/top_r18.rst

@@ -8,11 +8,13 @@ The picture is the top level's GDS of release 1.3 with the four lanes merged (cl
 
 ## After release 1.3
 
-Release 1.3 stays the release for hand-off. The RTL at HEAD mends one fault of its stream input, which is laid out but not yet signed off:
+Release 1.3 stays the release for hand-off, since no release run from a clean clone has yet passed with the RTL at HEAD. That RTL mends one fault of release 1.3's stream input, and its layout is now signed off in the working checkout:
 
-- Fault. After a word with `s_axis_tlast` for lane i is transferred, release 1.3 can set `s_axis_room[i]` again for a cycle or two before the lane has carried out its next decoding START, when the DMA pauses before that word or another lane's words come between, so the stream DMA sends the next substream into a closed input and the lane hangs. The new testbench run `+test=room_after_last` fails on it at holds of 26 and 27 edges before the tlast word. From commit 7bdfaf9 the input stage holds the bit low from the transfer of the tlast word through the edge after the lane takes it, and the run passes on four and on three lanes. The lane's RTL is unchanged. A SoC on release 1.3 must keep the next substream off `s_axis` until the lane has carried out its START (doc/integration.rst, section Bitstream ports).
-- Layout. Top run r17 (runs/top_r17.rst), `make signoff` in the working checkout at commit 4a5da88, built the top with the mended RTL on a lane whose sign-off repeats release 1.3's. A0's sign-off passed 28 checks and failed one: port skew of `clk_core` at the ring wrap registers, 56.0 ps at TT and 59.9 ps at FF against 55.6 ps. Setup at SS is +49.1 ps and hold at FF +7.4 ps. The first layout, top run r16, had failed on clock slew at TT (74.2 ps against 60 ps) on a leaf buffer that the flow's clock step had given 87 fabric clock pins, and such a buffer now takes at most 24 registers. A1, flat timing, the XOR and the hand-off views of the mended RTL were not signed off or made.
-- Testbench. Twelve runs, the most that the sign-off bench takes, so in revision A1 the A1 checks run at the end of `+test=registers` after a core reset.
+- Fault. After a word with `s_axis_tlast` for lane i is transferred, release 1.3 can set `s_axis_room[i]` again for a cycle or two before the lane has carried out its next decoding START, when the DMA pauses before that word or another lane's words come between, so the stream DMA sends the next substream into a closed input and the lane hangs. The testbench run `+test=room_after_last` fails on it at holds of 26 and 27 edges before the tlast word. From commit 7bdfaf9 the input stage holds the bit low from the transfer of the tlast word through the edge after the lane takes it, and the run passes on four and on three lanes. The lane's RTL is unchanged. A SoC on release 1.3 must keep the next substream off `s_axis` until the lane has carried out its START (doc/integration.rst, section Bitstream ports).
+- Layout. Top run r18 (runs/top_r18.rst), `make signoff` in the working checkout at commit 1ba5a55 from the clock tree on, with A1's sign-off and scripts run again at commit 966b93b: the lane (the lane of release 1.3's inputs, whose sign-off repeats clean run 19's), A0 and A1 each gave SIGNOFF PASS, the GDS XOR of A0 against A1 below M1 is clean, the project's scripts passed on both revisions, and `make handoff` wrote the views of both. A0: setup +54.1 ps at SS, hold +7.1 ps at FF, port skew 46.2 ps against 55.6 ps, 72.13 mW. A1: setup +53.2 ps, hold +8.0 ps, port skew 46.0 ps, 72.14 mW, derived again from this A0 with the ECO's repair passes clean after five of eight. Two runs before it had failed A0's sign-off: r16 on clock slew (a leaf buffer of the flow's clock step with 87 fabric clock pins; such a buffer now takes at most 24 registers) and r17 on port skew at the ring wrap registers (59.9 ps at FF), whose branch buffers now drive their leaves through a buffer at the far end of their long wire and take their input from a level chosen 20 ps before the mean at placement.
+- Cost. The top's cells grew from 1,281.3 to 1,306.4 um2, 373 more hold buffers than run r17, so utilization over both levels is 54.67% against release 1.3's 54.59%, and the miss of release 1.3's bar (54.5%) widens. Why the repair after the tree needed them was not traced (runs/top_r18.rst, section Result).
+- Testbench. Twelve runs, the most that the sign-off bench takes, so in revision A1 the A1 checks run at the end of `+test=registers` after a core reset. In run r18 that run first failed A1's sign-off with seed 1, on a random decoding substream of the A1 checks whose first 9 bits were 511, which no conforming substream starts with; from commit 966b93b the patch draws such a first byte again.
+- Clean run 20, `make signoff` from a clean clone of commit 1ba5a55, was begun beside run r18 as the candidate release run; it has the testbench patch of before 966b93b (runs/signoff_r20.rst). It was stopped after the top's post-route timing stage, whose database is byte for byte run r18's, as are the lane's netlist and DEF, and its lane gave SIGNOFF PASS as in clean run 19.
 - Three lanes. `make bench-lanes3` runs the workload on a three-lane build: 4.66 Gbins/s (run lanes3_r1), which replaces the specification's projection of 4.68.
 
 ## Release 1.3
@@ -99,13 +101,15 @@ Every figure below comes from the release run of release 1.3, clean run 19 at co
 
 ## Status
 
-Closed: the specification (doc/), the reference model and its vectors, the RTL of both levels (release 1.3's at a07a6b3, release 1.2's with the memory clock gates; HEAD adds the mended stream input stage of commit 7bdfaf9), the top-level testbench with all twelve runs passing on HEAD's RTL, the lane's own testbench, the constraints of both levels in both modes with the lane's hold budgets, both levels through scan insertion, clock tree, routing, the post-route timing stage and GDS (the top with the four lanes merged), the A1 changes as patches with their testbench run, and, from the release run of release 1.3 (clean run 19): the sign-off of the lane, of revision A0 and of revision A1 (each SIGNOFF PASS), the GDS XOR of A0 against A1 below M1 (clean), and the project's own scripts on both revisions: four-state reset simulation, scan shift simulation of all 18 chains, flat timing with the lane's hold budgets, the IR share and the target checks, utilization included, each seen to fail on a bad input, and the hand-off views of both revisions with their resolved constraints checked endpoint by endpoint. Power at the workload is 72.10 mW (-41.0% against release 1.2), and the top's hold at FF +7.0 ps in A0 and +7.1 ps in A1. signoff/pending is empty.
+Closed: the specification (doc/), the reference model and its vectors, the RTL of both levels (release 1.3's at a07a6b3, release 1.2's with the memory clock gates; HEAD adds the mended stream input stage of commit 7bdfaf9), the top-level testbench with all twelve runs passing on HEAD's RTL, the layout of HEAD's RTL in the working checkout (top run r18, with A1's sign-off run again at commit 966b93b: the lane, A0 and A1 each SIGNOFF PASS, the XOR clean, the project's scripts on both revisions and the hand-off views), the lane's own testbench, the constraints of both levels in both modes with the lane's hold budgets, both levels through scan insertion, clock tree, routing, the post-route timing stage and GDS (the top with the four lanes merged), the A1 changes as patches with their testbench run, and, from the release run of release 1.3 (clean run 19): the sign-off of the lane, of revision A0 and of revision A1 (each SIGNOFF PASS), the GDS XOR of A0 against A1 below M1 (clean), and the project's own scripts on both revisions: four-state reset simulation, scan shift simulation of all 18 chains, flat timing with the lane's hold budgets, the IR share and the target checks, utilization included, each seen to fail on a bad input, and the hand-off views of both revisions with their resolved constraints checked endpoint by endpoint. Power at the workload is 72.10 mW (-41.0% against release 1.2), and the top's hold at FF +7.0 ps in A0 and +7.1 ps in A1. signoff/pending is empty.
 
 Open, and thin margins kept in view:
-- the mended stream input stage (commit 7bdfaf9) has no signed-off layout: its A0 misses port skew at TT and FF at the ring wrap registers (top run r17), whose branch level the clock step chooses from arrivals at placement, and A1, flat timing, the XOR and the hand-off views were not redone. Release 1.3, the hand-off release, has the fault that it mends.
-- utilization: 54.6% (54.59%) in release 1.3, 0.1 points over release 1.2's 54.5%, which release 1.3 was not to exceed, and 0.6 points over the plan's 54% (within the check's 3 points). Release 1.3's growth is in the lane: the swap of logic with more than 200 ps of setup slack to its smallest size found 1,911 cells where release 1.2 found 2,271 (73.1 against 88.0 um2), spread over the lane's units; which paths lost that slack before global routing was not traced (runs/signoff_r18.rst, section Utilization). What limits it over 54%: the lanes' SRAM write ports, whose 50 ps hold binds whatever the budgets, the west channels, which arrive before the lanes' mean at SS and keep a budget of 0, the top's hold repair at global routing, whose parasitics read its register trunk 29 to 42 ps late, and the top's long-wire repeaters (62.5 um2), kept for slew and not varied. Release 1.2's attempts were the lane's hold budgets, the swap of logic with slack to its smallest size in both levels, and the balance of the top's gated branches; a swap at 150 ps of slack gained about 8 um2 a lane more but left the lane's clock at +10.7 ps of setup at global routing, and synthesis with ABC's area script overflowed global routing (runs/area_r2.rst). After release 1.3's release run, trial lane_u1 repeated the swap at 150 ps on release 1.3's RTL: about 11 um2 less a lane at global routing, enough for about 54.45%, but setup at SS +10.5 ps after detailed routing against the +15 ps floor, so it was not taken (runs/signoff_r19.rst, section Utilization).
-- A1's setup at SS: +23.0 ps against A0's +58.6 ps, on change 1's cone from lane 3's `sbuf_level` through two spare gates; above the +15 ps floor, but thin.
-- port skew at FF: 52.9 ps in A0 and 52.7 ps in A1 against 55.6 ps, at the ring wrap registers (release 1.2: 52.2 and 52.0 ps).
+- no release run from a clean clone has passed with HEAD's RTL, so release 1.3, the hand-off release, still has the fault that commit 7bdfaf9 mends. Clean run 20, of commit 1ba5a55, has the A1 testbench patch from before 966b93b (runs/signoff_r20.rst). The next step is a clean run of HEAD, about 110 to 140 minutes.
+- the top's hold buffers: 1,667 in top run r18 against 1,294 in run r17 (121.5 against 94.3 um2), mostly on the `m_axis_tready` paths into `u_stream_out` and at the ring wrap registers, after the clock step fed the ring wrap branch from the register tree's root; the cause was not traced (runs/top_r18.rst).
+- the lanes and the reference model return different bins for a decoding substream whose first 9 bits are 510 or 511, which no conforming substream has and which the Interface chapter does not cover; the testbench no longer draws such a start (commit 966b93b).
+- utilization: 54.67% in top run r18 (HEAD's RTL) and 54.6% (54.59%) in release 1.3, 0.1 points over release 1.2's 54.5%, which release 1.3 was not to exceed, and 0.6 points over the plan's 54% (within the check's 3 points). Release 1.3's growth is in the lane: the swap of logic with more than 200 ps of setup slack to its smallest size found 1,911 cells where release 1.2 found 2,271 (73.1 against 88.0 um2), spread over the lane's units; which paths lost that slack before global routing was not traced (runs/signoff_r18.rst, section Utilization). What limits it over 54%: the lanes' SRAM write ports, whose 50 ps hold binds whatever the budgets, the west channels, which arrive before the lanes' mean at SS and keep a budget of 0, the top's hold repair at global routing, whose parasitics read its register trunk 29 to 42 ps late, and the top's long-wire repeaters (62.5 um2), kept for slew and not varied. Release 1.2's attempts were the lane's hold budgets, the swap of logic with slack to its smallest size in both levels, and the balance of the top's gated branches; a swap at 150 ps of slack gained about 8 um2 a lane more but left the lane's clock at +10.7 ps of setup at global routing, and synthesis with ABC's area script overflowed global routing (runs/area_r2.rst). After release 1.3's release run, trial lane_u1 repeated the swap at 150 ps on release 1.3's RTL: about 11 um2 less a lane at global routing, enough for about 54.45%, but setup at SS +10.5 ps after detailed routing against the +15 ps floor, so it was not taken (runs/signoff_r19.rst, section Utilization).
+- A1's setup at SS in release 1.3: +23.0 ps against A0's +58.6 ps, on change 1's cone from lane 3's `sbuf_level` through two spare gates; above the +15 ps floor, but thin. In top run r18 it is +53.2 ps.
+- port skew at FF: 52.9 ps in A0 and 52.7 ps in A1 against 55.6 ps in release 1.3, at the ring wrap registers (release 1.2: 52.2 and 52.0 ps); 46.2 ps in A0 and 46.0 ps in A1 in top run r18.
 - the top's hold at FF: +7.0 ps in A0 and +7.1 ps in A1, 2 ps over release 1.3's target of +5 ps, at scan shift links.
 - the lanes' clock offsets: at FF the lanes stand 2.0 to 8.9 ps before the top's mean in flat timing, against 15 ps; the worst is 8.9 ps (A1, lane 1).
 - the power figures rest on the platform's SRAM Liberty, which charges 1.345 pJ at each clock edge, and on the SRAMs' stated figures (specification, section Power), so they are estimates; the lane's datapath gate stays open in 99.4% of the workload's cycles, and finer register gates there were not made.
