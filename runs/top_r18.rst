@@ -13,7 +13,7 @@ The ring wrap registers stand in the row of top cells below lane 0 (x = 16 to 62
     clkbuf_leaf_55_clk_core_regs/Y                34.1 ps   fanout 14
     u_ring_wrap/first_data[62]$_DFF_P_/CLK       330.1 ps   (mean of the registers 249.9 ps)
 
-That net has 4.26 kOhm and 27.7 fF in sign-off's extraction. Placement parasitics take its length as the Steiner tree's, about 117 um, at 19.3 Ohm/um, about half that resistance, and the clock step (``flow/scripts/post_cts.tcl``), which chooses the branch buffers' level with placement parasitics, had put the registers' mean 1.5 ps from the mean of all registers. The same registers, read on run r17's databases by the project's probes (their mean, earliest and latest against the mean of all registers):
+That net has 4.26 kOhm and 27.7 fF in sign-off's extraction. Placement parasitics take its length as the Steiner tree's, about 117 um, at 19.3 Ohm/um, about half that resistance, and the clock step (``flow/scripts/post_cts.tcl``), which chooses the branch buffers' level with placement parasitics, had put the registers' mean 1.5 ps from the mean of all registers. The same registers, read on run r17's databases by OpenROAD sessions run on the stage databases outside the flow, whose scripts are not committed (their mean, earliest and latest against the mean of all registers):
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +43,7 @@ That net has 4.26 kOhm and 27.7 fF in sign-off's extraction. Placement parasitic
      - +34.2 to +59.8 ps
      - +39.6 to +45.6 ps
 
-The probes are ``estimate_parasitics`` on the stage's database, and the flow's RCX extraction with the platform's rules, as ``flow/scripts/lane_clock_trim.tcl`` reads them; the flow's extraction leaves out the cut resistances that sign-off sets, and read run r17's latest register 3 to 4 ps later than sign-off. The run r18 column's first two rows were read after its clock step and after global routing, the third and fourth on its database after detailed routing, before the routing ECO stage.
+Those sessions read ``estimate_parasitics`` on the stage's database, and the flow's RCX extraction with the platform's rules, as ``flow/scripts/lane_clock_trim.tcl`` reads them; the flow's extraction leaves out the cut resistances that sign-off sets, and read run r17's latest register 3 to 4 ps later than sign-off. The run r18 column's first two rows were read after its clock step and after global routing, the third and fourth on its database after detailed routing, before the routing ECO stage.
 
 Change
 ------
@@ -110,7 +110,7 @@ A0's sign-off::
      - 72.12 mW
      - 72.13 mW
 
-The top's cells grew by 25.7 um2 against run r17, and the hold buffers account for 27.2 um2 of it: the repair after the tree inserted 943 hold buffers (517 in run r17) and the repair after global routing 8 (283). By the first cell that each chain of hold buffers drives, the growth is at ``u_stream_out`` (19 to 388), ``u_ring_wrap`` (110 to 213) and the lanes' ring and stream inputs (43 to 64 at ``ring_in_data``, and 61 at ``in_data``). The ``u_stream_out`` buffers sit on paths from the ``m_axis_tready`` input, whose hold budget counts from the register nearest the mean. Why the repair after the tree needed that many more, with placement parasitics that read the ring wrap registers 24 ps before the mean and the register tree's root carrying the branch buffers' wire, was not traced further. The utilization that this gives is in runs/signoff_r20.rst.
+The top's cells grew by 25.7 um2 against run r17, and the hold buffers account for 27.2 um2 of it: the repair after the tree inserted 943 hold buffers (517 in run r17) and the repair after global routing 8 (283). By the first cell that each chain of hold buffers drives, the growth is at ``u_stream_out`` (19 to 388), ``u_ring_wrap`` (110 to 213) and the lanes' ring and stream inputs (43 to 64 at ``ring_in_data``, and 61 at ``in_data``). The ``u_stream_out`` buffers sit on paths from the ``m_axis_tready`` input, whose hold budget counts from the register nearest the mean. Why the repair after the tree needed that many more, with placement parasitics that read the ring wrap registers 19 to 24 ps before the mean and the register tree's root carrying the branch buffers' wire, was not traced further. The utilization that this gives is in the next paragraph.
 
 The project's scripts on A0 all passed, each failing case failed: four-state reset of both levels, scan shift of 4 and 18 chains, flat timing (setup +32.6 ps, hold +30.7 ps at SS and +7.1 ps at FF, inside the lanes +31.8 and +7.9 ps, the lanes' worst clock offset -3.8 ps at SS and -8.0 ps at FF, every lane input at or past its hold budget), the IR share and the target checks: utilization over both levels 54.7% (54.669% with the check's figure printed to three places), SLVT 21.7% of 69,576 cells, spares 2.47% of the top's cell area with every cell within 23.4 um of a group. The hand-off views of A0 were written and every resolved constraint file passed its check.
 
