@@ -43,7 +43,7 @@ That net has 4.26 kOhm and 27.7 fF in sign-off's extraction. Placement parasitic
      - +34.2 to +59.8 ps
      - +39.6 to +45.6 ps
 
-Those sessions read ``estimate_parasitics`` on the stage's database, and the flow's RCX extraction with the platform's rules, as ``flow/scripts/lane_clock_trim.tcl`` reads them; the flow's extraction leaves out the cut resistances that sign-off sets, and read run r17's latest register 3 to 4 ps later than sign-off. The run r18 column's first two rows were read after its clock step and after global routing, the third and fourth on its database after detailed routing, before the routing ECO stage.
+Those sessions read ``estimate_parasitics`` on the stage's database, and the flow's RCX extraction with the platform's rules, as ``flow/scripts/lane_clock_trim.tcl`` reads them; the flow's extraction does not set the cut resistances that sign-off sets, and read run r17's latest register 3 to 4 ps later than sign-off. The run r18 column's first two rows were read after its clock step and after global routing, the third and fourth on its database after detailed routing, before the routing ECO stage.
 
 Change
 ------
