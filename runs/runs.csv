@@ -69,3 +69,6 @@ top_r18 A1,livenza_cabac_a1,7bdfaf9 with eco/a1_rtl.patch (commit 1ba5a55),6_fin
 signoff_r20 lane,cabac_lane,a07a6b3 (commit 1ba5a55; clean clone; candidate),6_final,18.5,0.0,7.9,0 at global route,0 router violations; sign-off drc passed,1804.5,runs/signoff_r20.rst
 signoff_r20 A0,livenza_cabac,7bdfaf9 (commit 1ba5a55; clean clone; candidate; stopped),5_2_route_timing (byte for byte top_r18's; not signed off),not recorded,not recorded,not recorded,0 at global route,0 router errors after the post-route timing stage,not recorded,runs/signoff_r20.rst
 top_r18 A1 (966b93b),livenza_cabac_a1,7bdfaf9 with eco/a1_rtl.patch (commit 966b93b),6_final (the ECO run again on the A0 of top_r18 after the testbench patch changed; the same repair passes and extraction as the first; SIGNOFF PASS),53.2,0.0,8.0,not run,0 errors at rerouted nets after 5 of 8 repair passes; sign-off routing and drc passed,1306.4,runs/top_r18.rst
+signoff_r21 lane,cabac_lane,a07a6b3 (commit 8cee5df; clean clone; release 1.4),6_final,18.5,0.0,7.9,0 at global route,0 router violations; sign-off drc passed,1804.5,runs/signoff_r21.rst
+signoff_r21 A0,livenza_cabac,7bdfaf9 (commit 8cee5df; clean clone; release 1.4),6_final (netlist and DEF equal to top_r18's),54.1,0.0,7.1,0 at global route,0 router violations; sign-off drc passed,1306.4,runs/signoff_r21.rst
+signoff_r21 A1,livenza_cabac_a1,7bdfaf9 with eco/a1_rtl.patch (commit 8cee5df; clean clone; release 1.4),6_final (ECO with the lanes' clock nets guarded; 0 errors at rerouted nets after 5 of 8 repair passes),53.2,0.0,8.0,not run,0 errors at rerouted nets; sign-off routing and drc passed,1306.4,runs/signoff_r21.rst
