@@ -42,8 +42,7 @@ Words to a decoding lane are sent on ``s_axis`` with ``s_axis_tdest`` set to the
 
 - A burst of up to 8 words to lane i is begun only while ``s_axis_room[i]`` is set. A burst begun on a bit one cycle old still fits.
 - Every word of a substream is sent, up to and including the word with ``s_axis_tlast``, even when the decoder has already ended the substream.
-- After the word with ``s_axis_tlast``, nothing more is sent to that lane until ``s_axis_room[i]`` has fallen and risen again.
-- With release 1.3 this rule is not enough. Its input stage can set ``s_axis_room[i]`` again for a cycle or two after the tlast, before lane i has carried out its next decoding START, when a burst pauses before its tlast word or another lane's words come between. On release 1.3 the SoC must therefore also keep the first word of the next substream for lane i off ``s_axis`` until the lane has carried out its next decoding START, which the bit alone does not show. The RTL from commit 7bdfaf9 on mends this. Its layout is signed off in the working checkout (top run r18, runs/top_r18.rst), but no release carries it yet.
+- After the word with ``s_axis_tlast``, nothing more is sent to that lane until ``s_axis_room[i]`` has fallen and risen again. The input stage clears the bit at the edge that transfers the tlast word and keeps it clear until the lane has carried out its next decoding START, so the bit alone tells the DMA when the next substream may begin, whether the last burst paused or other lanes' words came between.
 - Each substream starts in a new word, and bytes after its end in its last word are ignored.
 
 Encoded words leave on ``m_axis`` with ``m_axis_tid`` set to the lane. ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tid`` and ``m_axis_tlast`` have no reset and are unknown until the first word. Words of different lanes interleave, the words of one lane are in order, and the last word of a substream has ``m_axis_tlast`` and its byte count in ``m_axis_tkeep``. Four encoding lanes produce at most about 44 bits a cycle of the 64 that the port carries. When the DMA holds ``m_axis_tready`` low for long, the substream buffers fill and the bin channels are held, which the stall counters record.
@@ -180,11 +179,11 @@ Each revision is handed off on its own (GDS, netlist, parasitics, Liberty at SS,
 Hand-off views
 --------------
 
-``make handoff`` writes, for each level and for A1's top, the GDS, the netlist, the LEF abstract, Liberty at SS, TT and FF, the parasitics that sign-off extracted at each corner, and a spare map. The files of revision A0 go to ``build/handoff/cabac_lane`` and ``build/handoff/livenza_cabac``, and those of A1's top to ``build/handoff/a1/livenza_cabac``, with ``livenza_cabac_eco_spares.csv``, the spares that each change of A1 uses. ``make signoff`` ends with ``make handoff``. The constraints are written once for each mode (``func``, ``shift``) and corner (SS, TT, FF), as ``<design>_<mode>_<corner>.sdc``, from a timing session of the signed-off layout at that corner. The project's own SDC measures the mean clock arrival at the registers with a command of the sign-off installation; the handed-off files hold only SDC commands and numbers. The hand-off of release 1.1 is that of clean run 15 at commit 1cd5889 (runs/signoff_r15.rst), which replaces release 1.0's (clean run 8, commit d9bbd6c). In it the lanes' registers are clocked within 8.1 ps of the top's mean at SS and FF (A1 9.2 ps), the top's port skew is 48.0 ps (A1 52.1 ps) against 55.6 ps, and the top's hold at FF is +9.0 ps (A1 +8.5 ps).
+``make handoff`` writes, for each level and for A1's top, the GDS, the netlist, the LEF abstract, Liberty at SS, TT and FF, the parasitics that sign-off extracted at each corner, and a spare map. The files of revision A0 go to ``build/handoff/cabac_lane`` and ``build/handoff/livenza_cabac``, and those of A1's top to ``build/handoff/a1/livenza_cabac``, with ``livenza_cabac_eco_spares.csv``, the spares that each change of A1 uses. ``make signoff`` ends with ``make handoff``. The constraints are written once for each mode (``func``, ``shift``) and corner (SS, TT, FF), as ``<design>_<mode>_<corner>.sdc``, from a timing session of the signed-off layout at that corner. The project's own SDC measures the mean clock arrival at the registers with a command of the sign-off installation; the handed-off files hold only SDC commands and numbers. The hand-off of release 1.4 is that of its release run, clean run 21 at commit 8cee5df (runs/signoff_r21.rst).
 
-From release 1.2 (commit 4bc0f14, and its candidate 058ab63) on, the lane's views and its resolved constraints carry its hold budgets (Specification, section Lane hold budgets); release 1.1's do not. The resolved files of ``cabac_lane`` set least input delays of 20 ps on the ring and initialization inputs, 10 ps on the stream and scan inputs and 25 ps on the lane's controls, counted from the lane's mean register arrival, and 0 on the west channels, ``scan_en`` and ``test_mode``. Its Liberty views ask each budgeted input to arrive at least its budget after the lane's mean register arrival, less the 8 ps of hold uncertainty that the timer adds. The lane is repaired for hold only against those arrivals, so a level that places the lane must deliver them, as the block's own top does.
+The lane's views and its resolved constraints carry its hold budgets (Specification, section Lane hold budgets). The resolved files of ``cabac_lane`` set least input delays of 20 ps on the ring and initialization inputs, 10 ps on the stream and scan inputs and 25 ps on the lane's controls, counted from the lane's mean register arrival, and 0 on the west channels, ``scan_en`` and ``test_mode``. Its Liberty views ask each budgeted input to arrive at least its budget after the lane's mean register arrival, less the 8 ps of hold uncertainty that the timer adds. The lane is repaired for hold only against those arrivals, so a level that places the lane must deliver them, as the block's own top does.
 
-In release 1.3 (commit 3a46107, clean run 19, with the RTL of its candidate a07a6b3), which replaces release 1.2 for hand-off, every SRAM port is clocked through a clock gate of its own inside its wrapper (``u_read_gate`` and ``u_write_gate`` of each context bank, ``u_clock_gate`` of each 256x64 and 256x32 wrapper), enabled in the cycles that use the port. The gates' test enable is ``test_mode``, so in ``shift`` the memories are clocked in every cycle as before. Release 1.3's lane views count the hold budgets from the registers' mean at the clock slew that the top delivered to the latest lane in release 1.2's sign-off at each corner (51 ps at SS, 34 ps at TT, 25 ps at FF) instead of 60 ps at every corner, which asks the top for about 4.7 ps less hold at FF. In release 1.3's hand-off the lanes' registers are clocked within 6.0 ps of the top's mean at SS and 8.8 ps at FF (A1 6.2 and 8.9 ps), the top's port skew at FF is 52.9 ps (A1 52.7 ps) against 55.6 ps, and the top's hold at FF is +7.0 ps (A1 +7.1 ps); its power at the workload is 72.10 mW with the memories' stated figures (runs/signoff_r19.rst).
+Every SRAM port is clocked through a clock gate of its own inside its wrapper (``u_read_gate`` and ``u_write_gate`` of each context bank, ``u_clock_gate`` of each 256x64 and 256x32 wrapper), enabled in the cycles that use the port. The gates' test enable is ``test_mode``, so in ``shift`` the memories are clocked in every cycle. The lane's views count the hold budgets from the registers' mean at the clock slew that the top delivers to the latest lane at each corner (51 ps at SS, 34 ps at TT, 25 ps at FF). In release 1.4's hand-off the lanes' registers are clocked within 3.8 ps of the top's mean at SS and 8.0 ps at FF (A1 4.6 and 8.5 ps), the top's port skew at FF is 46.2 ps (A1 46.0 ps) against 55.6 ps, and the top's hold at FF is +7.1 ps (A1 +8.0 ps); its power at the workload is 72.13 mW with the memories' stated figures (runs/signoff_r21.rst).
 
 Each port delay still counts from one register's clock pin, named with ``-reference_pin``: the register nearest the mean arrival at that corner, which may differ between corners. The integrator's timer must therefore propagate the clocks through the handed-off netlist and parasitics (``set_propagated_clock``), as the files do. A second session checks each file against the project's SDC on the same layout: the same setup and hold endpoints, and every endpoint's slack within 0.1 ps. The check fails on a copy that lacks one output delay.
 

@@ -10,7 +10,7 @@ Levels
 
 The design has two levels. The lane is hardened once and placed ``LANES`` times, and each level is signed off by itself. The project's flat timing script times the two netlists together.
 
-The RTL was frozen at commit 3d58d87 and changed twice since. At commit a07a6b3, the RTL of release 1.3, each SRAM port got a clock gate of its own, because the power breakdown of release 1.2 put half of the block's power on the memories' clock pins (section Power, runs/power_r1.rst). At commit 7bdfaf9 the stream input stage holds ``s_axis_room`` low after a tlast, because the testbench run ``+test=room_after_last`` failed on the input stage of release 1.3 (section Bitstream arbiter and stream input, runs/top_r17.rst). A later change to ``rtl/`` or ``macros/`` needs a reason from a report, a review or a failing test, and its commit message and run record name that reason.
+The RTL was frozen at commit 3d58d87 and changed twice since. At commit a07a6b3, the RTL of release 1.3, each SRAM port got a clock gate of its own, because the power breakdown of release 1.2 put half of the block's power on the memories' clock pins (section Power, runs/power_r1.rst). At commit 7bdfaf9, the RTL of release 1.4, the stream input stage holds ``s_axis_room`` low after a tlast, because the testbench run ``+test=room_after_last`` failed on the input stage of release 1.3 (section Bitstream arbiter and stream input, runs/top_r17.rst). A later change to ``rtl/`` or ``macros/`` needs a reason from a report, a review or a failing test, and its commit message and run record name that reason.
 
 .. list-table::
    :header-rows: 1
@@ -423,7 +423,7 @@ A lane holds 2 x 280.9 + 2 x 702.2 = 1,966 um2 of SRAM. At four lanes there are 
 Floorplan and clocking
 ----------------------
 
-The block is a 2:1 rectangle with its long side west. The lanes are bands stacked in ring order with lane 0 at the south, and each ring hop crosses one channel. A strip of top rows at the west edge holds the port buffers of the bin and return pins, which face their own lane's band. The east column holds the arbiter in the middle, opposite the AXI4-Stream pins, the ring's wrap registers, and the initialization engine with its two SRAMs at its north end. A north band holds the AHB-Lite slave, the register file and the crossings, below the AHB pins. The 25 x 25 um keep-out for the codec's thermal and process monitor is the south-east corner. It has a hard placement blockage and routing blockages on M1 to M5, and the AXI4-Stream pins stay north of it. Clock, core reset and scan pins are on the south edge, with ``scan_en``, ``clk_core``, ``rst_core_n``, ``clk_fabric`` and ``test_mode`` at its east end next to the east column.
+The block is a 2:1 rectangle with its long side west. The lanes are bands stacked in ring order with lane 0 at the south, and each ring hop crosses one channel. A strip of top rows at the west edge holds the port buffers of the bin and return pins, which face their own lane's band. The east column holds the arbiter in the middle, opposite the AXI4-Stream pins, and the initialization engine with its two SRAMs at its north end. The ring's wrap registers stand in the south channel below lane 0, x = 16 to 64 um, next to the ring input pins on lane 0's south edge that they drive; no constraint places them, and the placer puts them there. Their clock branch therefore reaches them over a long wire from the register tree, which the flow's clock step buffers at the far end (section Lane clock insertion). A north band holds the AHB-Lite slave, the register file and the crossings, below the AHB pins. The 25 x 25 um keep-out for the codec's thermal and process monitor is the south-east corner. It has a hard placement blockage and routing blockages on M1 to M5, and the AXI4-Stream pins stay north of it. Clock, core reset and scan pins are on the south edge, with ``scan_en``, ``clk_core``, ``rst_core_n``, ``clk_fabric`` and ``test_mode`` at its east end next to the east column.
 
 Inside a lane the context banks face an arithmetic column between them, and the snapshot SRAM and the substream buffer face a packer column toward the east edge. Bin and return pins are on the lane's west edge, the ring pins on its north and south edges, and the stream, initialization, status, clock and scan pins on its east edge. Macros are flush with a band edge, and a row beside a macro is at least 14 um long after the halo. The placement of every macro and pin, and the grids, are derived in the run record Floorplan (runs/floorplan.rst).
 
@@ -533,6 +533,14 @@ As built, the band is 97.2 x 58.32 um, the west strip, the channels and the sout
      - 54%
      - 54.6%
      - clean sign-off run 19 (release 1.3), runs/signoff_r19.rst
+   * - lane band utilization, routed
+     - 67%
+     - 68.4%
+     - clean sign-off run 21 (release 1.4), runs/signoff_r21.rst
+   * - utilization over both levels, routed
+     - 54%
+     - 54.7%
+     - clean sign-off run 21 (release 1.4), runs/signoff_r21.rst
 
 The placed cell count is 30% over the plan's 48,000, but the mean cell is about 0.13 um2, so the area fits the core at 53.4% before the clock tree and repair. In release 1.0 the clock tree and timing repair raised it to 57.2%, past the 3 points that the target check allows, and hold buffers were 11% of each lane's cells. The flow of clean run 11 stitches the lanes' scan chains by clock leaf, repairs hold inside the lane with delay cells and to a measured margin (section Hold margins), and reaches 55.6%, as does release 1.1 (clean run 15). The candidate for release 1.2 (clean run 16) gives the lanes' inputs hold budgets (section Lane hold budgets) and takes logic with more than 200 ps of setup slack to its smallest size (section Cell mix and spares), which reaches 54.5%. What is left over 54% is mostly hold repair that no budget reaches: the lanes' SRAM write ports, the west channels, and the top's repair at global routing, whose parasitics read its register trunk 29 to 42 ps later than extraction (runs/area_r2.rst). Release 1.3 (clean run 19, whose lane and top are those of its candidate's clean run 18) stands at 54.6% (54.59%): its lane's cells are 10.4 um2 larger than in the rebuild of release 1.2, because the swap of logic with more than 200 ps of setup slack to its smallest size found 1,911 cells where release 1.2 found 2,271 (73.1 against 88.0 um2), spread over the lane's units, while routing repair fell by 6.1 um2 and hold buffers by 2.1 um2 (runs/signoff_r18.rst, section Utilization).
 
@@ -639,18 +647,23 @@ The C2 update path needs LVT or SLVT cells. An unplaced timing of the lane at co
      - +7.1 ps
      - a07a6b3 with the A1 patch
      - clean sign-off run 19 (release 1.3)
+   * - ``cabac_lane``
+     - +18.5 ps
+     - +7.9 ps
+     - a07a6b3
+     - clean sign-off run 21 (release 1.4)
    * - ``livenza_cabac``
      - +54.1 ps
      - +7.1 ps
      - 7bdfaf9
-     - top run r18 (working checkout, commit 1ba5a55)
+     - clean sign-off run 21 (release 1.4)
    * - ``livenza_cabac``, revision A1
      - +53.2 ps
      - +8.0 ps
      - 7bdfaf9 with the A1 patch
-     - top run r18 (working checkout, A1 signed off at commit 966b93b)
+     - clean sign-off run 21 (release 1.4)
 
-The first two rows are estimates after detailed placement, with ideal clocks, placement parasitics and the typical-only SRAM views, before hold repair. The lane figure there predates the C2 stage of commit f0d0aa3. The last nineteen rows are sign-off's, with the clock trees, hold repair and extracted parasitics, setup at SS and hold at FF: release 1.0 (clean run 4), release 1.1 (clean run 15, runs/signoff_r15.rst), the candidate for release 1.2 (clean run 16, runs/signoff_r16.rst), whose A1 missed hold at FF by 0.3 ps, release 1.2 (clean run 17, runs/signoff_r17.rst) the candidate for release 1.3 (clean run 18, runs/signoff_r18.rst), whose RTL adds the memory clock gates and whose A1 failed sign-off on one routing fault left by the ECO, and release 1.3 (clean run 19, runs/signoff_r19.rst), whose lane and A0 are run 18's and whose A1 comes from the ECO's new repair passes. The last two rows are those of the mended stream input stage, top run r18 in the working checkout (runs/top_r18.rst), on the lane of release 1.3.
+The first two rows are estimates after detailed placement, with ideal clocks, placement parasitics and the typical-only SRAM views, before hold repair. The lane figure there predates the C2 stage of commit f0d0aa3. The last twenty rows are sign-off's, with the clock trees, hold repair and extracted parasitics, setup at SS and hold at FF: release 1.0 (clean run 4), release 1.1 (clean run 15, runs/signoff_r15.rst), the candidate for release 1.2 (clean run 16, runs/signoff_r16.rst), whose A1 missed hold at FF by 0.3 ps, release 1.2 (clean run 17, runs/signoff_r17.rst), the candidate for release 1.3 (clean run 18, runs/signoff_r18.rst), whose RTL adds the memory clock gates and whose A1 failed sign-off on one routing fault left by the ECO, release 1.3 (clean run 19, runs/signoff_r19.rst), whose lane and A0 are run 18's and whose A1 comes from the ECO's new repair passes, and release 1.4 (clean run 21, runs/signoff_r21.rst), whose lane is release 1.3's and whose top has the stream input stage of commit 7bdfaf9.
 
 Hold
 ~~~~
@@ -774,7 +787,9 @@ Lane clock insertion
 
 The port budgets of each level count from its mean clock arrival. A lane whose registers are clocked later or earlier than the top's moves all its port paths by the difference. The insertion to a lane's registers is therefore kept within 15 ps of the top's mean arrival, at SS and at FF. This leaves 60 - 15 = 45 ps at the west edge against the 25 to 38 ps needed. Flat timing of both levels with the extracted parasitics checks the rule at both corners.
 
-The flow reaches it in two steps, each against the lane's own mean register arrival from its views. The views give that arrival as a table over the slew at the lane's clock pin, from 0 to 120 ps, and each step reads it at the slew that the top's tree delivers there, 48 to 59 ps at SS. After the tree, buffers go in front of each lane's clock pin, and the last two take the sizes that bring the lane nearest an aim of 5 ps after the top's mean at SS (placement parasitics). The aim lies midway between the corners, because with LVT buffers the lanes stand 9 to 11 ps earlier against the top's mean at FF than at SS. After detailed routing, with extracted parasitics at each corner, each lane's buffers (and the tree buffer above them where it drives them alone) take the threshold flavor, LVT, RVT or SLVT, whose worse corner lies nearest the mean. The flavors share one footprint, so no wire moves. This last estimate reads the lanes within 3 ps of flat timing at SS and 1.1 ps at FF (trials top_e2 and top_e4, runs/lane_clock_r1.rst); it counts late arrivals, where flat timing takes the midpoint of early and late. Until commit 537ecbe the views gave one figure, taken with an ideal edge at the pin, and the estimate read the lanes 10.4 to 12.8 ps early at SS and about 4 ps early at FF (clean sign-off run 2, trial top_e1). A third step, after global routing, was dropped, because global routing's parasitics read every lane 21 to 25 ps earlier than the extracted ones. In release 1.1 (clean run 15) flat timing finds the lanes at +2.0 to +4.4 ps at SS and -5.6 to -8.1 ps at FF, and in revision A1 at +0.2 to +2.9 ps and -7.1 to -9.2 ps.
+The flow reaches it in two steps, each against the lane's own mean register arrival from its views. The views give that arrival as a table over the slew at the lane's clock pin, from 0 to 120 ps, and each step reads it at the slew that the top's tree delivers there, 48 to 59 ps at SS. After the tree, buffers go in front of each lane's clock pin, and the last two take the sizes that bring the lane nearest an aim of 5 ps after the top's mean at SS (placement parasitics). The aim lies midway between the corners, because with LVT buffers the lanes stand 9 to 11 ps earlier against the top's mean at FF than at SS. After detailed routing, with extracted parasitics at each corner, each lane's buffers (and the tree buffer above them where it drives them alone) take the threshold flavor, LVT, RVT or SLVT, whose worse corner lies nearest the mean. The flavors share one footprint, so no wire moves. This last estimate reads the lanes within 3 ps of flat timing at SS and 1.1 ps at FF (trials top_e2 and top_e4, runs/lane_clock_r1.rst); it counts late arrivals, where flat timing takes the midpoint of early and late. Until commit 537ecbe the views gave one figure, taken with an ideal edge at the pin, and the estimate read the lanes 10.4 to 12.8 ps early at SS and about 4 ps early at FF (clean sign-off run 2, trial top_e1). A third step, after global routing, was dropped, because global routing's parasitics read every lane 21 to 25 ps earlier than the extracted ones. In release 1.4 (clean run 21) flat timing finds the lanes at -3.8, +2.7, +3.4 and -2.8 ps at SS and -3.1, -8.0, -7.9 and -4.7 ps at FF, and in revision A1 at -4.6, +1.9, +2.7 and -3.6 ps at SS and -3.6, -8.5, -8.4 and -5.2 ps at FF.
+
+The ring's wrap registers (``LATE_SINKS``, ``u_ring_wrap/*``) take a step of their own after the tree. They stand in the south channel (section Floorplan and clocking), and the tree builder places their branch buffers in the channel above lane 0, so each branch reaches its leaves over a wire of about 170 um that extraction reads about twice as resistive as placement parasitics do. Each branch buffer therefore drives its leaves through a buffer at the leaves' centroid (``LATE_BRANCH_CELL``), and the branch buffers take their input from the level of the register tree whose estimate at placement puts the registers' mean nearest ``LATE_SINKS_AIM_PS`` = -20 ps from the mean of all registers, since the routed wires reach them later than placement parasitics say. In release 1.4 the step takes the root of the register tree, and sign-off reads the registers up to 46.2 ps (``u_ring_wrap/first_data[57]``) after the mean at FF, against the port skew limit of 55.6 ps (runs/signoff_r21.rst).
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -880,7 +895,7 @@ The budget by group at the workload, over the block with its four lanes (mW, sig
      - 16.91
      - -40.1%
 
-Standard cell leakage is under 0.2 mW over the block at TT, so a change of threshold voltage gains little, and none is made. The lane's registers behind its one clock gate, which the workload keeps open in 99.4% of cycles, are the largest share that is left beside the memories' stated figures.
+Release 1.4 (clean run 21) draws 72.13 mW in A0 and 72.14 mW in A1 at the workload, with the lane of release 1.3 at 16.91 mW. Standard cell leakage is under 0.2 mW over the block at TT, so a change of threshold voltage gains little, and none is made. The lane's registers behind its one clock gate, which the workload keeps open in 99.4% of cycles, are the largest share that is left beside the memories' stated figures.
 
 Throughput
 ~~~~~~~~~~

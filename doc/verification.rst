@@ -85,7 +85,7 @@ The testbench is ``livenza_cabac_tb`` in ``tb/livenza_cabac_tb.sv``. It holds th
      - none
      - passes
 
-The results are those of the bench check in the top's sign-off of top run r18, at commit 1ba5a55, in which all twelve runs pass. ``+test=room_after_last`` fails on the input stage of release 1.3, which let ``s_axis_room`` rise while a tlast word waited in the skid, at holds of 26 and 27 edges (four lanes, lanes 0, 1 and 3, and with another lane's words in the gap) and of 26 to 28 edges (three lanes, ``make bench-lanes3 LANES3_TEST=room_after_last``). In revision A1 the run ``+test=registers`` also runs the A1 checks after a core reset, because the bench takes at most twelve runs. In run r18 that run failed A1's sign-off with seed 1 before any A1 check had missed: a decoding substream that the A1 checks draw at random began with the bits 111111111, a first offset of 511, which no conforming substream has, and lane 2 and the reference model returned different bypass bins for it. From commit 966b93b the checks draw such a first byte again; the run then passes on the A1 RTL for seeds 1 to 12 and still fails on the A0 RTL with 32 A1 checks missed. Before the first bench check that passed every run (clean run 4, at commit 1d8094e), three checks failed and led to corrections of the Interface chapter, not of the design, because its sentences had said more than the function needs:
+The results are those of the bench check in the sign-off of release 1.4 (clean run 21, runs/signoff_r21.rst), in which all twelve runs pass on the RTL of A0 and of A1. ``+test=room_after_last`` is the check of the stream input's room bit after a tlast: on the input stage of release 1.3, which let ``s_axis_room`` rise while a tlast word waited in the skid, it fails at holds of 26 and 27 edges (four lanes, lanes 0, 1 and 3, and with another lane's words in the gap) and of 26 to 28 edges (three lanes, ``make bench-lanes3 LANES3_TEST=room_after_last``). In revision A1 the run ``+test=registers`` also runs the A1 checks after a core reset, because the bench takes at most twelve runs. Their random decoding substreams never begin with a first offset of 510 or 511, which no conforming substream has (see Not done yet). The run passes on the A1 RTL for seeds 1 to 12 and fails on the A0 RTL with 32 A1 checks missed. Before the first bench check that passed every run (clean run 4, at commit 1d8094e), three checks failed and led to corrections of the Interface chapter, not of the design, because its sentences had said more than the function needs:
 
 - A lane may take the second word after a START once the arbiter has taken the last word of its previous encoded substream, with up to three words still in the output stage. The first text required them to have left ``m_axis``. The words still come out in order with their own ``tlast`` and ``tkeep``, which ``+test=encode`` and ``+test=drain`` check.
 - ``bin<i>_ready`` falls in the cycle after a START, SAVE, END or a word with an unknown opcode. The first text also named dropped BIN, TERM, DCTX and DBYP words, which need no time to be carried out.
@@ -275,11 +275,9 @@ Neither level's constraints hold a multicycle path or a false path within one cl
 Sign-off checks
 ---------------
 
-``make signoff`` runs the sign-off command on both levels with every check and ``--record``, after the flow, and then the project's own scripts. The release run, clean sign-off run 8 (runs/signoff_r8.rst), a clean clone of commit d9bbd6c beside the locked limits, gave SIGNOFF PASS for the lane and for revisions A0 and A1 of the top. The lane passed 27 checks, among them the lock check, its testbench, gate-level simulation, coverage, mutants (28 of 30 and 19 of 20; the survivors are three of the four listed under Lane testbench), equivalence, crossings, slack in both modes at SS, TT and FF (setup +15.2 ps at SS, hold +15.0 ps at FF), port skew, clock slew, electrical rules, IR drop, DRC and LVS. Its surviving mutants are listed under Lane testbench. The top's A0 passed 29 checks, among them the lock check, slack in both modes at every corner (setup +37.6 ps at SS, hold +3.2 ps at FF), port skew (55.4 ps at FF against 55.6 ps), electrical rules, routing, DRC, LVS, equivalence, crossings, the bench, gate-level simulation, mutants (30 of 30 and 19 of 20), coverage, the goals, power, IR drop and the levels check on the lane's verdict. At the top, frozen, antenna, rebuilt, faults and record did not apply. In clean run 4, whose clone had no locked limits beside it, the lock check did not apply and the counts were 26 and 28, with the same figures. The M3 spacing violation that stopped the top's routing in clean run 2 is cleared by the routing ECO stage of the top's flow.
+``make signoff`` runs the sign-off command on both levels with every check and ``--record``, after the flow, and then the project's own scripts. The release run of release 1.4, clean sign-off run 21 (runs/signoff_r21.rst), a clean clone of commit 8cee5df beside the locked limits, gave SIGNOFF PASS for the lane and for revisions A0 and A1 of the top. The lane passed 27 checks, among them the lock check, its testbench, gate-level simulation, coverage (lines 99.3%, branches 99.5%), mutants (28 of 30 and 19 of 20; the survivors are listed under Lane testbench), equivalence, crossings, slack in both modes at SS, TT and FF (setup +18.5 ps at SS, hold +7.9 ps at FF), port skew (35.4 ps), clock slew, electrical rules, IR drop, DRC and LVS. The top's A0 passed 29 checks, among them the lock check, slack in both modes at every corner (setup +54.1 ps at SS, hold +7.1 ps at FF), port skew (46.2 ps at FF against 55.6 ps), electrical rules, routing, DRC, LVS, equivalence, crossings, the bench's twelve runs, gate-level simulation, mutants (29 of 30 and 19 of 20), coverage (lines 99.5%, branches 99.1%), the goals, power, IR drop and the levels check on the lane's verdict. At the top, frozen, antenna, rebuilt, faults and record did not apply. Revision A1 passed 30 checks, with the frozen check (no cell added, removed, resized or moved), the bench's twelve runs with the A1 checks in ``+test=registers``, setup +53.2 ps, hold +8.0 ps and port skew 46.0 ps at FF, after the ECO with the guard of the lanes' clock nets (eco/README.rst). The routing ECO stage of the top's flow clears any spacing fault that detailed routing leaves, as it did an M3 spacing fault in clean run 2.
 
 The two checks of the lane's mutants that these survivors led to (a run of 65,534 outstanding bits on lane 2, and ``STALL_COUNT0`` after a long drained run) are in ``+test=registers``.
-
-Revision A1 gave SIGNOFF PASS with 30 checks in the release run, with the frozen check (no cell added, removed, resized or moved), the bench's twelve runs with the A1 run among them, setup +37.4 ps, hold +3.2 ps and port skew 54.8 ps at FF, the ECO with the clock-net guard (trial a1_g1 in eco/README.rst). The A1 part of clean run 4 had stopped in the ECO's fifth repair pass when the machine's session ended.
 
 The project's own scripts
 -------------------------
@@ -333,14 +331,13 @@ A script of the project is first seen to fail on a bad input before its result i
 Not done yet
 ------------
 
-- The mended stream input stage of commit 7bdfaf9 is signed off in the working checkout (top run r18, runs/top_r18.rst), not yet in a release run from a clean clone.
-- The Interface chapter does not say what a decoding lane returns for a substream whose first 9 bits are 510 or 511, and the lane and the reference model differ there (top run r18). The testbench's own substreams no longer start so; neither the lane nor the model was changed.
-- Utilization over both levels: 54.6% (54.59%) in release 1.3 (clean run 19), against 54.5% in release 1.2 (clean run 17), 55.6% in release 1.1 and 57.2% in release 1.0, and the plan's 54%; within the check's 3 points, but 0.1 points over release 1.2, which release 1.3 was not to exceed.
+- The Interface chapter does not say what a decoding lane returns for a substream whose first 9 bits are 510 or 511, and the lane and the reference model return different bins there (runs/top_r18.rst). The testbench's own substreams never start so; neither the lane nor the model was changed.
+- Utilization over both levels: 54.7% (54.669%, the check's figure read to three places on the same layout in top run r18) in release 1.4 (clean run 21), against 54.59% in release 1.3, 54.5% in release 1.2, which release 1.3 was not to exceed, and the plan's 54%; within the check's 3 points, but over both earlier releases.
 - A core reset of 1.5 ns can end before the fabric side sees it (``make reset-time-short``, a listed miss). The integration notes ask for four ``clk_fabric`` cycles.
 - Proofs of the two lane mutants still argued equivalent (``in_store`` in the staging push, bank B's mask bit 0). PDR decides neither invariant in 600 s, and ``make proofs-open`` fails with UNDECIDED for both.
 - The lane bench times the bad-command flag exactly only for a dropped word that finds ``bin_ready`` high behind it. Behind a held or paced request the flag is only bounded, by the edge after ``bin_ready`` is next high. The saturation flag is bounded at 40 edges, because the bin that causes it cannot be seen at the ports, and the tag flag is not timed.
 - The lane bench checks status bits 3 and 13 against ``ring_in_busy`` and ``stream_room`` one edge earlier, which catches a late bit but not one that shows a cycle early.
-- Port skew at FF: 52.9 ps in A0 and 52.7 ps in A1 against 55.6 ps in release 1.3 (52.2 and 52.0 ps in release 1.2; 46.2 and 46.0 ps in top run r18); A1's worst slew 294.4 ps against 320 ps; the top's hold at FF +7.0 ps in A0 and +7.1 ps in A1 (+2.2 and +2.0 ps in release 1.2); A1's setup at SS +23.0 ps against A0's +58.6 ps, on change 1's cone through two spare gates.
+- Port skew at FF in release 1.4: 46.2 ps in A0 and 46.0 ps in A1 against 55.6 ps, at the ring wrap registers, which the clock step's placement estimate reads about 60 ps earlier than sign-off (runs/top_r18.rst); the worst data slew at SS 289.3 ps in A0 and 291.1 ps in A1 against 320 ps; the top's hold at FF +7.1 ps in A0 and +8.0 ps in A1.
 - The check of ``s_axis_room`` after a tlast is a lower bound in time. A bit that stays clear too long shows only as a hang or the watchdog, the bit being clear at the first edge after the tlast's transfer is not checked at that edge, and after an early END, where the next START is already waiting, only the bound of 7 edges after the tlast applies. The early-END part of ``+test=room_after_last`` did not fail on release 1.3's input stage, and the run sweeps the hold before the tlast word but not other burst lengths or gaps in ``s_axis_tready``.
 - On a three-lane build (``make bench-lanes3``) only ``+test=workload`` and ``+test=room_after_last`` run, since the other runs are written for four lanes. The build keeps the testbench's arrays of queues at four entries, because Verilator 5.046 keeps one entry in a queue of a three-entry array indexed inside a class method or task.
 - The guard of the lanes' clock nets in the A1 ECO is read on the release runs alone, through A1's lane clock offsets in flat timing. Its stop when no net clocks a lane is repeated by ``make eco-guard-fails`` on the lane's own routed database.
