@@ -81,7 +81,7 @@ The test command, which CI runs, is
 
     make ci
 
-It takes about 11 to 16 minutes on 15 cores (691 s in CI's run at commit 7d9676b) and runs the reference model's tests, the four-state reset simulation, `signoff run --only lock,design,bench,mutants,coverage` on both configurations (the locked limits, the design description, every testbench run on the RTL, the mutants and coverage, for the top with the top-level testbench and for the lane with its own), the lane flow through global placement with its checks of constraints, macros and supplies, `signoff run --early` on both levels, and the floorplan and scan target check with its failing cases.
+It takes about 11 to 16 minutes on 15 cores (635 s in CI's run at commit d93d524) and runs the reference model's tests, the four-state reset simulation, `signoff run --only lock,design,bench,mutants,coverage` on both configurations (the locked limits, the design description, every testbench run on the RTL, the mutants and coverage, for the top with the top-level testbench and for the lane with its own), the lane flow through global placement with its checks of constraints, macros and supplies, `signoff run --early` on both levels, and the floorplan and scan target check with its failing cases.
 
 `make signoff` rebuilds both levels and revision A1 from the checkout and signs them off. It builds the lane to GDS with its views, then the top, with the lane's sign-off and A1's synthesis beside the top's flow. The top's flow ends with the routing ECO stage (flow/scripts/route_eco.tcl) and, from commit a07a6b3 on, both levels' flows with the post-route timing stage (flow/scripts/route_timing.tcl) before fill. Then the top's sign-off and the project's scripts on A0 run beside the A1 ECO, then A1's sign-off, its scripts and the GDS XOR of A0 against A1, and last `make handoff`. Every `signoff run` has `--record`. The project's scripts are the four-state reset simulation, the scan shift simulation of the routed netlists, flat timing, the target checks on the routed databases and the GDS XOR below M1, each with its failing case. It continues past a failed step so that one run lists every miss, except that the steps that need the lane's views are left out when the lane's flow fails, and it prints its run time: 273 minutes in the release run of release 1.4 (runs/signoff_r21.rst), about 66 of them in the A1 ECO, and 108 minutes in that of release 1.3 (runs/signoff_r19.rst). `make handoff` collects, for each level and for A1's top, the GDS, netlist, LEF, Liberty at SS, TT and FF, the parasitics that sign-off extracted for each corner, the constraints of both modes written out resolved for each corner and checked endpoint by endpoint against the project's own, and a spare map, in build/handoff/ (doc/integration.rst, section Hand-off views). The A1 targets (`make a1-eco a1-final signoff-a1 gds-xor handoff-a1`) are described in eco/README.rst. Other targets: `make lane-final`, `make top-final`, `make flat-timing`, `make check-targets`, `make scan-shift`, `make cases` (the vectors in tests/cases/ from model/gen_cases.py), `make mutants`, `make growth-table` (each level's cell area by class at four stages of the flow), `make hold-gap` (each lane's hold alone against flat timing, by path class), `make proofs` and `make proofs-open` (the formal proofs of the verification plan) `make reset-time` (STATUS bit 0 after the resets, run reset_time_1) and `make bench-lanes3` (the top-level testbench's workload on a three-lane build, run lanes3_r1).
 
