@@ -61,9 +61,9 @@ The testbench is ``livenza_cabac_tb`` in ``tb/livenza_cabac_tb.sv``. It holds th
      - L1, R2, B5
      - passes
    * - ``+test=reset_core``
-     - ``rst_core_n`` in traffic and during a half-sent DMA burst. A waiting table read ends with ERROR, and a table write during the reset ends with ERROR and leaves the word. Outputs are low until the third edge after the release, accesses are made in the first cycle after it, registers are cleared, ``CTRL`` and the table are kept, and the emptied slot is checked.
+     - ``rst_core_n`` in traffic and during a half-sent DMA burst. A waiting table read ends with ERROR, and a table write during the reset ends with ERROR and leaves the word. Outputs are low until the third edge after the release, accesses are made in the first cycle after it, registers are cleared, ``CTRL`` and the table are kept, and the emptied slot is checked. A second core reset comes while lane 2 copies a set from its slot into its context store, 90 cycles after its START from the snapshot with ``LANE_STATUS2`` read as loading with a full slot; after it ``LANE_STATUS2`` must read idle with an empty slot, and lane 2 must restore the next set that lane 1 saves and code its substream.
      - L2, L3, R5
-     - passes
+     - passes, and fails on a lane control whose ``copying`` register has lost its reset, where lane 2 never leaves loading (run copying_1)
    * - ``+test=reset_fabric``
      - ``ahb_hresetn`` in each of the 13 data-phase cycles of a ``TABLE_DATA`` write and during three writes waiting behind a pass, a ``CTRL`` write and read in the first cycle after the release, the table word old or new and never mixed, running substreams compared bit-exact.
      - L2, L3, R4
@@ -155,7 +155,7 @@ Continuous integration
 ``make ci`` runs on every landing, in about 13 minutes on 15 cores:
 
 - the model's tests,
-- the four-state reset simulation of the top and the lane, and its failing case,
+- the four-state reset simulation of the top and the lane, and its failing cases,
 - the sign-off checks ``lock``, ``design``, ``bench``, ``mutants`` and ``coverage``,
 - the lane flow through global placement, with ``scripts/check_placement.tcl`` holding the floorplan database to its macros, supply pins and grid, and the placed database to its constraints,
 - the early sign-off of the lane on its global placement, and of the top on its synthesized netlist with lane views written from that placement,
@@ -302,8 +302,8 @@ The project's own scripts
      - A pseudo-random pattern shifted through every chain of the netlist in ``shift``, against the chain traced in the netlist.
      - fails on a netlist with two chain links swapped and on one with an open scan enable (runs/checks.rst). In clean run 4 it passes on the 4 chains of the routed lane and on all 18 chains of the routed top with the routed lane netlist. Not in CI
    * - four-state reset simulation, ``scripts/reset_x.v``
-     - A short Icarus simulation of the top and of the lane from unknown state in which no control output is unknown after each reset, with first accesses after the release.
-     - passes, and fails on a return queue whose ``ret_valid`` has lost its reset (runs/checks.rst). Runs in CI
+     - A short Icarus simulation of the top and of the lane from unknown state in which no control output is unknown after each reset, with first accesses after the release. At the top, lane 3 then saves its set into lane 0's slot and lane 0 restores it, after which both lanes must read encoding in ``LANE_STATUS``: a register of the restore path that has no reset is unknown there and holds lane 0 in loading.
+     - passes, and fails on a return queue whose ``ret_valid`` has lost its reset (runs/checks.rst) and, at the top, on a lane control whose ``copying`` register has lost its reset (run copying_1). Runs in CI
    * - flat timing, ``scripts/flat_timing.tcl``
      - Both levels' final netlists linked as one, with each level's sign-off parasitics (the lane's once per instance), the top's constraints of one mode, one corner a session, at SS and FF in both modes. Setup and hold, paths across the lane boundary, hold inside the lanes, annotation, unconstrained endpoints, each lane's mean register clock arrival within 15 ps of the top's, each lane input's earliest arrival at its first load against its hold budget, and the hold slack of the top's capture behind each lane output (``budgets.rpt``, specification, section Lane hold budgets).
      - fails on constraints with an 800 ps period, on a missing lane SPEF and on lane constraints that ask a ring budget of 200 ps. On top run r10 with lane run r5 it failed the lane clock balance (lanes 0 and 3 at 19.9 and 25.8 ps from the top's mean at SS). On top run r12 with lane run r6 it first failed setup by 0.8 ps in the functional mode on ``scan_en``, which it timed as a live input while sign-off holds it at 0 in that mode. The script now holds ``scan_en`` at 0 in that mode too. In clean run 4 every session passes: setup +41.5 ps at SS, hold +26.0 ps at SS and +3.2 ps at FF, hold inside the lanes +35.5 and +15.0 ps, and the lanes' clock offsets from the top's mean at most +13.6 ps at SS (lane 2) and -11.4 ps at FF (lane 1).
@@ -339,6 +339,7 @@ Not done yet
 - The lane bench checks status bits 3 and 13 against ``ring_in_busy`` and ``stream_room`` one edge earlier, which catches a late bit but not one that shows a cycle early.
 - Port skew at FF in release 1.4: 46.2 ps in A0 and 46.0 ps in A1 against 55.6 ps, at the ring wrap registers, which the clock step's placement estimate reads about 60 ps earlier than sign-off (runs/top_r18.rst); the worst data slew at SS 289.3 ps in A0 and 291.1 ps in A1 against 320 ps; the top's hold at FF +7.1 ps in A0 and +8.0 ps in A1.
 - The check of ``s_axis_room`` after a tlast is a lower bound in time. A bit that stays clear too long shows only as a hang or the watchdog, the bit being clear at the first edge after the tlast's transfer is not checked at that edge, and after an early END, where the next START is already waiting, only the bound of 7 edges after the tlast applies. The early-END part of ``+test=room_after_last`` did not fail on release 1.3's input stage, and the run sweeps the hold before the tlast word but not other burst lengths or gaps in ``s_axis_tready``.
+- The lane's own bench has no core reset during a restore from the slot, and its ten runs pass on a lane control whose ``copying`` register has lost its reset. The top-level bench (``+test=reset_core``), which the lane configuration's mutants and coverage checks run as well, and the top's four-state reset harness fail on it (run copying_1).
 - On a three-lane build (``make bench-lanes3``) only ``+test=workload`` and ``+test=room_after_last`` run, since the other runs are written for four lanes. The build keeps the testbench's arrays of queues at four entries, because Verilator 5.046 keeps one entry in a queue of a three-entry array indexed inside a class method or task.
 - The guard of the lanes' clock nets in the A1 ECO is read on the release runs alone, through A1's lane clock offsets in flat timing. Its stop when no net clocks a lane is repeated by ``make eco-guard-fails`` on the lane's own routed database.
 

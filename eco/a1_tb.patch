@@ -1,6 +1,6 @@
 --- a/tb/livenza_cabac_tb.sv
 +++ b/tb/livenza_cabac_tb.sv
-@@ -2685,6 +2685,480 @@
+@@ -2724,6 +2724,480 @@
      ahb_expect(REG_ERROR, '1, 32'h0, "ERROR after the room_after_last substreams");
    endtask
  
@@ -481,7 +481,7 @@
    // top
  
    initial begin : main
-@@ -2713,7 +3187,13 @@
+@@ -2752,7 +3226,13 @@
        "drain": run_drain();
        "reset_core": run_reset_core();
        "reset_fabric": run_reset_fabric();

@@ -36,28 +36,35 @@ reset-x-top:
 reset-x-lane:
 	$(call reset_x,lane,$(LANE_SOURCES),$(RESET_X_DIR))
 
-# Both harnesses must fail on a copy of the return queue whose ret_valid flop has lost its reset.
+# Both harnesses must fail on a copy of the return queue whose ret_valid flop has lost its reset, and
+# the top's on a copy of the lane control whose copying flop has lost its reset, where the lane must
+# still be loading when it should have restored its first set from the slot.
 RESET_BAD = $(CHECKS_DIR)/reset_x_bad
 QUEUE = rtl/lane/lane_return_queue.v
+CONTROL = rtl/lane/lane_control.v
 
-# $(call reset_x_fails,harness,sources): the same on the patched copy, failing unless the harness names ret_valid
+# $(call reset_x_fails,harness,sources,file,case,pattern): the same with the file replaced by its
+# patched copy RESET_BAD/case.v, failing unless the harness fails and prints the pattern
 define reset_x_fails
 	@test -n "$(2)" || { echo "reset_x: FAIL no source list"; exit 1; }
-	$(IVERILOG) -g2012 -s reset_x_$(1) -o $(RESET_BAD)/$(1).vvp \
-	  $(subst $(QUEUE),$(RESET_BAD)/lane_return_queue.v,$(2)) macros/*.v scripts/reset_x.v
-	@if $(VVP) -n $(RESET_BAD)/$(1).vvp > $(RESET_BAD)/$(1).log 2>&1; then \
-	  echo "reset_x: the $(1) harness passed a ret_valid without reset"; exit 1; \
+	$(IVERILOG) -g2012 -s reset_x_$(1) -o $(RESET_BAD)/$(1)_$(4).vvp \
+	  $(subst $(3),$(RESET_BAD)/$(4).v,$(2)) macros/*.v scripts/reset_x.v
+	@if $(VVP) -n $(RESET_BAD)/$(1)_$(4).vvp > $(RESET_BAD)/$(1)_$(4).log 2>&1; then \
+	  echo "reset_x: the $(1) harness passed the case $(4)"; exit 1; \
 	fi
-	grep -E "MISS ret0?_valid|FAIL" $(RESET_BAD)/$(1).log
-	@grep -qE "MISS ret0?_valid" $(RESET_BAD)/$(1).log
+	grep -E "$(5)|FAIL" $(RESET_BAD)/$(1)_$(4).log
+	@grep -qE "$(5)" $(RESET_BAD)/$(1)_$(4).log
 endef
 
 reset-x-fails:
 	mkdir -p $(RESET_BAD)
-	sed '/^      ret_valid <= 1.b0;$$/d' $(QUEUE) > $(RESET_BAD)/lane_return_queue.v
-	@if cmp -s $(QUEUE) $(RESET_BAD)/lane_return_queue.v; then echo "reset_x: FAIL the patch changed nothing"; exit 1; fi
-	$(call reset_x_fails,top,$(TOP_SOURCES))
-	$(call reset_x_fails,lane,$(LANE_SOURCES))
+	sed '/^      ret_valid <= 1.b0;$$/d' $(QUEUE) > $(RESET_BAD)/queue_ret_valid.v
+	@if cmp -s $(QUEUE) $(RESET_BAD)/queue_ret_valid.v; then echo "reset_x: FAIL the patch of ret_valid changed nothing"; exit 1; fi
+	sed '/^      copying <= 1.b0;$$/d' $(CONTROL) > $(RESET_BAD)/control_copying.v
+	@if cmp -s $(CONTROL) $(RESET_BAD)/control_copying.v; then echo "reset_x: FAIL the patch of copying changed nothing"; exit 1; fi
+	$(call reset_x_fails,top,$(TOP_SOURCES),$(QUEUE),queue_ret_valid,MISS ret0?_valid)
+	$(call reset_x_fails,lane,$(LANE_SOURCES),$(QUEUE),queue_ret_valid,MISS ret0?_valid)
+	$(call reset_x_fails,top,$(TOP_SOURCES),$(CONTROL),control_copying,MISS lane 0 state 1 after its START from the snapshot)
 
 # scan shift on the placed netlists
 

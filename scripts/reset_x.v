@@ -28,8 +28,15 @@ module reset_x_top;
   localparam IDLE_CYCLES = 400;
   localparam START_CYCLES = 700;
 
+  localparam RESTORE_CYCLES = 800;
+
   // START: encode, contexts from the table, initType 0, slice QP 32
   localparam [63:0] START_WORD = {4'h1, 1'b0, 1'b0, 2'd0, 8'd32, 8'd0, 40'd0};
+  // SAVE with tag 5A, terminate bin 1, END, and START: encode, contexts from the snapshot with tag 5A
+  localparam [63:0] SAVE_WORD = {4'h6, 12'd0, 8'h5A, 40'd0};
+  localparam [63:0] TERM_WORD = {4'h3, 10'd0, 1'b1, 49'd0};
+  localparam [63:0] END_WORD = {4'h7, 60'd0};
+  localparam [63:0] RESTORE_WORD = {4'h1, 1'b0, 1'b1, 2'd0, 8'd0, 8'h5A, 40'd0};
 
   reg clk_core = 1'b0;
   reg clk_fabric = 1'b0;
@@ -199,6 +206,7 @@ module reset_x_top;
   integer    lane;
   reg [3:0]  taken;
   reg [31:0] status;
+  reg [3:0]  started;
 
   always @(posedge clk_core) begin
     for (lane = 0; lane < 4; lane = lane + 1) begin
@@ -246,6 +254,39 @@ module reset_x_top;
     end
   endtask
 
+  // one bin-channel word on a lane, held until the lane takes it
+  task send_word(input integer l, input [63:0] word);
+    integer waited;
+    begin
+      @(posedge clk_core);
+      #100;
+      bin_data[64*l +: 64] = word;
+      bin_valid[l] = 1'b1;
+      waited = 0;
+      while (bin_valid[l] === 1'b1 && waited < 2000) begin
+        @(posedge clk_core);
+        #200;
+        waited = waited + 1;
+      end
+      if (bin_valid[l] === 1'b1) begin
+        $display("reset_x: MISS lane %0d took no word %h in 2000 cycles", l, word);
+        misses = misses + 1;
+        bin_valid[l] = 1'b0;
+        bin_data[64*l +: 64] = 64'bx;
+      end
+    end
+  endtask
+
+  task expect_state(input integer l, input [2:0] state, input [8*40:1] what);
+    begin
+      ahb_transfer(1'b0, 12'h040 + 4 * l, 32'bx);
+      if (ahb_hrdata[2:0] !== state) begin
+        $display("reset_x: MISS lane %0d state %0d %0s, expected %0d", l, ahb_hrdata[2:0], what, state);
+        misses = misses + 1;
+      end
+    end
+  endtask
+
   initial begin
     wait (rst_core_n === 1'b1 && ahb_hresetn === 1'b1);
     @(posedge clk_core);
@@ -262,10 +303,22 @@ module reset_x_top;
     for (lane = 0; lane < 4; lane = lane + 1) begin
       ahb_transfer(1'b0, 12'h040 + 4 * lane, 32'bx);
     end
+
+    started = ~bin_valid;
+
+    // the first restore from a slot after the reset: lane 3 saves its set into lane 0's slot,
+    // lane 0 ends its substream and starts again from the snapshot, and both must be encoding
+    send_word(3, SAVE_WORD);
+    send_word(0, TERM_WORD);
+    send_word(0, END_WORD);
+    send_word(0, RESTORE_WORD);
+    repeat (RESTORE_CYCLES) @(posedge clk_core);
+    expect_state(0, 3'd2, "after its START from the snapshot");
+    expect_state(3, 3'd2, "after its SAVE");
     @(negedge clk_core);
     done = 1'b1;
     $display("reset_x: livenza_cabac checked to core edge %0d and fabric edge %0d", core_edges, fabric_edges);
-    $display("reset_x: STATUS read 0x%08h, lanes that took their START: %b", status, ~bin_valid);
+    $display("reset_x: STATUS read 0x%08h, lanes that took their START: %b", status, started);
 
     // qualified outputs, reported and not judged
     $display("reset_x: exempt ret<i>_data %0sknown, qualified by ret<i>_valid",
@@ -276,9 +329,9 @@ module reset_x_top;
     $display("reset_x: exempt scan_out %0sknown, read only in shift mode", ^scan_out === 1'bx ? "un" : "");
 
     if (misses) begin
-      $fatal(1, "reset_x: FAIL livenza_cabac, %0d unknown samples on control outputs", misses);
+      $fatal(1, "reset_x: FAIL livenza_cabac, %0d misses: unknown samples on control outputs or read data, words not taken, lanes in the wrong state", misses);
     end
-    $display("reset_x: PASS livenza_cabac, 13 control outputs and the read data of 7 registers known");
+    $display("reset_x: PASS livenza_cabac, 13 control outputs and the read data of 9 registers known, and the first restore from a slot done");
     $finish;
   end
 

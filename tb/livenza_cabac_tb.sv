@@ -1918,6 +1918,8 @@ module livenza_cabac_tb;
   task automatic run_reset_core();
     int gate;
     int position;
+    int reads;
+    longint start_cycle;
     int table_id;
     int ctrl_id;
     int after_id;
@@ -2013,6 +2015,43 @@ module livenza_cabac_tb;
     wait_done("reset_core: lanes after the reset");
     snapshot_wait();
     ahb_expect(REG_ERROR, '1, 32'h0, "ERROR after the post-reset substreams");
+
+    // a core reset while lane 2 copies a set from its slot into its context store (256 cycles):
+    // the reset ends the copy, and lane 2 then restores the next set that it is sent
+    bench.gen_encode(1, 1'b0, 1, 38, 0, 2, 8'h77);
+    wait_done("reset_core: lane 1 saving the set that lane 2 copies at the reset");
+    reads = 0;
+    do begin
+      snapshot_wait();
+      ahb_read(REG_LANE_STATUS + 12'd8, data);
+      reads++;
+      if (reads > 20) fail("reset_core: lane 2's slot never filled with lane 1's set");
+    end while (!data[3]);
+    position = accepted_items[2];
+    bench.gen_encode(2, 1'b1, 0, 0, 8'h77, 2);
+    wait_lane_accepted(2, position + 1, "reset_core: lane 2 START from the snapshot");
+    start_cycle = cycle;
+    core_wait(80);
+    ahb_expect(REG_LANE_STATUS + 12'd8, 32'h00ff_000f, 32'h0077_0009,
+               "LANE_STATUS2 (loading, slot full with tag 77) while lane 2 copies its slot");
+    if (cycle - start_cycle > 230)
+      fail($sformatf("reset_core: the reset would come %0d cycles after lane 2's START, past the end of its copy", cycle - start_cycle));
+    #(period_ns * 0.23);
+    rst_core_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_reset_time = $realtime;
+    clear_bench_core_side();
+    $display("reset_core: second core reset %0d cycles after lane 2's START from the snapshot", cycle - start_cycle);
+    core_wait(20);
+    release_core_reset();
+    wait_core_ready();
+    snapshot_wait();
+    ahb_expect(REG_LANE_STATUS + 12'd8, 32'h0000_000f, 32'h0, "LANE_STATUS2 after a core reset during its copy");
+    bench.gen_encode(1, 1'b0, 2, 41, 0, 2, 8'h88);
+    bench.gen_encode(2, 1'b1, 0, 0, 8'h88, 2);
+    wait_done("reset_core: lane 2 restoring the first set after a core reset during its copy");
+    snapshot_wait();
+    ahb_expect(REG_ERROR, '1, 32'h0, "ERROR after lane 2's restore that followed the second core reset");
   endtask
 
   // 8: reset_fabric

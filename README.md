@@ -8,7 +8,7 @@ The picture is the top level's GDS of release 1.4 with the four lanes merged (cl
 
 ## Release 1.4
 
-Release 1.4 is commit **8cee5df**, and it replaces release 1.3 for hand-off. Its release run is clean run 21 (runs/signoff_r21.rst): `make signoff` from a clean clone of that commit beside the locked limits, with an empty build folder and an empty home, started at 07:46 and ended after **273 minutes** with exit status 0, hand-off views included. In it the lane, revision A0 and revision A1 each gave SIGNOFF PASS with `--record`, the GDS XOR of A0 against A1 below M1 is clean, every one of the project's scripts that `make signoff` runs passed on both revisions and failed on its bad inputs, and `make handoff` wrote the views of both revisions with every resolved constraint file checked against the project's own. The commits after 8cee5df change only documents and run records.
+Release 1.4 is commit **8cee5df**, and it replaces release 1.3 for hand-off. Its release run is clean run 21 (runs/signoff_r21.rst): `make signoff` from a clean clone of that commit beside the locked limits, with an empty build folder and an empty home, started at 07:46 and ended after **273 minutes** with exit status 0, hand-off views included. In it the lane, revision A0 and revision A1 each gave SIGNOFF PASS with `--record`, the GDS XOR of A0 against A1 below M1 is clean, every one of the project's scripts that `make signoff` runs passed on both revisions and failed on its bad inputs, and `make handoff` wrote the views of both revisions with every resolved constraint file checked against the project's own. The commits after 8cee5df leave the RTL, constraints and flow as they are. They change documents, run records and two tests: `+test=reset_core` of the top-level testbench ends with a core reset while a lane copies a set from its slot, after which the lane must restore the next set, and the top's four-state reset harness makes the first restore from a slot after power-up and fails on a lane control whose `copying` register has lost its reset (runs/copying_1.rst). Release 1.4's sign-off ran the testbench as it was at 8cee5df; the new one passes on the same RTL in the bench check of A0 and A1.
 
 What 1.4 changes since release 1.3, and why:
 
