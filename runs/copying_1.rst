@@ -45,4 +45,4 @@ The top's harness in ``scripts/reset_x.v``, after its register reads, sends a SA
 Not covered
 -----------
 
-The lane's own testbench has no core reset during a copy: its ten runs (``signoff run signoff/cabac_lane.toml --only bench`` on a copy of the tree with the lane control changed) all pass on the copy without the reset of ``copying``. The lane configuration's mutants and coverage checks also run the top-level bench, whose ``+test=reset_core`` fails on that copy as above. The sign-off command's mutants check draws its mutants anew from the RTL, and this run does not show which of them, if any, is this one.
+The lane's own testbench has no core reset during a copy: its ten runs (``signoff run signoff/cabac_lane.toml --only bench`` on a copy of the tree with the lane control changed) all pass on the copy without the reset of ``copying``. The lane configuration's mutants and coverage checks also run the top-level bench, whose ``+test=reset_core`` fails on that copy as above. The sign-off command's mutants check draws its mutants from the RTL's text, and its draw does not hold this one: in CI at the commit that added these tests (``.ci/run`` on a clean clone, exit 0 after 561 s), it caught 29 of 30 and 19 of 20 at the top and 28 of 30 and 19 of 20 in the lane, as in release 1.4, with no mutant on line 172 of the lane control. Coverage there stayed at 99.5% of lines and 99.1% of branches at the top and 99.3% and 99.5% in the lane.
